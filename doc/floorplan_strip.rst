@@ -210,5 +210,38 @@ static drop VDD / VSS (estimate)   0.65 % / 0.62 %
 
 The closest paths run from the search's group counts to the high and low
 halves of the products, 21 to 23 cells deep, with about 52 ps to spare.
-Clock tree, routing, hold repair, the fast corner and timing in ``shift`` come
-after this stage.
+Clock tree and routing
+----------------------
+
+The tree is built at the slow corner from the ``clk`` pin with BUFx12f
+buffers, sink clustering and clock wires estimated as M5
+(``flow/scripts/strip_cts.tcl``). The eight macro clock pins are held back
+while it is built, because the builder would otherwise put them on one tree
+with the 71 clock gates, spread over the whole partition, with 120 ps of slew
+at the macros. Each macro then gets a buffer of its own beside its pins, fed
+from the net that feeds the leaf buffer of the nearest ungated flip-flop.
+
+Setup and hold are repaired after the tree and again after global routing,
+at SS and FF, with the scan enable freed so that shift paths get their hold
+buffers too. The hold margin is 15 ps, because hold inside a block reads a
+few ps worse in flat timing than in the block's own run. Signals route on M2
+to M5 and the tree on M4 and M5. M1 carries only the cells' pins and rails.
+
+The partition's views are written from the final database, each corner in a
+session of its own with an SDC that has no driving cell
+(``flow/scripts/strip_views.tcl``, ``constraints/lde_strip/views.sdc``), so
+that every view keeps its own clock-to-output. The top balances its clock to
+the insertion delay that these views give.
+
+=================================  ==========================  ================
+figure (sign-off, routed)          value                       run
+=================================  ==========================  ================
+mean clock arrival SS / TT / FF    208.2 / 154.9 / 125.2 ps    strip_route_3
+clock tree path in the SS view     164.0 to 219.1 ps           strip_route_3
+clock skew                         37 ps                       strip_route_3
+worst clock-pin slew               66 ps SS, 52 ps FF          strip_route_3
+setup WNS at SS                    +49.6 ps                    strip_route_3
+hold WNS at FF                     +10.8 ps                    strip_route_3
+placed cells                       29,055                      strip_route_3
+utilization                        61.5 %                      strip_route_3
+=================================  ==========================  ================

@@ -155,6 +155,34 @@ module lde_strip #(
   logic [6:0]       search_address;
   logic             search_buffer;
   logic [1:0][63:0] search_word;
+  logic             update_enable;
+  logic [2:0]       update_column;
+  logic             update_buffer;
+  logic [1:0]       update_generation;
+  logic             write_enable;
+  logic [2:0]       write_column;
+  logic             write_buffer;
+  logic [1:0]       write_generation;
+  logic             search_buffer_read;
+
+  strip_count_control u_count_control (
+    .clk                (clk),
+    .reset              (reset),
+    .count_enable       (count_enable),
+    .count_column       (count_column),
+    .count_buffer       (count_buffer),
+    .count_generation   (count_generation),
+    .search_buffer      (search_buffer),
+    .update_enable      (update_enable),
+    .update_column      (update_column),
+    .update_buffer      (update_buffer),
+    .update_generation  (update_generation),
+    .write_enable       (write_enable),
+    .write_column       (write_column),
+    .write_buffer       (write_buffer),
+    .write_generation   (write_generation),
+    .search_buffer_read (search_buffer_read)
+  );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [5:0] bin;
@@ -167,19 +195,28 @@ module lde_strip #(
     );
 
     strip_count u_count (
-      .clk              (clk),
-      .reset            (reset),
-      .count_enable     (count_enable),
-      .count_bin        (bin),
-      .count_column     (count_column),
-      .count_clear      (count_clear),
-      .count_swap       (count_swap),
-      .count_buffer     (count_buffer),
-      .count_generation (count_generation),
-      .search_read      (search_read),
-      .search_address   (search_address),
-      .search_buffer    (search_buffer),
-      .search_word      (search_word[lane])
+      .clk                (clk),
+      .reset              (reset),
+      .count_enable       (count_enable),
+      .count_bin          (bin),
+      .count_column       (count_column),
+      .count_clear        (count_clear),
+      .count_swap         (count_swap),
+      .count_buffer       (count_buffer),
+      .count_generation   (count_generation),
+      .update_enable      (update_enable),
+      .update_column      (update_column),
+      .update_buffer      (update_buffer),
+      .update_generation  (update_generation),
+      .write_enable       (write_enable),
+      .write_column       (write_column),
+      .write_buffer       (write_buffer),
+      .write_generation   (write_generation),
+      .search_read        (search_read),
+      .search_address     (search_address),
+      .search_buffer      (search_buffer),
+      .search_buffer_read (search_buffer_read),
+      .search_word        (search_word[lane])
     );
   end
 

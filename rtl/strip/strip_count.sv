@@ -8,9 +8,18 @@ module strip_count (
   input  logic        count_swap,
   input  logic        count_buffer,
   input  logic [1:0]  count_generation,
+  input  logic        update_enable,
+  input  logic [2:0]  update_column,
+  input  logic        update_buffer,
+  input  logic [1:0]  update_generation,
+  input  logic        write_enable,
+  input  logic [2:0]  write_column,
+  input  logic        write_buffer,
+  input  logic [1:0]  write_generation,
   input  logic        search_read,
   input  logic [6:0]  search_address,
   input  logic        search_buffer,
+  input  logic        search_buffer_read,
   output logic [63:0] search_word
 );
 
@@ -47,19 +56,15 @@ module strip_count (
     end
   end
 
-  // read-modify-write
-  logic        update_enable;
+  // read-modify-write, with the stage controls shared by both lanes
+  logic [3:0]  update_word;
   logic [6:0]  update_address;
   logic [1:0]  update_field;
-  logic        update_buffer;
-  logic [1:0]  update_generation;
   logic        update_sampled;
   logic        update_from_write;
   logic        update_from_held;
-  logic        write_enable;
+  logic [3:0]  write_word;
   logic [6:0]  write_address;
-  logic        write_buffer;
-  logic [1:0]  write_generation;
   logic [63:0] write_data;
   logic [63:0] held_data;
   logic        near_match;
@@ -68,21 +73,16 @@ module strip_count (
   // the SRAM misses the two writes still in flight when a read is issued,
   // so their data is taken instead. A SOF pixel starts an empty buffer and
   // never takes older data.
+  assign update_address = {update_column, update_word};
+  assign write_address = {write_column, write_word};
   assign near_match = update_enable & update_address == count_address & update_buffer == count_buffer
                     & update_generation == count_generation & ~count_clear;
   assign far_match = write_enable & write_address == count_address & write_buffer == count_buffer
                    & write_generation == count_generation & ~count_clear;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      update_enable <= 1'b0;
-    end else begin
-      update_enable <= count_enable;
-    end
-    update_address <= count_address;
+    update_word <= count_bin[5:2];
     update_field <= count_bin[1:0];
-    update_buffer <= count_buffer;
-    update_generation <= count_generation;
     update_sampled <= count_sampled;
     update_from_write <= near_match;
     update_from_held <= far_match;
@@ -108,14 +108,7 @@ module strip_count (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_enable <= 1'b0;
-    end else begin
-      write_enable <= update_enable;
-    end
-    write_address <= update_address;
-    write_buffer <= update_buffer;
-    write_generation <= update_generation;
+    write_word <= update_word;
     write_data <= new_word;
     held_data <= write_data;
   end
@@ -143,11 +136,9 @@ module strip_count (
 
   // search read
   logic search_sampled;
-  logic search_buffer_read;
 
   always_ff @(posedge clk) begin
     search_sampled <= search_read & word_valid[{search_buffer, search_address}];
-    search_buffer_read <= search_buffer;
     search_word <= search_sampled ? read_data[search_buffer_read] : '0;
   end
 

@@ -73,9 +73,6 @@ module strip_search_terms #(
     end
   end
 
-  logic                            product_valid;
-  logic                            product_zone_first;
-  logic                            product_zone_last;
   logic [BINS_PER_CYCLE-1:0][20:0] product_low;
   logic [BINS_PER_CYCLE-1:0][20:0] product_high;
   logic [BINS_PER_CYCLE-1:0][15:0] product_count_prefix;
@@ -83,14 +80,10 @@ module strip_search_terms #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      product_valid <= 1'b0;
       dark_valid <= 1'b0;
     end else begin
-      product_valid <= group_valid;
       dark_valid <= group_valid;
     end
-    product_zone_first <= group_zone_first;
-    product_zone_last <= group_zone_last;
     product_count_prefix <= count_prefix;
     product_count_sum <= count_sum;
     dark_zone_first <= group_zone_first;
@@ -120,10 +113,10 @@ module strip_search_terms #(
     if (reset) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid;
+      term_valid <= dark_valid;
     end
-    term_zone_first <= product_zone_first;
-    term_zone_last <= product_zone_last;
+    term_zone_first <= dark_zone_first;
+    term_zone_last <= dark_zone_last;
     for (int o = 0; o < BINS_PER_CYCLE; o++) begin
       term_luma[o] <= {5'd0, product_low[o]} + {product_high[o], 5'd0};
       term_count_limit[o] <= {1'b0, row_count_budget} - {1'b0, product_count_prefix[o]};
