@@ -269,6 +269,7 @@ package lde_ref_pkg;
   // cycle in which it is on the bus.
   class strip_model;
     int unsigned search_delay;
+    bit search_delay_measured;
     longint cycle;
 
     strip_settings_t programmed;
@@ -296,6 +297,7 @@ package lde_ref_pkg;
 
     function new(int unsigned delay = 4);
       search_delay = delay;
+      search_delay_measured = 0;
       cycle = 0;
       search_id = 0;
       ambiguous = 0;
@@ -457,15 +459,18 @@ package lde_ref_pkg;
       return done;
     endfunction
 
+    // once the bench has measured the search delay, swaps at any cycle of a search are predicted
     function void swap();
       if (search_valid) begin
         int unsigned done;
 
         done = zones_read(search_row_end, search_delay);
-        if (zones_read(search_row_end, SEARCH_DELAY_MIN) != zones_read(search_row_end, SEARCH_DELAY_MAX)) begin
-          flag("swap near a zone boundary of the running search");
+        if (!search_delay_measured) begin
+          if (zones_read(search_row_end, SEARCH_DELAY_MIN) != zones_read(search_row_end, SEARCH_DELAY_MAX)) begin
+            flag("swap near a zone boundary of the running search");
+          end
+          if (cycle - search_row_end <= SEARCH_DELAY_MAX) flag("swap before the search can have started");
         end
-        if (cycle - search_row_end <= SEARCH_DELAY_MAX) flag("swap before the search can have started");
         if (done < 8) begin
           count(OVERRUNS);
           for (int i = expected.size() - 1; i >= 0; i--) begin

@@ -172,12 +172,18 @@ module clackamas_lde_tb;
     int unsigned zones[4][3];
     int unsigned exact[4][3];
 
+    // The search compares the luminance of the whole bin groups above a level with the budget
+    // minus the level's part of its own group. Exact luminance boundaries are wanted at every
+    // position in a group, with an odd and an even sum of the groups above.
+    bit luma_seen[4][BINS_PER_CYCLE][2];
+
     function new(random_source source);
       rng = source;
       foreach (zones[s, k]) begin
         zones[s][k] = 0;
         exact[s][k] = 0;
       end
+      foreach (luma_seen[s, lane, parity]) luma_seen[s][lane][parity] = 0;
     endfunction
 
     // the histograms that the position and count stages build from one strip of a frame
@@ -246,12 +252,14 @@ module clackamas_lde_tb;
     endfunction
 
     // A budget of one limit that puts a zone exactly on its boundary, where that limit alone decides
-    // it, with the other budgets as in settings. With most set, the budget is the one that does so
-    // in the most zones, else that of a random zone and level. A budget of 0 would put every zone
-    // on its top bin, so it is left out. Returns -1 when no zone fits.
-    function longint boundary_budget(int kind, strip_settings_t settings, bit most);
+    // it, with the other budgets as in settings. A luminance boundary goes first to a position in a
+    // group not yet seen on the strip, odd sums first. Otherwise with most set the budget is the
+    // one that puts the most zones on the boundary, else that of a random zone and level. A budget
+    // of 0 would put every zone on its top bin, so it is left out. Returns -1 when no zone fits.
+    function longint boundary_budget(int kind, int s, strip_settings_t settings, bit most);
       int unsigned votes[longint];
       longint candidates[$];
+      longint unseen[2][$];
       longint best;
       int unsigned best_votes;
       int unsigned ties;
@@ -265,6 +273,7 @@ module clackamas_lde_tb;
         zone_limits_t limits;
         longint unsigned count;
         longint unsigned luma;
+        longint unsigned group_luma;
         longint unsigned dark;
         int unsigned clip_level;
 
@@ -273,12 +282,17 @@ module clackamas_lde_tb;
         clip_level = (limits.count_level > limits.luma_level) ? limits.count_level : limits.luma_level;
         count = 0;
         luma = 0;
+        group_luma = 0;
         for (int level = 62; level >= 1; level--) begin
           longint unsigned weight;
 
           count += zone_hist[zone][level + 1];
           luma += longint'(zone_hist[zone][level + 1]) * longint'(settings.threshold[level + 1]);
+          if (level % BINS_PER_CYCLE == BINS_PER_CYCLE - 1) group_luma = luma;
           weight = longint'(zone_hist[zone][level]) * longint'(settings.threshold[level]);
+          if (kind == LIMIT_LUMA && luma != 0 && weight != 0 && level > limits.count_level &&
+              level < limits.leak_cap && group_luma != 0 && !luma_seen[s][level % BINS_PER_CYCLE][group_luma % 2])
+            unseen[group_luma % 2].push_back(luma);
           if (kind == LIMIT_COUNT && count != 0 && zone_hist[zone][level] != 0 && level > limits.luma_level &&
               level < limits.leak_cap)
             candidates.push_back(count);
@@ -288,6 +302,8 @@ module clackamas_lde_tb;
           if (kind == LIMIT_LEAK && dark != 0 && level != 0 && level < clip_level) candidates.push_back(level * dark);
         end
       end
+      if (unseen[1].size() != 0) return unseen[1][rng.below(unseen[1].size())];
+      if (unseen[0].size() != 0) return unseen[0][rng.below(unseen[0].size())];
       if (candidates.size() == 0) return -1;
       if (!most) return candidates[rng.below(candidates.size())];
 
@@ -310,8 +326,10 @@ module clackamas_lde_tb;
     endfunction
 
     // Budgets for the strip whose histograms are loaded: one limit on a boundary, the others
-    // sampled or at their maximum. With keep_count_leak the count and leakage budgets stay.
-    function void choose_budgets(int kind, bit keep_count_leak, inout strip_settings_t settings);
+    // sampled or at their maximum. A luminance boundary of a random zone and level comes with no
+    // count limit, so that it can fall at any level. With keep_count_leak the count and leakage
+    // budgets stay as they are.
+    function void choose_budgets(int kind, int s, bit most, bit keep_count_leak, inout strip_settings_t settings);
       longint boundary;
 
       case (kind)
@@ -321,7 +339,8 @@ module clackamas_lde_tb;
         end
         LIMIT_LUMA: begin
           if (!keep_count_leak) begin
-            settings.clip_count_budget = rng.chance(50) ? MAX_COUNT_BUDGET : sampled_budget(LIMIT_COUNT, settings);
+            settings.clip_count_budget = (!most || rng.chance(50)) ? MAX_COUNT_BUDGET
+                                                                   : sampled_budget(LIMIT_COUNT, settings);
             settings.leak_budget = rng.chance(50) ? MAX_LEAK_BUDGET : sampled_budget(LIMIT_LEAK, settings);
           end
         end
@@ -337,7 +356,7 @@ module clackamas_lde_tb;
       endcase
       if (kind == LIMIT_NONE) return;
 
-      boundary = boundary_budget(kind, settings, rng.chance(50));
+      boundary = boundary_budget(kind, s, settings, most);
       if (boundary < 0) boundary = longint'(sampled_budget(kind, settings));
       case (kind)
         LIMIT_COUNT: settings.clip_count_budget = boundary;
@@ -369,8 +388,14 @@ module clackamas_lde_tb;
         if (limits.luma_level > limits.count_level && limits.luma_level < limits.leak_cap) begin
           zones[s][LIMIT_LUMA]++;
           if (settings.clip_luma_budget != 0 &&
-              clipped_luma(zone_hist[zone], settings.threshold, limits.luma_level) == settings.clip_luma_budget)
+              clipped_luma(zone_hist[zone], settings.threshold, limits.luma_level) == settings.clip_luma_budget) begin
+            longint unsigned group_luma;
+
             exact[s][LIMIT_LUMA]++;
+            group_luma = clipped_luma(zone_hist[zone], settings.threshold,
+                                      limits.luma_level | (BINS_PER_CYCLE - 1));
+            if (group_luma != 0) luma_seen[s][limits.luma_level % BINS_PER_CYCLE][group_luma % 2] = 1;
+          end
         end
         if (limits.leak_cap < limits.count_level || limits.leak_cap < limits.luma_level) begin
           zones[s][LIMIT_LEAK]++;
@@ -949,9 +974,12 @@ module clackamas_lde_tb;
   int line_change[4] = '{default: 0};
   int unsigned beats_after[4] = '{default: 0};
 
-  // every line of one zone row of a strip ends early, so the row is shorter than the search
-  int short_row[4] = '{default: -1};
-  int unsigned short_line_beats = 12;
+  // Zone rows cut short by early EOLs, so that they end before the search of the row before them.
+  // A value is the row's length in beats (0 for a full row), its last line taking what the
+  // lines of SHORT_LINE_BEATS before it leave.
+  localparam int unsigned SHORT_LINE_BEATS = 8;
+
+  int unsigned short_row_beats[4][18];
 
   // pixels below about 72, to go with thresholds near their own bin number
   bit dim_pixels = 0;
@@ -978,7 +1006,8 @@ module clackamas_lde_tb;
         int unsigned length;
 
         length = line_beats;
-        if (r < rows && r == short_row[s]) length = short_line_beats;
+        if (r < rows && short_row_beats[s][r] != 0)
+          length = (l + 1 < lines) ? SHORT_LINE_BEATS : short_row_beats[s][r] - SHORT_LINE_BEATS * (lines - 1);
         if (r * frame_height + l == changed_line[s]) length = line_beats + line_change[s];
         for (int b = 0; b < length; b++) begin
           int unsigned c;
@@ -1075,16 +1104,18 @@ module clackamas_lde_tb;
 
   function automatic int unsigned fresh_threshold(int unsigned i);
     case (threshold_style)
-      THRESHOLDS_ORDERED: return 16 * i - 8 + rng_test.below(16);
+      THRESHOLDS_ORDERED: return 16 * i + rng_test.below(16);
       THRESHOLDS_UNIT: return (i > 2) ? i - 2 + rng_test.below(5) : 1 + rng_test.below(3);
       default: return rng_test.below(1024);
     endcase
   endfunction
 
   // Thresholds, dark bin and budgets for one coming frame, written while the frame before it runs.
-  // In frames that reach a map each strip in turn has one limit set on the boundary of as many
-  // zones as possible.
-  task automatic program_frame(int unsigned frame, bit keep_count_leak = 0, bit mapped = 1);
+  // In frames that reach a map each strip in turn has the count limit, the luminance limit, the
+  // leakage limit and the luminance limit again set on a boundary. The first luminance turn puts
+  // as many zones as possible on it, the second a random zone at a random level.
+  task automatic program_frame(int unsigned frame, bit keep_count_leak = 0, bit mapped = 1,
+                               bit top_registers = 1);
     int unsigned dark_range;
 
     dark_range = (threshold_style == THRESHOLDS_UNIT) ? 40 : 16;
@@ -1100,9 +1131,10 @@ module clackamas_lde_tb;
       logic [11:0] strip_base;
       strip_settings_t settings;
       int kind;
+      bit most;
 
       strip_base = 12'h200 + 12'(s * 'h100);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         int unsigned i;
 
         i = 1 + rng_test.below(63);
@@ -1112,15 +1144,38 @@ module clackamas_lde_tb;
 
       settings = strips[s].programmed;
       planner.histograms(frame_log[frame], s, settings);
-      if (keep_count_leak) kind = LIMIT_LUMA;
-      else if (mapped) kind = int'((focus_turn + s) % 4);
-      else kind = LIMIT_NONE;
-      planner.choose_budgets(kind, keep_count_leak, settings);
+      kind = LIMIT_NONE;
+      most = threshold_style == THRESHOLDS_UNIT || rng_test.chance(50);
+      if (keep_count_leak) begin
+        kind = LIMIT_LUMA;
+      end else if (mapped) begin
+        case ((focus_turn + s) % 4)
+          0: kind = LIMIT_COUNT;
+          1: begin
+            kind = LIMIT_LUMA;
+            most = 1;
+          end
+          2: kind = LIMIT_LEAK;
+          default: begin
+            kind = LIMIT_LUMA;
+            most = threshold_style == THRESHOLDS_UNIT;
+          end
+        endcase
+      end
+      planner.choose_budgets(kind, s, most, keep_count_leak, settings);
       if (!keep_count_leak) write_reg(strip_base + ADDR_CLIP_COUNT_BUDGET, settings.clip_count_budget);
       write_reg(strip_base + ADDR_CLIP_LUMA_BUDGET, settings.clip_luma_budget);
       if (!keep_count_leak) write_reg(strip_base + ADDR_LEAK_BUDGET, settings.leak_budget);
     end
     if (mapped && !keep_count_leak) focus_turn++;
+
+    // A spatial step of 63 and high gains let every raw level through to the map. The top registers
+    // act from the map of the running frame, because the map before it is processed by now.
+    if (top_registers && !keep_count_leak) begin
+      write_reg(TOP_SPATIAL_STEP, rng_test.chance(50) ? 63 : rng_test.below(64));
+      write_reg(TOP_RISE_GAIN, 128 + rng_test.below(128));
+      write_reg(TOP_FALL_GAIN, 128 + rng_test.below(128));
+    end
   endtask
 
   // which limit decides each zone of a logged frame, with the settings that its SOF will copy
@@ -1134,9 +1189,17 @@ module clackamas_lde_tb;
   // every limit must put some zones of every strip on its boundary, or the budgets tested little
   task automatic check_limit_statistics();
     for (int s = 0; s < 4; s++) begin
+      int unsigned positions;
+
+      positions = 0;
+      for (int lane = 0; lane < BINS_PER_CYCLE; lane++) begin
+        for (int parity = 0; parity < 2; parity++) positions += planner.luma_seen[s][lane][parity];
+      end
       $display("strip %0d zones decided by count %0d (%0d on the budget), luminance %0d (%0d), leakage %0d (%0d)",
                s, planner.zones[s][LIMIT_COUNT], planner.exact[s][LIMIT_COUNT], planner.zones[s][LIMIT_LUMA],
                planner.exact[s][LIMIT_LUMA], planner.zones[s][LIMIT_LEAK], planner.exact[s][LIMIT_LEAK]);
+      $display("strip %0d luminance boundaries at %0d of %0d group positions and parities", s, positions,
+               2 * BINS_PER_CYCLE);
       for (int kind = 0; kind < 3; kind++) begin
         if (planner.exact[s][kind] == 0)
           fail($sformatf("stimulus: no zone of strip %0d sits on the boundary of limit %0d", s, kind));
@@ -1309,7 +1372,7 @@ module clackamas_lde_tb;
       cfg_access(1, 12'(a), value, rdata, acked);
       if (acked) apply_write(12'(a), value);
     end
-    program_frame(5);
+    program_frame(5, 0, 1, 0);
     note_frame_limits(5);
 
     drain(20000);
@@ -1329,8 +1392,10 @@ module clackamas_lde_tb;
   // Zone rows shortened by early EOLs overrun the search of the row before them, on every strip.
   // A frame with one incomplete zone row gives no map, and the next complete frame does.
   task automatic test_overrun();
-    int unsigned maps_expected[8];
-    int unsigned partial_expected[8];
+    int unsigned maps_expected[9];
+    int unsigned partial_expected[9];
+    int unsigned line_errors[4];
+    int unsigned overruns[4];
 
     program_settings(4, 5, 1);
     threshold_style = THRESHOLDS_UNIT;
@@ -1340,27 +1405,47 @@ module clackamas_lde_tb;
     ready_mode = READY_RANDOM;
     ready_low_percent = 20;
 
-    // frame 1 loses row 5 of strip 2, frame 3 row 17 of strip 1, frame 5 row 9 of strip 0 and row 13 of strip 3
-    for (int f = 0; f < 8; f++) begin
-      short_row = '{default: -1};
-      case (f)
-        1: short_row[2] = 6;
-        4: short_row[1] = 0;
-        5: short_row = '{10, -1, -1, 14};
-        default: ;
-      endcase
+    // Frame 1 loses row 5 of strip 2 and frame 3 row 17 of strip 1. In frame 5 rows 1 to 16 of
+    // every strip end 40 to 55 cycles after the row before, so that some swap meets each cycle of
+    // a zone's search. Its decisions depend on the search delay, and the frame gives no map.
+    foreach (short_row_beats[s, r]) short_row_beats[s][r] = 0;
+    for (int f = 0; f < 10; f++) begin
+      if (f == 1) short_row_beats[2][6] = 60;
+      if (f == 4) short_row_beats[1][0] = 60;
+      if (f == 5) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int r = 1; r <= 16; r++) short_row_beats[s][r] = 40 + (r - 1 + 4 * s) % 16;
+        end
+      end
       push_frames(1);
+      foreach (short_row_beats[s, r]) short_row_beats[s][r] = 0;
+
+      // the short frame is padded to full length, to leave time for the next frame's settings
+      if (f == 5) begin
+        for (int s = 0; s < 4; s++) begin
+          repeat (frame_cycles() - frame_buffer[s].size()) beat_queue[s].push_back({1'b0, 62'(rng_pixels.next())});
+        end
+      end
     end
-    short_row = '{default: -1};
+    line_errors = '{80, 85, 85, 80};
+    overruns = '{16, 17, 17, 16};
 
     // maps done and partial strip frames while each frame runs, after the next frame's settings
-    maps_expected = '{0, 1, 1, 2, 2, 3, 3, 4};
-    partial_expected = '{0, 0, 1, 1, 2, 2, 4, 4};
+    maps_expected = '{0, 1, 1, 2, 2, 3, 3, 4, 5};
+    partial_expected = '{0, 0, 1, 1, 2, 2, 6, 6, 6};
     note_frame_limits(0);
-    for (int f = 1; f < 8; f++) begin
+    for (int f = 1; f < 10; f++) begin
+      bit mapped;
+
       wait_sof(f, 400);
-      program_frame(f, 0, f != 1 && f != 3 && f != 5);
-      if (f != 1 && f != 3 && f != 5) note_frame_limits(f);
+      mapped = f != 1 && f != 3 && f != 5;
+      program_frame(f, 0, mapped);
+      if (mapped) note_frame_limits(f);
+      if (f == 5) model_ambiguity_allowed = '{default: 1};
+      if (f == 7) begin
+        for (int s = 0; s < 4; s++) strips[s].ambiguous = 0;
+        model_ambiguity_allowed = '{default: 0};
+      end
       if (collector.maps_done != maps_expected[f - 1] || collector.partial_frames != partial_expected[f - 1])
         fail($sformatf("stimulus: frame %0d has %0d maps done and %0d partial frames in the model", f - 1,
                        collector.maps_done, collector.partial_frames));
@@ -1370,9 +1455,20 @@ module clackamas_lde_tb;
     end
 
     drain(20000);
-    check_strip_counters(5, 0, 0, 1);
-    check_top_counters(5, 0, 4);
-    if (maps_streamed != 5) fail($sformatf("%0d maps streamed, expected 5", maps_streamed));
+    for (int s = 0; s < 4; s++) begin
+      logic [11:0] strip_base;
+
+      strip_base = 12'h200 + 12'(s * 'h100);
+      if (strips[s].counter[LINE_ERRORS] != line_errors[s] || strips[s].counter[OVERRUNS] != overruns[s])
+        fail($sformatf("stimulus: model counts %0d line errors and %0d overruns on strip %0d",
+                       strips[s].counter[LINE_ERRORS], strips[s].counter[OVERRUNS], s));
+      read_expect(strip_base + ADDR_LINE_ERRORS, line_errors[s]);
+      read_expect(strip_base + ADDR_SOF_ERRORS, 0);
+      read_expect(strip_base + ADDR_EXTRA_BEATS, 0);
+      read_expect(strip_base + ADDR_OVERRUNS, overruns[s]);
+    end
+    check_top_counters(7, 0, 6);
+    if (maps_streamed != 7) fail($sformatf("%0d maps streamed, expected 7", maps_streamed));
     check_limit_statistics();
   endtask
 

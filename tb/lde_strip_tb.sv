@@ -85,6 +85,10 @@ module lde_strip_tb;
     bit previous_rst_n;
     bit counter_checks_off;
 
+    // decisions seen while the search delay is measured, as row * 8 + column
+    bit measuring;
+    int unsigned measured[$];
+
     // reads in flight, by cycle modulo 4
     bit read_issued[4];
     int unsigned read_expected[4];
@@ -216,7 +220,11 @@ module lde_strip_tb;
 
       // outputs are judged once the first reset has acted
       if (cycle >= 3) begin
-        check_decisions();
+        if (measuring) begin
+          if (pins.dec_valid === 1'b1) measured.push_back(8 * pins.dec_row + pins.dec_col);
+        end else begin
+          check_decisions();
+        end
         check_rdata();
       end
 
@@ -256,7 +264,7 @@ module lde_strip_tb;
         model.reset();
       end
       if (model.ambiguous) begin
-        fail($sformatf("stimulus leaves the outcome open: %s", model.ambiguity));
+        if (!measuring) fail($sformatf("stimulus leaves the outcome open: %s", model.ambiguity));
         model.ambiguous = 0;
       end
 
@@ -599,6 +607,114 @@ module lde_strip_tb;
       drain();
       read_counters();
       if (model.counter[OVERRUNS] != overruns_before) fail("model counts an overrun with gaps");
+
+      gap_percent = 0;
+      measure_search_delay();
+      sweep_overruns();
+      sweep_frame_overruns();
+    endtask
+
+    // The delay from a swap to the first search read is found as the shortest
+    // zone row after which zone 0 of the row before is still decided. The
+    // model then predicts a swap in any cycle of a search.
+    task measure_search_delay();
+      int unsigned delay;
+
+      drain();
+      push_geometry(1, 1);
+      flush_ops();
+      measuring = 1;
+      delay = 0;
+      for (int unsigned length = 16 + SEARCH_DELAY_MIN; length <= 16 + SEARCH_DELAY_MAX && delay == 0; length++) begin
+        measured.delete();
+        start_frame();
+        send_lines(1);
+        idle(length - 8);
+        send_lines(1);
+        idle(200);
+        foreach (measured[i]) begin
+          if (measured[i] == 0) delay = length - 16;
+        end
+      end
+      if (delay == 0) fail("zone 0 is never decided with a swap up to 8 cycles after its reads");
+      $display("search delay %0d cycles after a swap", delay);
+
+      // realign the model after the stream of cut frames
+      model.expected.delete();
+      measuring = 0;
+      reset_pulse();
+      idle(5);
+      model.search_delay = (delay == 0) ? SEARCH_DELAY_MAX : delay;
+      model.search_delay_measured = 1;
+    endtask
+
+    // a zone row of one line that ends the given number of cycles after the
+    // one before, shorter than a line through an early EOL
+    task send_spaced_row(int unsigned length);
+      if (length < 8) begin
+        send_line(length, length - 1);
+      end else begin
+        idle(length - 8);
+        send_lines(1);
+      end
+    endtask
+
+    // swaps in every cycle of a running search, from before its first read to
+    // after its last
+    task sweep_overruns();
+      int unsigned length;
+      int unsigned overruns_before;
+
+      push_geometry(1, 1);
+      push_random_settings(1, 1);
+      flush_ops();
+      overruns_before = model.counter[OVERRUNS];
+      length = 1;
+      for (int frame = 0; frame < 9; frame++) begin
+        start_frame();
+        send_lines(1);
+        for (int row = 1; row < ZONE_ROWS; row++) begin
+          send_spaced_row(length);
+          length++;
+        end
+      end
+      drain();
+      read_counters();
+
+      // rows shorter than the search delay plus 128 cycles, and the eight frame starts
+      if (model.counter[OVERRUNS] - overruns_before != model.search_delay + ZONE_CYCLES * 8 - 1 + 8) begin
+        fail("model misses overruns of the sweep");
+      end
+    endtask
+
+    // Back-to-back frames, the first swap of each landing in another cycle of
+    // the search of zone row 17 of the frame before. Budgets change at every
+    // frame, so a zone of row 17 decided with the next frame's budgets shows.
+    task sweep_frame_overruns();
+      int unsigned count_budgets[4] = '{'hFFFF, 'hFFFF, 0, 'hFFFF};
+      int unsigned luma_budgets[4] = '{0, 'h3FFFFFF, 'h3FFFFFF, 'h3FFFFFF};
+      int unsigned thresholds[64];
+      int frame;
+
+      random_thresholds(thresholds, 1);
+      push_thresholds(thresholds);
+      push_write(ADDR_LEAK_BUDGET, 'h3FFFFF);
+      push_write(ADDR_CLIP_COUNT_BUDGET, count_budgets[0]);
+      push_write(ADDR_CLIP_LUMA_BUDGET, luma_budgets[0]);
+      flush_ops();
+      frame = 0;
+      for (int unsigned length = 16 + model.search_delay - 2; length <= ZONE_CYCLES * 8 + 2 * SEARCH_DELAY_MAX; length++) begin
+        start_frame();
+        send_lines(1);
+        frame++;
+        push_write(ADDR_CLIP_COUNT_BUDGET, count_budgets[frame % 4]);
+        push_write(ADDR_CLIP_LUMA_BUDGET, luma_budgets[frame % 4]);
+        send_rows(ZONE_ROWS - 1);
+        idle(length - 8);
+      end
+      send_frame();
+      drain();
+      read_counters();
     endtask
 
     task test_midframe();
