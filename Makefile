@@ -8,27 +8,60 @@ export FLOW_HOME ?= /opt/orfs/flow
 # runs repeat exactly
 NUM_CORES ?= 8
 
+# A stage depends on content stamps of its scripts and inputs, whose dates
+# change only with the files' content, so that a new checkout over an old
+# build reruns only the stages whose inputs changed.
+STAMP_DIR := $(CURDIR)/build/stamps
+content = $(patsubst $(CURDIR)/%,$(STAMP_DIR)/%.md5,$(abspath $(1)))
+
+$(STAMP_DIR)/%.md5: $(CURDIR)/% stamp-force
+	@bash $(CURDIR)/flow/stamp.sh $@ $<
+
+.PHONY: stamp-force
+
 include $(sort $(wildcard $(CURDIR)/flow/*.mk))
 
 .PHONY: help
 help:
-	@echo "partition lde_strip:   strip-synth strip-count strip-floorplan strip-pdn strip-scan strip-place strip-report strip-ir strip-early strip-clean"
-	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-clean"
+	@echo "partition lde_strip:   strip-synth strip-count strip-floorplan strip-pdn strip-scan strip-place strip-report"
+	@echo "                       strip-ir strip-early strip-cts strip-grt strip-route strip-final strip-gds strip-views"
+	@echo "                       strip-image strip-clean"
+	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-check-cases top-cts top-grt top-route"
+	@echo "                       top-final top-gds top-views top-image top-clean"
+	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff"
+	@echo "checks on a landing:   ci"
 
-# checks on every landing: sign-off's function groups at both levels, the
-# partition through placement with the flow's own checks, sign-off's early
-# checks on the placed partition and the synthesized top, and the floorplan
-# rules on the placed partition
+# checks on every landing: sign-off's function groups with coverage at both
+# levels and the latency test, side by side, then the partition through
+# placement with the flow's own checks, sign-off's early checks on the placed
+# partition and the synthesized top, and the floorplan rules on the placed
+# partition
 CI_OUT := build/ci
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow
-	@echo "8 passed, 0 failed"
+.PHONY: ci ci-function ci-function-strip ci-function-top ci-latency ci-reset ci-flow
+ci:
+	$(MAKE) -j4 --output-sync=target ci-function-strip ci-function-top ci-latency ci-reset
+	$(MAKE) ci-flow
+	@echo "ci passed: function, coverage and mutants at both levels, latency, reset, partition flow, early checks"
 
-ci-function:
-	signoff run signoff/lde_strip.toml --only lock,design,bench,mutants --out $(CI_OUT)/lde_strip_function
-	signoff run signoff/clackamas_lde.toml --only lock,design,bench,mutants --out $(CI_OUT)/clackamas_lde_function
+ci-function: ci-function-strip ci-function-top ci-latency
+
+ci-function-strip:
+	signoff run signoff/lde_strip.toml --only $(CI_FUNCTION) --out $(CI_OUT)/lde_strip_function
+
+ci-function-top:
+	signoff run signoff/clackamas_lde.toml --only $(CI_FUNCTION) --out $(CI_OUT)/clackamas_lde_function
+
+ci-latency:
 	bash tests/latency/run.sh $(CI_OUT)/latency
+
+# four-state reset simulation, and its bad case with a clock gate that stays
+# closed in reset, which must fail
+ci-reset:
+	bash tests/reset/run.sh $(CI_OUT)/reset
+	! bash tests/reset/run.sh $(CI_OUT)/reset_bad tests/cases/reset/clock_gate.sv > $(CI_OUT)/reset_bad.log
+	grep -q 'RESET FAIL' $(CI_OUT)/reset_bad.log
 
 # a constraint that matches nothing is only a warning in the timer, so the
 # report stage's log is searched for it

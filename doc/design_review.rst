@@ -49,7 +49,9 @@ reading, and R11 onwards from the project's own work.
        never saw an edge during reset, and kept a random value.
      - medium
      - The clock-gate wrapper opens while its domain is in reset.
-     - four-state reset simulation; gate-level runs from random starts
+     - four-state reset simulation ``tests/reset/run.sh`` (in ``make ci``,
+       with a bad clock gate that must fail); gate-level runs from random
+       starts in sign-off's ``gatesim``
    * - R5
      - Thresholds halved in the middle of a zone row weighted the row's
        earlier pixels with the new thresholds, and a zone-height change in
@@ -65,7 +67,8 @@ reading, and R11 onwards from the project's own work.
      - medium
      - One M8 pitch and offset over all four partitions. The partition's IR
        run is fed only at the M8 landing points.
-     - partition IR run with sources at the landing points
+     - partition IR run with sources at the landing points (sign-off
+       ``ir``, 0.51 % in run strip_route_3, an estimate)
    * - R7
      - The top's IR limits load only the four ``fakeram_256x64`` and its own
        cells, not the 80 mW of partition SRAMs and 96,000 partition cells
@@ -108,3 +111,11 @@ reading, and R11 onwards from the project's own work.
      - The raw-map SRAM holds two halves. A strip writes a new frame into
        the half that the processing does not read.
      - top bench run ``test=partial_frame``
+   * - R12
+     - At power-up with unknown flip-flops, a core reset alone left the core
+       unknown, because the core samples the port's request through a
+       synchronizer that has no reset and the port domain was still unknown.
+     - low
+     - The specification requires both resets at power-up, ``cfg_rst_n`` no
+       later than the end of ``rst_n``.
+     - four-state reset simulation, scenario ``alone``

@@ -175,13 +175,47 @@ the partition origin, the 3,400 or so flip-flops of the top and the four
 SRAMs. ``cfg_clk`` reaches only the register port in the left column (84
 flip-flops). Each reset enters beside its clock and is synchronized there.
 
-The clock tree is built after placement. The partition flip-flops sit behind
-their own tree, so the top's tree must deliver ``clk`` to the top registers
-that face a partition (pixel stations, register stations, decision stations)
-at the mean arrival of the partition's registers, which only flat timing
-shows. The SRAM clock pins are to be taken off the macro tree and hung on the
-register tree, because the tree builder otherwise clocks SRAMs and partitions
-from one macro tree far from the top's flip-flops.
+The clock tree is built after placement, at the slow corner, in three steps
+(``flow/scripts/top_cts.tcl``).
+
+1. The tree builder builds the tree of the top's flip-flops and its 38 clock
+   gates. The clock pins of the SRAMs and of the partitions are taken off the
+   clock net first. Left on it, the builder put the partitions on one macro
+   tree with the clock gates and balanced the partitions' insertion delay
+   against every register, which gave 520 ps of latency and 170 ps of skew.
+2. Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+   that feeds the leaf buffer of the nearest ungated register, so that it is
+   clocked with the registers around it.
+3. The builder balances the clock gates coarsely over this width. The mean
+   arrivals of the register groups (one group for each clock gate, leaf
+   buffer and SRAM buffer) spread over 95 ps. Each early group is delayed by
+   buffers in front of its gate or leaf buffer towards the latest group, in
+   two rounds with the delays measured in between. The spread falls to about
+   30 ps.
+
+Each partition's clock pin then gets a buffer of its own in the channel
+beside it. It is fed from the tree net whose arrival, plus the estimated
+delay of that buffer and of the wire, comes nearest the mean arrival at the
+top's registers less the partition's mean insertion delay. The insertion
+delay is read from the partition's slow timing view, midway between its
+shortest and longest clock path (164 and 219 ps, so 191.5 ps). The partition's
+flip-flops are then clocked with the top's registers, which the port budgets
+of both levels assume, and flat timing across both levels checks it.
+
+==================================  ================  ================
+figure (SS, placed database)        value             run
+==================================  ================  ================
+top registers' mean arrival         484 ps            top CTS, run 1
+partition clock pins                278 to 313 ps     top CTS, run 1
+register group means                484 to 512 ps     top CTS, run 1
+hold buffers after the tree         5,676             top CTS, run 1
+==================================  ================  ================
+
+The latency is long because the clock gates' tree spans the die, and the
+derate on it costs the I/O and scan paths most of the hold buffers: an input
+with a minimum delay of 0 sees the difference of the late and the early
+derate on about 480 ps of clock. The repair frees the scan enable, so the
+shift paths get their hold buffers too.
 
 Power grid
 ----------
@@ -280,6 +314,8 @@ routing_layers  ``MAX_ROUTING_LAYER`` allows more than M5 (partition) or M7 (top
 scan_chains     the count of chains from ``scan_in[k]`` to ``scan_out[k]`` is not 4
                 (partition), or not 5 through the top's flip-flops and 16 through the
                 partitions (top)
+slvt            more than 25 % of the level's standard cells (taps, fill and macros
+                aside) are SLVT
 ==============  ==========================================================================
 
 A setting that is missing or that cannot be read fails its rule, as does a

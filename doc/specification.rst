@@ -331,12 +331,16 @@ reset input rises:
   covers the two-flop synchronizer of each clock and lets an acknowledge that
   the register port has already seen be taken before a core reset can end, so
   the read-data register is never loaded again while it is being sampled.
+* At power-up both resets must be asserted, ``cfg_rst_n`` no later than
+  ``rst_n`` ends. The core samples the port's request through a synchronizer
+  without a reset, so a core reset alone leaves the core's view of an unknown
+  port domain unknown.
 
 The clock-gate wrapper enables its clock while its domain is in reset, so gated
 registers take their reset values. The strip's working copies and search copy
 have no reset of their own. They load from the programmed registers while the
-core is in reset, so they hold the reset values from the third cycle of reset. Clock gates are ``ICG`` cells with the test
-enable on ``scan_en``.
+core is in reset, so they hold the reset values from the third cycle of reset.
+Clock gates are ``ICG`` cells with the test enable on ``scan_en``.
 
 Test
 ----

@@ -18,7 +18,8 @@ Partition testbench
 
 ``lde_strip_tb`` checks ``dec_valid`` in every cycle and each decision at its
 cycle (row end plus a constant latency plus 16 cycles a zone column), and
-``reg_rdata`` in every cycle after the first read. All 12 runs take 10.6 s.
+``reg_rdata`` in every cycle after the first read. All 12 runs take about
+11 s.
 
 =======================  =====================================================================
 run                      what it checks
@@ -27,7 +28,10 @@ run                      what it checks
                          changed in mid-frame; prints ``FIGURE zone_cycles 16``
 ``min_zone``             zone size 17 gives no overrun, size 16 (four shapes) gives an overrun
                          and a correct prefix; a swap during each of the 8 zones of a search
-                         (R3)
+                         (R3); the search's start delay measured from the ports, then a
+                         swap in every cycle of a search (153 zone rows) and budgets
+                         changed at 127 frame starts that land in every cycle of the last
+                         zone row's search
 ``midframe``             all thresholds and ``ZONE_HEIGHT`` rewritten in zone row 5; budgets
                          and ``DARK_BIN`` written in mid-frame (R5, R10)
 ``errors``               beats before the first SOF, early, late and missing EOL, SOF in rows
@@ -52,17 +56,22 @@ it checks that ``map_valid`` is low when no complete map is due, that
 ``map_data`` and ``map_last`` hold while stalled, that ``cfg_ack`` rises only
 for an outstanding request, and that ``cfg_rdata`` changes only on a read
 acknowledge. ``cfg_clk`` runs at 5.0 ns with a phase that is not a multiple of
-the core period. All 11 runs take 6.3 s.
+the core period. All 12 runs take about 9 s.
 
 =========================================  ==================================================
 run                                        what it checks
 =========================================  ==================================================
 ``workload``                               four strips at full rate, six short frames,
                                            random ``map_ready`` stalls, settings in mid-frame,
-                                           gains during processing; prints
+                                           gains during processing, budgets set for each frame
+                                           so that the count, luminance and leakage limits each
+                                           decide zones, on exact boundaries; prints
                                            ``FIGURE map_cycles``
 ``gaps``                                   15 % idle beats, thresholds in any order
 ``map_drop``                               ``map_ready`` low across two completions (R2)
+``overrun``                                a zone row of one strip lost to an overrun or cut
+                                           short, so that its frame gives no map and the next
+                                           complete frame does
 ``partial_frame``                          a new SOF after 9 zone rows on every strip (R8,
                                            R11)
 ``read_reset`` (two phases)                a 20 ns core reset started at each core cycle of
@@ -85,14 +94,91 @@ to each strip's input register on all four strips over 5,760 beats each, and
 other value, and failed as expected on copies with a 4-cycle pixel path, a
 5-cycle map path and one extra station on strip 3.
 
+Scan shift simulation
+---------------------
+
+``tests/scan/run.sh`` shifts a pseudo-random pattern through every scan chain
+of a netlist, the partition's alone or the top's with the partition's netlist
+beneath it. The chains are traced first, from each ``scan_out`` back through
+buffers, inverters and scan flip-flops, and into each ``lde_strip`` instance.
+The trace gives each chain's clock, its length and whether it inverts, since
+``SDFH`` has only ``QN``. A chain fails when it does not start at its own
+``scan_in`` bit, mixes clocks or meets a net with two drivers, and the run
+fails when a scan flip-flop is on no chain. Icarus then simulates the netlist
+with ``scan_en`` high and both clocks at 200 MHz, from unknown flip-flops, with
+the kit's models of the combinational cells and the project's own models of
+``SDFH`` and ``ICG`` (``tests/scan/scan_cells.v``). Each ``scan_out`` must show
+the bits that entered its ``scan_in`` exactly one chain length later, over at
+least 256 bits. ``tests/cases/scan/run.sh`` runs it on two bad copies of the
+partition netlist (one scan input moved, one scan enable tied low) and on a
+missing netlist, and each of them fails.
+
+The partition's chains hold 1,145 flip-flops (1,146 for chain 3), the top's
+own 833 to 834 on ``clk`` and 84 on ``cfg_clk``. The run has no delays, so
+shift timing is left to sign-off's timing in mode ``shift``. Capture is not
+simulated, and every Vt flavour is simulated with the RVT model. The first
+run on the placed top found ``scan_out[16]`` shorted to a constant in the
+written netlist: the scan stitching left synthesis's constant net with the
+port's name. The stitching now renames that net.
+
+Reset simulation
+----------------
+
+``tests/reset/run.sh`` simulates the RTL of the block in Icarus, four-state,
+from unknown registers and SRAM contents. ``clk`` runs at 1.0 ns and
+``cfg_clk`` at 5.0 ns off the core's grid. Every reset is held low for 20 ns,
+the minimum, starting 0.15, 1.9, 3.7 or 4.95 ns after a ``cfg_clk`` edge. The
+12 runs take about 12 s, and the test is part of ``make ci``.
+
+==========  ===============================================================
+scenario    resets
+==========  ===============================================================
+together    both at once, from the unknown start
+alone       ``cfg_rst_n`` alone from the unknown start, then ``rst_n`` alone
+running     both, then ``rst_n`` alone and ``cfg_rst_n`` alone while running
+==========  ===============================================================
+
+The port domain is reset first in ``alone`` because the core takes the
+port's request through a synchronizer without a reset, which the
+specification's power-up rule covers. From the end of each reset,
+``cfg_ack``, ``map_valid``, ``map_last`` and each partition's ``dec_valid``
+and ``reg_rdata`` must be known at every edge of their clock. 40 ns after each
+reset and after 400 ns idle, every register whose synchronous reset comes from
+``rst_n`` or ``cfg_rst_n`` (6,198 bits in 552 signals, found by Yosys) and
+every clock-gate enable must be known. An unknown gated clock is held low, so
+a gated register takes its reset value only through an open gate. A clock
+gate that does not open in reset (design review R4,
+``tests/cases/reset/clock_gate.sv``) leaves 280 of these signals unknown, and
+``make ci`` checks that this case fails.
+
+Registers without a reset, traffic during reset and the first access after
+it are not covered here. The top testbench covers the last two.
+
 Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
-control logic. For the partition the default draw catches 30 of 30 and 15 of
-20 (bars 85 % and 70 %). Over eight draws the partition bench caught 97 % and
-89 %. Mutants in the top's draw that the top bench left are listed below
-with the tests added for them.
+control logic (bars 85 % and 70 %). For the partition the bench catches 30 of
+30 and 19 of 20. For the top it catches 30 of 30 and 19 of 20, with one
+mutant of each draw set aside by the command as equivalent.
+
+Two mutants survive and have no test:
+
+* Partition, survivor 94: bit 2 of the search's zone column stuck at 0 on the
+  path where a step other than the last is read. No output differed in the
+  bench (a swap in every cycle of a search, 127 frame starts), in 40 random
+  comparisons of the mutated and the unmutated partition (zone widths 1 to
+  20 beats, early end of line, gaps, SOF in mid-frame and resets at random
+  cycles, about 100,000 output events) or with a reset at every offset from 1
+  to 150 cycles after a swap. Sign-off's own proof found no difference in 8
+  cycles and then ran out of time, so equivalence is not proved.
+* Top, survivor 107: bit 3 of a strip's search step inverted in the value
+  loaded at a swap, in ``u_strip1``. The step is not used while the search
+  waits after a swap and is set to zero before the first read, so the value
+  loaded at the swap never reaches a read address or the busy flag.
+  Directed runs at the top's ports (frame starts 1 to 140 cycles into a
+  search, zone rows ending 1 to 156 cycles apart, cut-off searches, three
+  frames at the minimum zone size) showed no difference.
 
 Known weaknesses
 ----------------
@@ -100,11 +186,7 @@ Known weaknesses
 These survive the benches, or are not checked, and are listed here because
 no test yet shows them:
 
-* Mutants of when the search loads its per-row budget registers
-  (``group_valid && group_row_first`` inverted, ``group_row_first`` stuck at
-  1) survive the partition bench. They would only differ when the last zone of
-  one zone row is still in the search pipeline at a swap that changes the
-  budgets, which no test has reached.
+* The two surviving mutants above.
 * The histogram's word-valid reset value and a staging word's open flag are
   overwritten before they can be seen at the ports.
 * ``dec_row``, ``dec_col`` and ``dec_level`` while ``dec_valid`` is low, and

@@ -107,7 +107,7 @@ endef
 
 strip-synth: $(STRIP_BUILD)/1_synth.v
 
-$(STRIP_BUILD)/1_synth.v: $(STRIP_RTL) $(STRIP_CONFIG) $(STRIP_SDC)
+$(STRIP_BUILD)/1_synth.v: $(call content,$(STRIP_RTL)) $(call content,$(STRIP_CONFIG)) $(call content,$(STRIP_SDC))
 	mkdir -p $(STRIP_BUILD)/logs
 	rm -f $(STRIP_ORFS_RESULTS)/base/1_2_yosys.v
 	$(STRIP_ORFS) $(STRIP_ORFS_RESULTS)/base/1_2_yosys.v
@@ -127,58 +127,58 @@ strip-count:
 strip-floorplan: $(STRIP_BUILD)/2_1_floorplan.odb
 
 $(STRIP_BUILD)/2_1_floorplan.odb: $(STRIP_BUILD)/1_synth.v $(STRIP_BUILD)/settings/floorplan \
-                                  $(STRIP_SCRIPTS)/strip_floorplan.tcl $(STRIP_SCRIPTS)/strip_setup.tcl $(STRIP_SDC)
+                                  $(call content,$(STRIP_SCRIPTS)/strip_floorplan.tcl) $(call content,$(STRIP_SCRIPTS)/strip_setup.tcl) $(call content,$(STRIP_SDC))
 	$(call strip_stage,strip_floorplan.tcl,2_1_floorplan)
 
 strip-pdn: $(STRIP_BUILD)/2_2_pdn.odb
 
-$(STRIP_BUILD)/2_2_pdn.odb: $(STRIP_BUILD)/2_1_floorplan.odb $(STRIP_BUILD)/settings/pdn $(STRIP_SCRIPTS)/strip_pdn.tcl
+$(STRIP_BUILD)/2_2_pdn.odb: $(STRIP_BUILD)/2_1_floorplan.odb $(STRIP_BUILD)/settings/pdn $(call content,$(STRIP_SCRIPTS)/strip_pdn.tcl)
 	$(call strip_stage,strip_pdn.tcl,2_2_pdn)
 
 strip-scan: $(STRIP_BUILD)/2_3_scan_swap.odb
 
-$(STRIP_BUILD)/2_3_scan_swap.odb: $(STRIP_BUILD)/2_2_pdn.odb $(STRIP_SCRIPTS)/strip_scan_swap.tcl $(STRIP_SCRIPTS)/scan_swap.tcl
+$(STRIP_BUILD)/2_3_scan_swap.odb: $(STRIP_BUILD)/2_2_pdn.odb $(call content,$(STRIP_SCRIPTS)/strip_scan_swap.tcl) $(call content,$(STRIP_SCRIPTS)/scan_swap.tcl)
 	$(call strip_stage,strip_scan_swap.tcl,2_3_scan_swap)
 
 $(STRIP_BUILD)/3_1_global_place.odb: $(STRIP_BUILD)/2_3_scan_swap.odb $(STRIP_BUILD)/settings/place \
-                                     $(STRIP_SCRIPTS)/strip_global_place.tcl
+                                     $(call content,$(STRIP_SCRIPTS)/strip_global_place.tcl)
 	$(call strip_stage,strip_global_place.tcl,3_1_global_place)
 
 $(STRIP_BUILD)/3_2_scan_stitch.odb: $(STRIP_BUILD)/3_1_global_place.odb $(STRIP_BUILD)/settings/scan \
-                                    $(STRIP_SCRIPTS)/strip_scan_stitch.tcl $(STRIP_SCRIPTS)/scan_stitch.tcl
+                                    $(call content,$(STRIP_SCRIPTS)/strip_scan_stitch.tcl) $(call content,$(STRIP_SCRIPTS)/scan_stitch.tcl)
 	$(call strip_stage,strip_scan_stitch.tcl,3_2_scan_stitch)
 
 strip-place: $(STRIP_BUILD)/3_place.odb
 
-$(STRIP_BUILD)/3_place.odb: $(STRIP_BUILD)/3_2_scan_stitch.odb $(STRIP_BUILD)/settings/place $(STRIP_SCRIPTS)/strip_place.tcl
+$(STRIP_BUILD)/3_place.odb: $(STRIP_BUILD)/3_2_scan_stitch.odb $(STRIP_BUILD)/settings/place $(call content,$(STRIP_SCRIPTS)/strip_place.tcl)
 	$(call strip_stage,strip_place.tcl,3_3_place)
 
 # clock tree with the slow corner, then repair at both corners
 strip-cts: $(STRIP_BUILD)/4_cts.odb
 
 $(STRIP_BUILD)/4_1_cts.odb: $(STRIP_BUILD)/3_place.odb $(STRIP_BUILD)/settings/cts \
-                            $(STRIP_SCRIPTS)/strip_cts.tcl $(STRIP_SCRIPTS)/strip_corners.tcl
+                            $(call content,$(STRIP_SCRIPTS)/strip_cts.tcl) $(call content,$(STRIP_SCRIPTS)/strip_corners.tcl) $(call content,$(STRIP_SCRIPTS)/clock_macros.tcl)
 	$(call strip_stage,strip_cts.tcl,4_1_cts)
 
-$(STRIP_BUILD)/4_cts.odb: $(STRIP_BUILD)/4_1_cts.odb $(STRIP_BUILD)/settings/repair $(STRIP_SCRIPTS)/strip_repair.tcl
+$(STRIP_BUILD)/4_cts.odb: $(STRIP_BUILD)/4_1_cts.odb $(STRIP_BUILD)/settings/repair $(call content,$(STRIP_SCRIPTS)/strip_repair.tcl)
 	$(call strip_stage,strip_repair.tcl,4_2_repair)
 
 # global routing is judged before the detailed routing starts
 strip-grt: $(STRIP_BUILD)/5_1_grt.odb
 
 $(STRIP_BUILD)/5_1_grt.odb: $(STRIP_BUILD)/4_cts.odb $(STRIP_BUILD)/settings/route $(STRIP_BUILD)/settings/repair \
-                            $(STRIP_SCRIPTS)/strip_groute.tcl
+                            $(call content,$(STRIP_SCRIPTS)/strip_groute.tcl)
 	$(call strip_stage,strip_groute.tcl,5_1_grt)
 
 strip-route: $(STRIP_BUILD)/5_2_route.odb
 
-$(STRIP_BUILD)/5_2_route.odb: $(STRIP_BUILD)/5_1_grt.odb $(STRIP_SCRIPTS)/strip_route.tcl
+$(STRIP_BUILD)/5_2_route.odb: $(STRIP_BUILD)/5_1_grt.odb $(call content,$(STRIP_SCRIPTS)/strip_route.tcl)
 	$(call strip_stage,strip_route.tcl,5_2_route)
 
 # fill, the final database with its DEF, netlist, SDC and SPEF, and the GDS
 strip-final: $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.gds
 
-$(STRIP_BUILD)/6_final.odb: $(STRIP_BUILD)/5_2_route.odb $(STRIP_BUILD)/settings/final $(STRIP_SCRIPTS)/strip_final.tcl
+$(STRIP_BUILD)/6_final.odb: $(STRIP_BUILD)/5_2_route.odb $(STRIP_BUILD)/settings/final $(call content,$(STRIP_SCRIPTS)/strip_final.tcl)
 	$(call strip_stage,strip_final.tcl,6_final)
 
 strip-gds: $(STRIP_BUILD)/6_final.gds
@@ -200,25 +200,25 @@ $(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/6_final.odb
 # session of its own
 strip-views: $(STRIP_BUILD)/lde_strip.lef $(foreach corner,$(STRIP_VIEW_CORNERS),$(STRIP_BUILD)/lde_strip_$(corner).lib)
 
-$(STRIP_BUILD)/lde_strip.lef: $(STRIP_BUILD)/6_final.odb $(STRIP_SCRIPTS)/strip_abstract.tcl
+$(STRIP_BUILD)/lde_strip.lef: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/strip_abstract.tcl)
 	$(call strip_stage,strip_abstract.tcl,7_abstract)
 
-$(STRIP_BUILD)/lde_strip_%.lib: $(STRIP_BUILD)/6_final.odb $(STRIP_SCRIPTS)/strip_views.tcl $(STRIP_VIEW_SDC)
+$(STRIP_BUILD)/lde_strip_%.lib: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/strip_views.tcl) $(call content,$(STRIP_VIEW_SDC))
 	$(call strip_stage,strip_views.tcl,7_views_$*,STRIP_VIEW_CORNER=$*)
 
 # picture of the routed partition for the run records
-strip-image: $(STRIP_BUILD)/6_final.gds $(STRIP_SCRIPTS)/strip_image.py
-	klayout -zz -rd gds=$< -rd png=$(STRIP_HOME)/runs/lde_strip_layout.png \
-	  -r $(STRIP_SCRIPTS)/strip_image.py
+strip-image: $(STRIP_BUILD)/6_final.gds $(STRIP_SCRIPTS)/layout_image.py
+	klayout -zz -rd gds=$< -rd png=$(STRIP_HOME)/runs/lde_strip_layout.png -rd layers=20,30,40,50 \
+	  -rd size=700x720 -r $(STRIP_SCRIPTS)/layout_image.py
 
-strip-report: $(STRIP_BUILD)/3_place.odb $(STRIP_SCRIPTS)/strip_report.tcl
+strip-report: $(STRIP_BUILD)/3_place.odb $(call content,$(STRIP_SCRIPTS)/strip_report.tcl)
 	$(call strip_stage,strip_report.tcl,3_4_report)
 
 strip-clean:
 	rm -rf $(STRIP_BUILD)
 
 # drop estimate on the placed partition, fed at the landing points
-strip-ir: $(STRIP_BUILD)/3_place.odb $(STRIP_SCRIPTS)/strip_ir.tcl
+strip-ir: $(STRIP_BUILD)/3_place.odb $(call content,$(STRIP_SCRIPTS)/strip_ir.tcl)
 	$(call strip_stage,strip_ir.tcl,3_5_ir)
 
 # sign-off's early checks on the placed partition

@@ -9,3 +9,9 @@ lde_strip,strip_route_2,cts,0.0212,0,0.0148,,,5330
 lde_strip,strip_route_2,grt,0.0211,0,0.0150,0,,5336
 lde_strip,strip_route_2,signoff,0.0192,0,0.0106,0,0,4180.3
 lde_strip,strip_route_2 (rebuilt from the tree stage),signoff,0.0192,0,0.0106,0,0,4180.3
+lde_strip,strip_route_3,cts,0.0239,0,0.0146,,,5342
+lde_strip,strip_route_3,grt,0.0255,0,0.0150,0,,
+lde_strip,strip_route_3,signoff,0.0496,0,0.0108,0,0,4193.8
+clackamas_lde,top_cts_1 (first tree),cts,,,,,,
+clackamas_lde,top_cts_1,cts,0.0124,0,0.0133,,,41183
+clackamas_lde,top_cts_1,grt,0.0076,0,-0.0238,0,,

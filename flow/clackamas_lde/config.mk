@@ -18,6 +18,12 @@ export SYNTH_BLACKBOXES = lde_strip
 export ASAP7_USE_VT = LVT
 export CORNER = WC
 export ABC_AREA = 0
+# as in the partition, full adders are left to abc and the generic synthesis
+# skips its quick abc pass. The stock adder map's half adders also stopped
+# hold repair (ODB-1200 on a second output pin).
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # macros, with the partition abstract written by its own flow
 STRIP_LEF ?= $(TOP_ROOT)/build/lde_strip/lde_strip.lef
@@ -68,3 +74,29 @@ export PLACE_DENSITY = 0.55
 # ps of setup kept in hand for legalization and the clock tree
 export TOP_SETUP_MARGIN = 20
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# clock tree, and the repair after it and after global routing (ps)
+export TOP_CTS_ROOT = BUFx12f_ASAP7_75t_L
+export TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+export TOP_CTS_ARGS =
+# delay cell and its delay at SS for balancing the register groups
+export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export TOP_BALANCE_STEP_PS = 16
+export TOP_HOLD_MARGIN = 15
+# The I/O and scan paths see the derate on about 500 ps of clock latency, so
+# hold repair needs more buffers than the default fifth of the cell count.
+export TOP_HOLD_BUFFER_PERCENT = 40
+# hold margin of the repair on the routed database
+export TOP_ECO_HOLD_MARGIN = 10
+# delay estimates for choosing each partition's clock tap: its own buffer,
+# and the wire from the tap per um
+export TOP_PARTITION_BUFFER_PS = 20
+export TOP_PARTITION_WIRE_PS_UM = 0.3
+
+# routing, M1 left to the cells' pins and rails
+export TOP_SIGNAL_LAYERS = M2-M7
+export TOP_CLOCK_LAYERS = M4-M7
+export TOP_GRT_ADJUSTMENT = 0.25
+
+# fill
+export TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

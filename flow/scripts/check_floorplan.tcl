@@ -473,6 +473,26 @@ rule scan_chains {
   }
 }
 
+rule slvt {
+  # standard cells of the level, taps, fill and macros aside
+  set total 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr total
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  if {!$total} {
+    error "no standard cells"
+  }
+  set percent [expr {100.0 * $slvt / $total}]
+  list [expr {$percent <= 25.0}] [format "%d of %d cells SLVT, %.1f %%, at most 25 %%" $slvt $total $percent]
+}
+
 if {$failures} {
   puts "floorplan check of $level: $failures rules failed"
   exit 1

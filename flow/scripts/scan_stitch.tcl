@@ -126,7 +126,13 @@ proc scan_stitch {plan in_port out_port sync_first_patterns} {
       if {$out_bterm eq "NULL"} {
         error "scan port $out_name is missing"
       }
+      # the constant net keeps the port's name, which would short the port
+      # to the constant in a written netlist
+      set constant_net [$out_bterm getNet]
       $out_bterm disconnect
+      if {$constant_net ne "NULL" && [$constant_net getName] eq $out_name} {
+        $constant_net rename "${out_port}_constant_$index"
+      }
       set out_net [odb::dbNet_create $block "scan_out_net_$index"]
       $out_bterm connect $out_net
       set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]

@@ -25,5 +25,3 @@ report_tns
 report_design_area
 
 save_strip_stage 3_place
-write_abstract_lef -bloat_occupied_layers $strip_build/lde_strip.lef
-puts "wrote $strip_build/lde_strip.lef"

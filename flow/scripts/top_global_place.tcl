@@ -8,7 +8,12 @@ set block [ord::get_db_block]
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+# The timing-driven placer keeps the buffers of its repair by default. Those
+# stay behind when the gathering below moves their registers, and left pixel
+# nets of the column running through buffers 200 um away, so its repair stays
+# virtual here and the placement stage buffers the gathered nets.
+global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY] \
+  -keep_resize_below_overflow 0
 
 # The left column logic and each strip's stations are gathered where the plan
 # has them, because timing-driven placement pulls the pixel input registers

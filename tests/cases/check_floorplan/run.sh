@@ -55,6 +55,7 @@ channel_wide.tcl channels
 scan_break.tcl scan_chains
 scan_merged.tcl scan_chains
 utilization_high.tcl utilization
+slvt_high.tcl slvt
 routing_layers.mk routing_layers
 missing_setting.mk routing_layers
 unparsed_setting.mk routing_layers

@@ -1,0 +1,164 @@
+# true for a tree buffer with only buffers between it and the clock port,
+# or that port alone when one is named
+proc ungated_buffer {inst {port ""}} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [expr {$port eq "" || [[lindex $bterms 0] getName] eq $port}]
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return 0
+}
+
+# Each macro whose clock pins were held back from the tree builder gets a
+# buffer of its own beside those pins, fed from the net that feeds the leaf
+# buffer of the nearest ungated register, so that it is clocked with the
+# registers around it.
+proc hang_macro_clocks {macro_pins prefix} {
+  set block [ord::get_db_block]
+  set macros [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]]
+  set index 0
+  foreach macro $macros {
+    set pins {}
+    foreach iterm $macro_pins {
+      if {[$iterm getInst] eq $macro} {
+        lappend pins $iterm
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+
+    set nearest ""
+    set best 1e30
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+      if {$leaf eq "NULL" || ![ungated_buffer $leaf]} continue
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      error "no ungated register found for [$macro getName]"
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_${prefix}_macro_$index]
+    set net [odb::dbNet_create $block clknet_${prefix}_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro %s clocked from %s, beside leaf %s" [$macro getName] [$feed getName] [$nearest getName]]
+    incr index
+  }
+}
+
+# Register groups of one clock, each with the pin where the whole group can
+# be delayed: a clock gate's clock input, or the input of the leaf buffer or
+# macro buffer that drives ungated registers. Returns {key {pin arrivals}}.
+proc clock_groups {port} {
+  set groups {}
+  set entries {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] eq "lde_strip"} continue
+    set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set current [$driver getInst]
+    set entry [$current findITerm A]
+    set root ""
+    for {set depth 0} {$depth < 32} {incr depth} {
+      if {[string match ICG* [[$current getMaster] getName]]} {
+        set input [$current findITerm CLK]
+        set entry $input
+      } else {
+        set input [$current findITerm A]
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+      if {[llength [$net getBTerms]]} {
+        set root [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set current [[$net getFirstOutput] getInst]
+    }
+    if {$root ne $port} continue
+    set key [$entry getName]
+    dict lappend groups $key [get_property $pin arrival_max_rise]
+    dict set entries $key $entry
+  }
+  set result {}
+  dict for {key arrivals} $groups {
+    lappend result $key [list [dict get $entries $key] $arrivals]
+  }
+  return $result
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay buffers in front of each early group, so that every group's mean
+# arrival comes within one step of the latest group's.
+proc balance_clock_groups {port cell step_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set groups [clock_groups $port]
+  set means {}
+  dict for {key group} $groups {
+    lappend means [mean [lindex $group 1]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  dict for {key group} $groups {
+    lassign $group entry arrivals
+    set count [expr {int(($target - [mean $arrivals]) / $step_ps + 0.5)}]
+    if {$count < 1} continue
+    set feed [$entry getNet]
+    $entry disconnect
+    lassign [$entry getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name clkdelay_${port}_[incr ::clock_delay_index]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+      incr added
+    }
+    $entry connect $feed
+  }
+  puts [format "balanced %d groups of %s to %.1f ps with %d delay buffers" \
+    [dict size $groups] $port $target $added]
+}
+
+# spread of the groups' mean arrivals
+proc report_clock_groups {port label} {
+  set means {}
+  set count 0
+  dict for {key group} [clock_groups $port] {
+    lappend means [mean [lindex $group 1]]
+    incr count [llength [lindex $group 1]]
+  }
+  puts [format "clock groups %s %s: %d groups, %d pins, means %.1f to %.1f ps" $port $label \
+    [llength $means] $count [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}

@@ -1,0 +1,88 @@
+source [file dirname [info script]]/top_setup.tcl
+
+# Hold repair on the routed top with extracted parasitics. Only the new
+# buffers are placed, and the top is routed again along its global routes.
+load_top_tree_stage 5_2_route
+set block [ord::get_db_block]
+set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
+
+proc extract_top {} {
+  global platform_dir top_build
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $top_build/5_3_eco.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $top_build/5_3_eco.spef
+  }
+}
+extract_top
+report_top_corners routed
+
+# every cell and its master before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN] \
+  -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco cells: [llength $changed] new or resized"
+
+# only the changed cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets that reach a changed cell
+set nets 0
+foreach inst $changed {
+  incr nets [llength [$inst getITerms]]
+}
+puts "eco pins: $nets on new or resized cells"
+
+# The router takes a guide for every net from the global router, and routes
+# each net again over wires that it already has, which gave 584,000
+# violations. Every signal wire is removed, and the whole top is routed
+# again along the guides, which keep unchanged nets on their paths.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco: $removed signal wires removed"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $top_build/reports/5_3_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "the top has unrouted nets after the eco"
+}
+
+extract_top
+report_top_corners eco
+report_design_area
+write_stage 5_3_eco

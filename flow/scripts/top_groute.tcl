@@ -1,0 +1,35 @@
+source [file dirname [info script]]/top_setup.tcl
+
+load_top_tree_stage 4_cts
+file mkdir $top_build/reports
+
+# M1 carries only the cells' own pins and the rails. The partitions' abstracts
+# block M1 to M5, so only M6 and M7 cross them.
+set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
+set_global_routing_layer_adjustment [setting TOP_SIGNAL_LAYERS] [setting TOP_GRT_ADJUSTMENT]
+
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $top_build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_top_corners routed
+
+# repair with the routes' parasitics, scan enable freed as before the routes
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [setting TOP_SETUP_MARGIN] -verbose
+repair_timing -hold -hold_margin [setting TOP_HOLD_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_build/reports/congestion_repair.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_top_corners repaired
+report_partition_clocks
+report_tns
+report_design_area
+
+write_stage 5_1_grt

@@ -1,0 +1,70 @@
+SIGNOFF_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIGNOFF_BUILD := $(SIGNOFF_HOME)/build
+HANDOFF := $(SIGNOFF_BUILD)/handoff
+
+.PHONY: signoff signoff-strip signoff-top signoff-own signoff-strip-own signoff-top-own handoff \
+        strip-check-final top-check-final top-views
+
+# Both levels from the checkout to GDS, the sign-off command at each level,
+# and the project's own checks. Run it with make -k, so that every check runs
+# and the failures are listed together. Only SIGNOFF PASS at both levels and
+# every own check passing sign the design off.
+signoff: signoff-strip signoff-top signoff-own
+
+define signoff_level
+	signoff run signoff/$(1).toml | tee $(SIGNOFF_BUILD)/signoff_$(1).log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/signoff_$(1).log
+endef
+
+signoff-strip: strip-views strip-gds
+	$(call signoff_level,lde_strip)
+
+# the top's levels check needs the partition's whole run first
+signoff-top: top-final top-gds | signoff-strip
+	$(call signoff_level,clackamas_lde)
+
+signoff-own: signoff-strip-own signoff-top-own
+
+# scan shift through the partition's chains and its floorplan rules, routed
+signoff-strip-own: strip-check-final
+	bash tests/scan/run.sh strip build/lde_strip/6_final.v build/scan/lde_strip
+
+# scan shift through all 21 chains, flat timing across both levels, the bus
+# plan, the floorplan rules on the routed top, the reset simulation and the
+# latencies
+signoff-top-own: top-check-final
+	bash tests/scan/run.sh top build/clackamas_lde/6_final.v build/lde_strip/6_final.v build/scan/clackamas_lde
+	$(MAKE) flat-timing
+	$(MAKE) bus-plan-check
+	bash tests/reset/run.sh build/reset
+	bash tests/latency/run.sh build/latency
+
+strip-check-final: $(SIGNOFF_BUILD)/lde_strip/6_final.odb
+	CHECK_DB=$< CHECK_SETTINGS="$(SIGNOFF_HOME)/flow/lde_strip.mk $(SIGNOFF_HOME)/flow/lde_strip/config.mk" \
+	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
+
+top-check-final: $(SIGNOFF_BUILD)/clackamas_lde/6_final.odb
+	CHECK_DB=$< CHECK_SETTINGS=$(SIGNOFF_HOME)/flow/clackamas_lde/config.mk \
+	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
+
+# hand-off views of both levels: GDS, abstract, one Liberty view a corner,
+# netlist, SPEF and SDC
+handoff: strip-views strip-gds top-views top-gds
+	mkdir -p $(HANDOFF)
+	cp $(SIGNOFF_BUILD)/lde_strip/6_final.gds $(HANDOFF)/lde_strip.gds
+	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip.lef $(HANDOFF)/lde_strip.lef
+	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip_ss.lib $(SIGNOFF_BUILD)/lde_strip/lde_strip_ff.lib \
+	   $(SIGNOFF_BUILD)/lde_strip/lde_strip_tt.lib $(HANDOFF)/
+	cp $(SIGNOFF_BUILD)/lde_strip/6_final.v $(HANDOFF)/lde_strip.v
+	cp $(SIGNOFF_BUILD)/lde_strip/6_final.spef $(HANDOFF)/lde_strip.spef
+	cp constraints/lde_strip/func.sdc $(HANDOFF)/lde_strip_func.sdc
+	cp constraints/lde_strip/shift.sdc $(HANDOFF)/lde_strip_shift.sdc
+	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.gds $(HANDOFF)/clackamas_lde.gds
+	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde.lef $(HANDOFF)/clackamas_lde.lef
+	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ss.lib $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ff.lib \
+	   $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_tt.lib $(HANDOFF)/
+	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.v $(HANDOFF)/clackamas_lde.v
+	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.spef $(HANDOFF)/clackamas_lde.spef
+	cp constraints/clackamas_lde/func.sdc $(HANDOFF)/clackamas_lde_func.sdc
+	cp constraints/clackamas_lde/shift.sdc $(HANDOFF)/clackamas_lde_shift.sdc
+	ls -l $(HANDOFF)

@@ -1,0 +1,17 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic in_reset,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // the gate follows its enable alone, so reset never reaches gated registers
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
