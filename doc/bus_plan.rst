@@ -1,8 +1,8 @@
 Bus plan
 ========
 
-Every signal between the top level ``clackamas_lde`` and the four copies of
-``lde_strip`` is registered at the partition pin, so each bus is a chain of
+Every data signal between the top level ``clackamas_lde`` and the four copies
+of ``lde_strip`` is registered at the partition pin, so each bus is a chain of
 register-to-register stages with a whole clock period each. The top drives the
 partition's left-edge pins from the left column and the channels, and takes
 the bottom-edge outputs in the bottom strip. Wires that pass over a partition
@@ -56,7 +56,9 @@ Read data
 ~~~~~~~~~
 
 ``reg_rdata`` leaves the partition's bottom edge and is captured by the
-return station ``u_reg_return<s>`` below the partition. The stage after the
+return station ``u_reg_return<s>`` below the partition. Part of the station
+of ``u_strip3`` is placed in channel 3, just above the bottom strip. The stage
+after the
 station ends at the read multiplexer of ``u_reg_control`` in the left column,
 whose result is loaded into the core read-data register. ``reg_rdata[31:26]``
 are tied low inside the partition, so they carry no timing.
@@ -108,36 +110,36 @@ Strip ``s`` is the instance ``u_strip<s>``. The columns give, for one copy:
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 bus          strip  layers  stations                      repeaters  per bit  feedthroughs  setup           hold
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-pixel        0      M2-M5   1 in left column              168        4        0             593 (func SS)   16 (func FF)
-pixel        1      M2-M7   1 in channel 1                246        5        0             582 (func SS)   37 (func FF)
-pixel        2      M2-M7   1 in channel 2                324        7        0             485 (func SS)   43 (func FF)
-pixel        3      M2-M7   1 in channel 3                254        6        0             378 (func SS)   44 (func FF)
-register     0      M2-M7   1 in left column              369        12       0             399 (func SS)   3 (func FF)
-register     1      M2-M7   1 in channel 1                329        12       0             447 (func SS)   54 (func FF)
-register     2      M2-M7   1 in channel 2                358        13       0             382 (func SS)   47 (func FF)
-register     3      M2-M7   1 in channel 3                375        13       0             289 (func SS)   45 (func FF)
-read data    0      M2-M7   1 in bottom strip             8          3        0             474 (func SS)   11 (func FF)
-read data    1      M2-M6   1 in bottom strip             15         2        0             584 (func SS)   14 (func FF)
-read data    2      M2-M5   1 in bottom strip             10         2        0             427 (func SS)   11 (func FF)
-read data    3      M2-M6   1 in channel 3, bottom strip  31         4        0             333 (func SS)   15 (func FF)
-decision     0      M2-M6   0                             28         2        0             549 (func SS)   148 (func FF)
+pixel        0      M2-M5   1 in left column              168        4        0             590 (func SS)   16 (func FF)
+pixel        1      M2-M7   1 in channel 1                246        5        0             581 (func SS)   36 (func FF)
+pixel        2      M2-M7   1 in channel 2                324        7        0             485 (func SS)   44 (func FF)
+pixel        3      M2-M7   1 in channel 3                254        6        0             372 (func SS)   45 (func FF)
+register     0      M2-M7   1 in left column              370        12       0             402 (func SS)   5 (func FF)
+register     1      M2-M7   1 in channel 1                330        12       0             446 (func SS)   52 (func FF)
+register     2      M2-M7   1 in channel 2                359        13       0             382 (func SS)   47 (func FF)
+register     3      M2-M7   1 in channel 3                376        13       0             287 (func SS)   46 (func FF)
+read data    0      M2-M7   1 in bottom strip             8          3        0             472 (func SS)   11 (func FF)
+read data    1      M2-M6   1 in bottom strip             15         2        0             586 (func SS)   14 (func FF)
+read data    2      M2-M5   1 in bottom strip             10         2        0             467 (func SS)   10 (func FF)
+read data    3      M2-M6   1 in channel 3, bottom strip  31         4        0             387 (func SS)   14 (func FF)
+decision     0      M2-M6   0                             28         2        0             548 (func SS)   148 (func FF)
 decision     1      M2-M6   0                             0          0        0             629 (func SS)   40 (func FF)
-decision     2      M2-M5   0                             0          0        0             766 (func SS)   12 (func FF)
-decision     3      M2-M6   0                             0          0        0             712 (func SS)   33 (func FF)
-reset        0      M2-M7   1 in channel 3                5          5        0             222 (func SS)   285 (func FF)
-reset        1      M2-M7   1 in channel 3                5          5        0             209 (func SS)   285 (func FF)
-reset        2      M2-M7   1 in channel 3                5          5        0             403 (func SS)   195 (func FF)
-reset        3      M2-M7   1 in channel 3                5          5        0             415 (func SS)   66 (func FF)
-clock        0      M2-M7   0                             6          6        0             185 (func SS)   3 (func FF)
-clock        1      M2-M7   0                             6          6        0             192 (func SS)   14 (func FF)
-clock        2      M2-M7   0                             6          6        0             157 (func SS)   11 (func FF)
-clock        3      M2-M6   0                             8          8        0             96 (func SS)    15 (func FF)
-scan chain   0      M2-M6   0                             19         5        0             185 (func SS)   32 (func FF)
-scan chain   1      M2-M5   0                             8          1        0             192 (func SS)   78 (shift FF)
-scan chain   2      M2-M5   0                             8          1        0             157 (func SS)   88 (shift FF)
-scan chain   3      M2-M7   0                             8          1        0             96 (func SS)    87 (func FF)
+decision     2      M2-M5   0                             0          0        0             765 (func SS)   13 (func FF)
+decision     3      M2-M6   0                             0          0        0             713 (func SS)   33 (func FF)
+reset        0      M2-M7   1 in channel 3                5          5        0             254 (func SS)   281 (func FF)
+reset        1      M2-M7   1 in channel 3                5          5        0             242 (func SS)   281 (func FF)
+reset        2      M2-M7   1 in channel 3                5          5        0             418 (func SS)   185 (func FF)
+reset        3      M2-M7   1 in channel 3                5          5        0             420 (func SS)   67 (func FF)
+clock        0      M2-M7   0                             6          6        0             183 (func SS)   5 (func FF)
+clock        1      M2-M7   0                             6          6        0             191 (func SS)   14 (func FF)
+clock        2      M2-M7   0                             6          6        0             156 (func SS)   10 (func FF)
+clock        3      M2-M6   0                             8          8        0             103 (func SS)   14 (func FF)
+scan chain   0      M2-M5   0                             20         5        0             183 (func SS)   42 (func FF)
+scan chain   1      M2-M5   0                             8          1        0             191 (func SS)   78 (shift FF)
+scan chain   2      M2-M5   0                             8          1        0             156 (func SS)   88 (shift FF)
+scan chain   3      M2-M7   0                             8          1        0             103 (func SS)   87 (func FF)
 scan enable  0      M2-M4   0                             9          9        0             none            none
-scan enable  1      M2-M5   0                             9          9        0             none            none
+scan enable  1      M2-M4   0                             9          9        0             none            none
 scan enable  2      M2-M4   0                             14         14       0             none            none
 scan enable  3      M2-M6   0                             31         31       0             none            none
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
@@ -145,7 +147,8 @@ scan enable  3      M2-M6   0                             31         31       0 
 Figures
 -------
 
-The table comes from the routed top database and from ``make flat-timing``,
+The table comes from the routed top database of run top_route_1 (before the
+slew repair was added to its last stage) and from ``make flat-timing`` on it,
 which times both levels flat with extracted parasitics in four runs, modes
 ``func`` and ``shift`` at SS and FF, one mode and corner a run. Each run
 writes ``build/flat_timing/<mode>_<corner>.rpt``. The bus stages do not pass
@@ -155,27 +158,33 @@ whole-block figures below do, and are estimates.
 =====  ======  ==============  ==============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)
 =====  ======  ==============  ==============  =============
-func   SS      27.6            0.0             -43.7
-func   FF      207.1           0.0             -43.5
-shift  SS      831.3           0.0             -43.7
-shift  FF      914.0           0.0             -43.5
+func   SS      27.2            0.0             18.7
+func   FF      207.7           0.0             4.5
+shift  SS      831.7           0.0             18.7
+shift  FF      914.3           0.0             4.5
 =====  ======  ==============  ==============  =============
 
-The hold misses are scan-chain hops between top registers on different
-branches of the top's clock tree (``u_reg_station0`` to ``u_pix_input``), not
-bus stages.
+The worst setup path is the ``map_ready`` input to the output register, which
+is not a bus. Across the boundary the worst setup path is the scan input of
+``u_strip3`` (103.0 ps at SS), and the worst hold path runs from the register
+station of ``u_strip0`` into the partition (4.5 ps at FF), which is also the
+worst hold path of the block.
 
 Flat timing also holds the port budgets of the partition's sign-off
-configuration to the time spent outside the partition: at an input, the latest and earliest
-arrival at the first cell inside, from the partition's mean clock arrival; at
-an output, the delay to the capture plus its setup or hold time, from the
-same mean. Two kinds of miss remain. The scan ports take 40 % of the period on
-both levels, so the top's own port budget and its wire to the partition
-exceed the partition's budget by 120 to 220 ps, while the stage itself keeps
-positive slack. Some read-data, decision and register bits arrive up to 38 ps
-before the partition's mean clock, under the floor of 0 that the partition's
-hold repair assumed, and keep positive hold slack only through the
-partition's own margin.
+configuration to the time spent outside the partition. At an input this is
+the latest and earliest arrival at the first cell inside, counted from the
+partition's mean clock arrival. At an output it is the delay to the capture
+plus its setup or hold time, counted from the same mean. Two kinds of miss
+remain, and each fails ``make flat-timing``:
+
+* The scan ports take 40 % of the period on both levels, so the top's own port
+  budget and its wire to the partition exceed the partition's budget by 73 to
+  201 ps. The stages themselves keep at least 103 ps of setup slack.
+* Some read-data and decision outputs must hold up to 38 ps past the
+  partition's mean clock arrival, because the top's capture registers are
+  clocked later than that mean, while the partition's hold repair assumed a
+  floor of 0. They keep positive hold slack (10 ps and more) through the
+  partition's own margin.
 
 ``make bus-plan-check`` holds this table to the routed database and to the
 flat timing reports, and prints one line per row. It fails on a row that it

@@ -15,3 +15,7 @@ lde_strip,strip_route_3,signoff,0.0496,0,0.0108,0,0,4193.8
 clackamas_lde,top_cts_1 (first tree),cts,,,,,,
 clackamas_lde,top_cts_1,cts,0.0124,0,0.0133,,,41183
 clackamas_lde,top_cts_1,grt,0.0076,0,-0.0238,0,,
+lde_strip,strip_signoff_2,signoff,0.0496,0,0.0108,0,0,4193.8
+clackamas_lde,top_route_1,route,0.0311,0,-0.0437,0,0,
+clackamas_lde,top_route_1,eco,0.0295,0,0.0056,0,0,
+clackamas_lde,top_route_1,signoff,0.0321,0,0.0056,0,43501,3471.6

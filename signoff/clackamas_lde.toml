@@ -9,11 +9,11 @@ gds = "build/clackamas_lde/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/clackamas_lde/func.sdc"]
+sdc = ["constraints/clackamas_lde/func.sdc", "constraints/clackamas_lde/partition_outputs.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/clackamas_lde/shift.sdc"]
+sdc = ["constraints/clackamas_lde/shift.sdc", "constraints/clackamas_lde/partition_outputs.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -39,3 +39,29 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties 
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous reset inputs, each synchronized into its own domain by two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_reg_control.core_ack"]
+reason = "the register port's request qualifier into clk and the core's acknowledge into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.port_write", "u_cfg_port.port_address", "u_cfg_port.port_write_data"]
+reason = "port registers held from request to acknowledge; the core captures them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_control.core_read_data"]
+reason = "core read data held while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_strip*.reg_rdata"]
+to = ["u_reg_return*.read_data"]
+reason = "bits 31:26 of each partition's reg_rdata are tied low inside it (no strip register is wider than 26 bits), so its timing view has no arc for them"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_data[62]", "pix_data[63]", "pix_data[126]", "pix_data[127]", "pix_data[190]", "pix_data[191]", "pix_data[254]", "pix_data[255]"]
+reason = "bits 63:62 of each strip's pixel word are reserved and not read, as the interface specifies"

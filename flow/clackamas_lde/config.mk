@@ -86,8 +86,9 @@ export TOP_HOLD_MARGIN = 15
 # The I/O and scan paths see the derate on about 500 ps of clock latency, so
 # hold repair needs more buffers than the default fifth of the cell count.
 export TOP_HOLD_BUFFER_PERCENT = 40
-# hold margin of the repair on the routed database
+# hold margin (ps) and slew margin (%) of the repair on the routed database
 export TOP_ECO_HOLD_MARGIN = 10
+export TOP_ECO_SLEW_MARGIN = 10
 # delay estimates for choosing each partition's clock tap: its own buffer,
 # and the wire from the tap per um
 export TOP_PARTITION_BUFFER_PS = 20

@@ -170,6 +170,7 @@ rule utilization {
     set high 72.0
     set used 0.0
     foreach inst [$block getInsts] {
+      if {[string match FILLER* [[$inst getMaster] getName]]} continue
       set box [$inst getBBox]
       set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
     }
@@ -183,6 +184,7 @@ rule utilization {
     set used 0.0
     set taken 0.0
     foreach inst [$block getInsts] {
+      if {[string match FILLER* [[$inst getMaster] getName]]} continue
       set box [$inst getBBox]
       set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
       if {[[$inst getMaster] isBlock]} {

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/top_setup.tcl
 
-# Hold repair on the routed top with extracted parasitics. Only the new
-# buffers are placed, and the top is routed again along its global routes.
+# Slew and hold repair on the routed top with extracted parasitics. Only the
+# new and resized cells are placed, and the top is routed again along its
+# global routes.
 load_top_tree_stage 5_2_route
 set block [ord::get_db_block]
 set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
@@ -23,7 +24,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slew is repaired first. A few long wires of the routed top (pixel bus,
+# read data below the partitions) exceed the 320 ps limit at SS once
+# extracted, so a margin is kept.
 global_route -start_incremental
+repair_design -slew_margin [setting TOP_ECO_SLEW_MARGIN]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN] \
   -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
@@ -82,7 +87,9 @@ if {![design_is_routed]} {
   error "the top has unrouted nets after the eco"
 }
 
+# The database is written before extraction, which drops the router's
+# patches.
+write_stage 5_3_eco
 extract_top
 report_top_corners eco
 report_design_area
-write_stage 5_3_eco
