@@ -110,36 +110,36 @@ Strip ``s`` is the instance ``u_strip<s>``. The columns give, for one copy:
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 bus          strip  layers  stations                      repeaters  per bit  feedthroughs  setup           hold
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-pixel        0      M2-M5   1 in left column              168        4        0             590 (func SS)   16 (func FF)
-pixel        1      M2-M7   1 in channel 1                246        5        0             581 (func SS)   36 (func FF)
-pixel        2      M2-M7   1 in channel 2                324        7        0             485 (func SS)   44 (func FF)
-pixel        3      M2-M7   1 in channel 3                254        6        0             372 (func SS)   45 (func FF)
-register     0      M2-M7   1 in left column              370        12       0             402 (func SS)   5 (func FF)
-register     1      M2-M7   1 in channel 1                330        12       0             446 (func SS)   52 (func FF)
-register     2      M2-M7   1 in channel 2                359        13       0             382 (func SS)   47 (func FF)
-register     3      M2-M7   1 in channel 3                376        13       0             287 (func SS)   46 (func FF)
-read data    0      M2-M7   1 in bottom strip             8          3        0             472 (func SS)   11 (func FF)
-read data    1      M2-M6   1 in bottom strip             15         2        0             586 (func SS)   14 (func FF)
-read data    2      M2-M5   1 in bottom strip             10         2        0             467 (func SS)   10 (func FF)
-read data    3      M2-M6   1 in channel 3, bottom strip  31         4        0             387 (func SS)   14 (func FF)
-decision     0      M2-M6   0                             28         2        0             548 (func SS)   148 (func FF)
-decision     1      M2-M6   0                             0          0        0             629 (func SS)   40 (func FF)
-decision     2      M2-M5   0                             0          0        0             765 (func SS)   13 (func FF)
-decision     3      M2-M6   0                             0          0        0             713 (func SS)   33 (func FF)
-reset        0      M2-M7   1 in channel 3                5          5        0             254 (func SS)   281 (func FF)
-reset        1      M2-M7   1 in channel 3                5          5        0             242 (func SS)   281 (func FF)
-reset        2      M2-M7   1 in channel 3                5          5        0             418 (func SS)   185 (func FF)
-reset        3      M2-M7   1 in channel 3                5          5        0             420 (func SS)   67 (func FF)
-clock        0      M2-M7   0                             6          6        0             183 (func SS)   5 (func FF)
-clock        1      M2-M7   0                             6          6        0             191 (func SS)   14 (func FF)
-clock        2      M2-M7   0                             6          6        0             156 (func SS)   10 (func FF)
-clock        3      M2-M6   0                             8          8        0             103 (func SS)   14 (func FF)
-scan chain   0      M2-M5   0                             20         5        0             183 (func SS)   42 (func FF)
+pixel        0      M2-M5   1 in left column              168        4        0             598 (func SS)   16 (func FF)
+pixel        1      M2-M7   1 in channel 1                246        5        0             578 (func SS)   39 (func FF)
+pixel        2      M2-M7   1 in channel 2                324        7        0             474 (func SS)   40 (func FF)
+pixel        3      M2-M7   1 in channel 3                254        6        0             379 (func SS)   47 (func FF)
+register     0      M2-M7   1 in left column              370        12       0             395 (func SS)   3 (func FF)
+register     1      M2-M7   1 in channel 1                330        12       0             437 (func SS)   55 (func FF)
+register     2      M2-M7   1 in channel 2                359        13       0             379 (func SS)   47 (func FF)
+register     3      M2-M7   1 in channel 3                376        13       0             272 (func SS)   47 (func FF)
+read data    0      M2-M7   1 in bottom strip             18         3        0             494 (func SS)   15 (func FF)
+read data    1      M2-M6   1 in bottom strip             15         2        0             585 (func SS)   12 (func FF)
+read data    2      M2-M5   1 in bottom strip             10         2        0             494 (func SS)   10 (func FF)
+read data    3      M2-M6   1 in channel 3, bottom strip  40         4        0             416 (func SS)   12 (func FF)
+decision     0      M2-M6   0                             28         2        0             545 (func SS)   149 (func FF)
+decision     1      M2-M6   0                             0          0        0             631 (func SS)   39 (func FF)
+decision     2      M2-M5   0                             0          0        0             768 (func SS)   12 (func FF)
+decision     3      M2-M6   0                             0          0        0             716 (func SS)   31 (func FF)
+reset        0      M2-M7   1 in channel 3                5          5        0             214 (func SS)   286 (func FF)
+reset        1      M2-M7   1 in channel 3                5          5        0             201 (func SS)   286 (func FF)
+reset        2      M2-M7   1 in channel 3                5          5        0             393 (func SS)   201 (func FF)
+reset        3      M2-M7   1 in channel 3                5          5        0             414 (func SS)   69 (func FF)
+clock        0      M2-M7   0                             6          6        0             184 (func SS)   3 (func FF)
+clock        1      M2-M7   0                             6          6        0             191 (func SS)   12 (func FF)
+clock        2      M2-M7   0                             6          6        0             161 (func SS)   10 (func FF)
+clock        3      M2-M6   0                             8          8        0             93 (func SS)    12 (func FF)
+scan chain   0      M2-M5   0                             20         5        0             184 (func SS)   39 (func FF)
 scan chain   1      M2-M5   0                             8          1        0             191 (func SS)   78 (shift FF)
-scan chain   2      M2-M5   0                             8          1        0             156 (func SS)   88 (shift FF)
-scan chain   3      M2-M7   0                             8          1        0             103 (func SS)   87 (func FF)
+scan chain   2      M2-M5   0                             8          1        0             161 (func SS)   87 (shift FF)
+scan chain   3      M2-M7   0                             8          1        0             93 (func SS)    86 (func FF)
 scan enable  0      M2-M4   0                             9          9        0             none            none
-scan enable  1      M2-M4   0                             9          9        0             none            none
+scan enable  1      M2-M5   0                             9          9        0             none            none
 scan enable  2      M2-M4   0                             14         14       0             none            none
 scan enable  3      M2-M6   0                             31         31       0             none            none
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
@@ -147,8 +147,8 @@ scan enable  3      M2-M6   0                             31         31       0 
 Figures
 -------
 
-The table comes from the routed top database of run top_route_1 (before the
-slew repair was added to its last stage) and from ``make flat-timing`` on it,
+The table comes from the routed top database of run top_route_2 and from
+``make flat-timing`` on it,
 which times both levels flat with extracted parasitics in four runs, modes
 ``func`` and ``shift`` at SS and FF, one mode and corner a run. Each run
 writes ``build/flat_timing/<mode>_<corner>.rpt``. The bus stages do not pass
@@ -158,16 +158,16 @@ whole-block figures below do, and are estimates.
 =====  ======  ==============  ==============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)
 =====  ======  ==============  ==============  =============
-func   SS      27.2            0.0             18.7
-func   FF      207.7           0.0             4.5
-shift  SS      831.7           0.0             18.7
-shift  FF      914.3           0.0             4.5
+func   SS      28.3            0.0             17.1
+func   FF      206.7           0.0             2.8
+shift  SS      831.1           0.0             17.1
+shift  FF      914.0           0.0             2.8
 =====  ======  ==============  ==============  =============
 
 The worst setup path is the ``map_ready`` input to the output register, which
 is not a bus. Across the boundary the worst setup path is the scan input of
-``u_strip3`` (103.0 ps at SS), and the worst hold path runs from the register
-station of ``u_strip0`` into the partition (4.5 ps at FF), which is also the
+``u_strip3`` (92.6 ps at SS), and the worst hold path runs from the register
+station of ``u_strip0`` into the partition (2.8 ps at FF), which is also the
 worst hold path of the block.
 
 Flat timing also holds the port budgets of the partition's sign-off
@@ -178,9 +178,9 @@ plus its setup or hold time, counted from the same mean. Two kinds of miss
 remain, and each fails ``make flat-timing``:
 
 * The scan ports take 40 % of the period on both levels, so the top's own port
-  budget and its wire to the partition exceed the partition's budget by 73 to
-  201 ps. The stages themselves keep at least 103 ps of setup slack.
-* Some read-data and decision outputs must hold up to 38 ps past the
+  budget and its wire to the partition exceed the partition's budget by 74 to
+  220 ps. The stages themselves keep at least 92 ps of setup slack.
+* Some read-data and decision outputs must hold up to 40 ps past the
   partition's mean clock arrival, because the top's capture registers are
   clocked later than that mean, while the partition's hold repair assumed a
   floor of 0. They keep positive hold slack (10 ps and more) through the

@@ -205,10 +205,10 @@ of both levels assume, and flat timing across both levels checks it.
 ==================================  ================  ================
 figure (SS, placed database)        value             run
 ==================================  ================  ================
-top registers' mean arrival         484 ps            top CTS, run 1
-partition clock pins                278 to 313 ps     top CTS, run 1
-register group means                484 to 512 ps     top CTS, run 1
-hold buffers after the tree         5,676             top CTS, run 1
+top registers' mean arrival         484 ps            top_cts_1
+partition clock pins                278 to 313 ps     top_cts_1
+register group means                484 to 512 ps     top_cts_1
+hold buffers after the tree         5,676             top_cts_1
 ==================================  ================  ================
 
 The latency is long because the clock gates' tree spans the die, and the
@@ -273,8 +273,9 @@ whole cycle for it.
 Flow
 ----
 
-``make top-synth top-floorplan top-place`` runs these stages, each writing a
-database under ``build/clackamas_lde``.
+``make top-synth top-floorplan top-place top-final top-gds`` runs these
+stages, each writing a database under ``build/clackamas_lde``, and
+``make top-views`` writes the abstract and one timing view a corner.
 
 =====================  ==========================  ==============================================
 database               script                      stage
@@ -287,6 +288,14 @@ database               script                      stage
 ``3_1_global_place``   ``top_global_place.tcl``    port buffers, global placement, gathering
 ``3_2_scan_stitch``    ``top_scan_stitch.tcl``     four ``clk`` chains and one ``cfg_clk`` chain
 ``3_3_place``          ``top_place.tcl``           repair, detailed placement, results
+``4_1_cts``            ``top_cts.tcl``             clock tree, group balancing, SRAM and
+                                                   partition clock pins
+``4_cts``              ``top_repair.tcl``          setup and hold repair at SS and FF
+``5_1_grt``            ``top_groute.tcl``          global routing and repair
+``5_2_route``          ``top_route.tcl``           detailed routing
+``5_3_eco``            ``top_eco.tcl``             slew and hold repair with extracted
+                                                   parasitics, routing again
+``6_final``            ``top_final.tcl``           fill, DEF, netlist, SDC, SPEF
 =====================  ==========================  ==============================================
 
 ``make top-check`` holds the placed database to the floorplan rules with

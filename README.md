@@ -18,9 +18,9 @@ Figures from abstract SRAM views (area, timing, power) are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/strip_signoff_2.rst |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (3 of them on reruns after entries in the configuration); open are slew (17 pins), clock port skew and clock-pin slew, routing and DRC markers, and LVS (constant partition outputs on one net, 8 missing M2 shapes) | runs/top_route_1.rst |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (routing and three others on reruns after fixes); open are slew (3 pins over by up to 19 ps), clock port skew and clock-pin slew, DRC markers, and LVS (constant partition outputs on one net) | runs/top_route_1.rst, runs/top_route_2.rst |
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +49.6 ps setup SS, +10.8 ps hold FF; top +32.1 ps setup SS, +5.6 ps hold FF (extracted, both modes, partitions by their views) | runs/strip_route_3.rst, runs/top_route_1.rst |
-| flat timing across both levels | clean in both modes at SS and FF | slack clean (func: setup +27.2 ps SS, hold +4.5 ps FF; shift: +831.7 ps, +4.5 ps); partition port budgets missed on scan ports and on the hold floor of read data and decisions | runs/top_route_1.rst |
+| flat timing across both levels | clean in both modes at SS and FF | slack clean (func: setup +28.3 ps SS, hold +2.8 ps FF; shift: +831.1 ps, +2.8 ps); partition port budgets missed on scan ports and on the hold floor of read data and decisions | runs/top_route_2.rst |
 | partition size | about 24,000 cells | 25,805 synthesized, 29,055 placed | runs/strip_route_3.rst |
 | top own size | about 12,000 cells | 16,230 synthesized, 25,852 placed with about 6,700 hold buffers; 111,612 cells at both levels | runs/top_route_1.rst |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone) | partition bench, `FIGURE zone_cycles 16` |
@@ -31,7 +31,7 @@ Figures from abstract SRAM views (area, timing, power) are estimates.
 | pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip | latency test |
 | drive-map latency | at most 4 cycles | 3 cycles | latency test |
 | static IR drop | 1 % partition, 2 % top | partition 0.51 % fed at the M8 landing points; top 1.53 % with each partition at its own 51.4 mW (both estimates) | runs/strip_route_3.rst, runs/top_route_1.rst |
-| bus plan | table held to the routed database, every station positive | check passes on 32 rows; worst stage setup +103 ps SS, hold +4.5 ps FF | doc/bus_plan.rst, runs/top_route_1.rst |
+| bus plan | table held to the routed database, every station positive | check passes on 32 rows; worst stage hold +2.8 ps FF | doc/bus_plan.rst, runs/top_route_2.rst |
 
 ## Status
 
@@ -40,14 +40,15 @@ The partition `lde_strip` is routed and signed off at its own level
 view per corner. The top `clackamas_lde` is routed to GDS on those views and
 meets setup and hold in both modes at SS and FF, alone and in flat timing
 across both levels, but it is not signed off. Its first whole sign-off run
-(top_route_1) leaves slew on 17 long wires, clock port skew and clock-pin
-slew, routing and DRC markers and two LVS faults open, and flat timing shows
-partition port budgets that the top does not meet. The routed-database stage
-has since been changed to repair slew and to keep the router's patches; its
-rerun is not signed off. Every open item stands in `signoff/pending` with
-its figure, and the design is therefore not signed off.
+(top_route_1) and the rerun of the changed checks after the routed-database
+stage was fixed (top_route_2) leave open: slew on 3 long wires (up to 339 ps
+against 320 ps), clock port skew at the pixel input registers and clock-pin
+slew, DRC markers (24,296 in four rules, not yet traced to their stage), and the partitions' constant outputs that meet on one net
+inside each partition. Flat timing also shows partition port budgets that
+the top does not meet. Every open item stands in `signoff/pending` with its
+figure, and the design is therefore not signed off.
 
-The scan shift simulation passes through all 21 chains, the four-state reset
+The scan shift simulation passes through all 21 chains (top_route_1), the four-state reset
 simulation and the latency test pass, and the bus plan matches the routed
 database.
 
