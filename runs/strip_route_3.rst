@@ -55,3 +55,5 @@ Every check passed except ``record``, which needs the run's row in
 ``runs/signoff.csv``. The setup gain comes with the new netlist, not with a
 setting, and is not understood in detail. Power and IR drop rest on the
 abstract regfile views and are estimates.
+
+The picture ``runs/lde_strip_layout.png`` shows this run's GDS (M2 to M5).

@@ -51,3 +51,6 @@ and are not yet traced to the stage that draws them.
 Not rerun on this database: the whole sign-off run (gatesim, equiv, rtl,
 power, IR drop, record and the rest passed on top_route_1), the scan shift
 simulation and the views.
+
+The picture ``runs/clackamas_lde_layout.png`` shows this run's GDS (M5 to M7,
+the PLL keep-out blank at the middle of the bottom edge).
