@@ -174,17 +174,10 @@ Flat timing also holds the port budgets of the partition's sign-off
 configuration to the time spent outside the partition. At an input this is
 the latest and earliest arrival at the first cell inside, counted from the
 partition's mean clock arrival. At an output it is the delay to the capture
-plus its setup or hold time, counted from the same mean. Two kinds of miss
-remain, and each fails ``make flat-timing``:
-
-* The scan ports take 40 % of the period on both levels, so the top's own port
-  budget and its wire to the partition exceed the partition's budget by 74 to
-  220 ps. The stages themselves keep at least 92 ps of setup slack.
-* Some read-data and decision outputs must hold up to 40 ps past the
-  partition's mean clock arrival, because the top's capture registers are
-  clocked later than that mean, while the partition's hold repair assumed a
-  floor of 0. They keep positive hold slack (10 ps and more) through the
-  partition's own margin.
+plus its setup or hold time, counted from the same mean. The scan ports take
+70 % of the period in ``func``, and the decision and read-data outputs allow
+their capture 50 ps after the partition's mean clock arrival. Run top_route_2,
+with budgets of 40 % and 0, missed them by 74 to 220 ps and by up to 40 ps.
 
 ``make bus-plan-check`` holds this table to the routed database and to the
 flat timing reports, and prints one line per row. It fails on a row that it

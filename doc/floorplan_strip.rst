@@ -91,17 +91,27 @@ budget                                        ``func``   ``shift``
 ============================================  =========  =========
 input delay, pixel, register bus and reset    600 ps     2000 ps
 output delay, decisions and read data         600 ps     2000 ps
-scan input and output delay                   400 ps     2000 ps
-minimum delay, every port                     0          0
+scan input and output delay                   700 ps     2000 ps
+minimum input delay, every input              0          0
+minimum output delay, decisions and read data -50 ps     0
+minimum output delay, scan outputs            0          0
 ============================================  =========  =========
 
 Delays count from the mean clock arrival at the partition's registers. In
-``func`` the partition keeps 400 ps less 30 ps of uncertainty at each port.
-At placement, the worst input path used 78 ps of it (port buffer, wire and
-setup) and the worst output path 192 ps (a read-data register, the inverter
-that its QN output needs, and the port buffer). The top level gets 570 ps after
-uncertainty for its station's clock to output and the wire to the pin. Scan
-ports take 40 % of the period in both modes, and in ``shift`` every port does.
+``func`` the partition keeps 400 ps less 30 ps of uncertainty at each bus
+port. At placement, the worst input path used 78 ps of it (port buffer, wire
+and setup) and the worst output path 192 ps (a read-data register, the
+inverter that its QN output needs, and the port buffer). The top level gets
+570 ps after uncertainty for its station's clock to output and the wire to the
+pin. In ``shift`` every port takes 40 % of the period.
+
+The scan ports take 70 % of the period in ``func``. Between partitions a chain
+runs through the top's hold buffers for shift and over up to 300 um of wire,
+which took up to 620 ps outside the partition in flat timing of run
+top_route_2, while inside the partition a scan port reaches one flip-flop.
+The decision and read-data outputs must hold their value for 50 ps after the
+partition's mean clock arrival, because their capture registers at the top
+were clocked up to 40 ps after that mean in the same run.
 Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF.
 
 Clocking

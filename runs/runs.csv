@@ -20,3 +20,4 @@ clackamas_lde,top_route_1,route,0.0311,0,-0.0437,0,0,
 clackamas_lde,top_route_1,eco,0.0295,0,0.0056,0,0,
 clackamas_lde,top_route_1,signoff,0.0321,0,0.0056,0,43501,3471.6
 clackamas_lde,top_route_2,eco,0.0320,0,0.0086,0,0,
+lde_strip,strip_signoff_3,signoff,0.0426,0,0.0097,0,0,4214.6

@@ -23,13 +23,13 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["reg_rdata", "dec_valid", "dec_row", "dec_col", "dec_level"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.05, 0.6]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["*"]

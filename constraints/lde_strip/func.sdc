@@ -31,13 +31,17 @@ set inputs [get_ports {rst_n pix_valid pix_data[*] reg_valid reg_write reg_addr[
 set_input_delay {*}$clk_arrival -max 600 $inputs
 set_input_delay {*}$clk_arrival -min 0 $inputs
 
-# decision and read data outputs, straight from registers
+# Decision and read data outputs, straight from registers. Their capture
+# registers at the top may be clocked up to 50 ps after this partition's
+# registers, so each output holds its value for 50 ps after the clock.
 set outputs [get_ports {reg_rdata[*] dec_valid dec_row[*] dec_col[*] dec_level[*]}]
 set_output_delay {*}$clk_arrival -max 600 $outputs
-set_output_delay {*}$clk_arrival -min 0 $outputs
+set_output_delay {*}$clk_arrival -min -50 $outputs
 
-# scan ports, 40 % of the period
-set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_in[*]}]
+# Scan ports, 70 % of the period. Between partitions the chains run through
+# the top's hold buffers for shift, which leave 300 ps inside the partition
+# for a path from a port to one flip-flop.
+set_input_delay {*}$clk_arrival -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
