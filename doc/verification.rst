@@ -154,6 +154,23 @@ gate that does not open in reset (design review R4,
 Registers without a reset, traffic during reset and the first access after
 it are not covered here. The top testbench covers the last two.
 
+Gate-level simulation from a random start
+-----------------------------------------
+
+Sign-off simulates the synthesized and the routed netlist of the top from
+random register values. In the routed netlist of run top_route_3 every run
+failed at 19.87 ns with ``cfg_rdata is a6e1f9b5 in register port reset`` for
+the first random start, and the synthesized netlist failed the same way for
+other starts (4 of 12 tried). The top testbench counted the edges of
+``cfg_clk`` in a register-port reset from 1 at power-up but from 0 after a
+reset in mid-run, so at power-up it checked ``cfg_rdata`` at the 4th edge of
+the reset, the edge at which the read-data register takes its reset value
+(synchronizer, reset register, clock gate). Every start for which that
+register did not happen to hold a value that a reset takes earlier failed.
+The count now starts from 0 in both cases, so the check begins after the 4th
+edge, as the specification's minimum reset length of 4 ``cfg_clk`` cycles
+implies. Sign-off's gate-level simulation then passed all 24 runs.
+
 Mutants
 -------
 

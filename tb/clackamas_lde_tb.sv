@@ -729,7 +729,7 @@ module clackamas_lde_tb;
   // register port checker
 
   int unsigned cfg_high_edges = 0;
-  int unsigned cfg_fall_edges = 1;
+  int unsigned cfg_fall_edges = 0;
   bit cfg_check_on = 0;
   bit cfg_pending = 0;
   bit cfg_pending_read = 0;
