@@ -165,9 +165,8 @@ other starts (4 of 12 tried). The top testbench counted the edges of
 ``cfg_clk`` in a register-port reset from 1 at power-up but from 0 after a
 reset in mid-run, so at power-up it checked ``cfg_rdata`` at the 4th edge of
 the reset, the edge at which the read-data register takes its reset value
-(synchronizer, reset register, clock gate). Every start for which that
-register did not happen to hold a value that a reset takes earlier failed.
-The count now starts from 0 in both cases, so the check begins after the 4th
+(synchronizer, reset register, clock gate). A start in which the register
+was not already loaded with zero through an open gate failed. The count now starts from 0 in both cases, so the check begins after the 4th
 edge, as the specification's minimum reset length of 4 ``cfg_clk`` cycles
 implies. Sign-off's gate-level simulation then passed all 24 runs.
 
