@@ -91,9 +91,9 @@ budget                                        ``func``   ``shift``
 ============================================  =========  =========
 input delay, pixel, register bus and reset    600 ps     2000 ps
 output delay, decisions and read data         600 ps     2000 ps
-scan input and output delay                   700 ps     2000 ps
+scan input and output delay                   700 ps     3000 ps
 minimum input delay, every input              0          0
-minimum output delay, decisions and read data -50 ps     0
+minimum output delay, decisions and read data -50 ps     -50 ps
 minimum output delay, scan outputs            0          0
 ============================================  =========  =========
 
@@ -103,15 +103,18 @@ port. At placement, the worst input path used 78 ps of it (port buffer, wire
 and setup) and the worst output path 192 ps (a read-data register, the
 inverter that its QN output needs, and the port buffer). The top level gets
 570 ps after uncertainty for its station's clock to output and the wire to the
-pin. In ``shift`` every port takes 40 % of the period.
+pin. In ``shift`` every bus port takes 40 % of the period.
 
-The scan ports take 70 % of the period in ``func``. Between partitions a chain
-runs through the top's hold buffers for shift and over up to 300 um of wire,
-which took up to 620 ps outside the partition in flat timing of run
-top_route_2, while inside the partition a scan port reaches one flip-flop.
+The scan ports take 70 % of the period in ``func`` and 60 % in ``shift``.
+Each partition chain starts at a scan port of the top, whose own budget is
+40 % in both modes, and the wire to the partition comes on top of it. Flat
+timing of run top_route_2 found up to 620 ps outside the partition in
+``func``, and that of run top_route_3 up to 2,202 ps in ``shift``. Inside
+the partition a scan port reaches one flip-flop.
+
 The decision and read-data outputs must hold their value for 50 ps after the
-partition's mean clock arrival, because their capture registers at the top
-were clocked up to 40 ps after that mean in the same run.
+partition's mean clock arrival in both modes, because their capture registers
+at the top were clocked up to 40 ps after that mean in run top_route_2.
 Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF.
 
 Clocking

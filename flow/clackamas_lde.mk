@@ -52,17 +52,17 @@ $(TOP_STAMPS)/scan_stitch: top-force
 $(TOP_STAMPS)/place: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/cts: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/repair: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/grt: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_groute.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_route.tcl
 $(TOP_STAMPS)/eco: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/final: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_final.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/gds: top-force $(TOP_HOME)/build/lde_strip/6_final.gds $(STRIP_LEF)
 	@bash $(TOP_HOME)/flow/stamp.sh $@ $(TOP_HOME)/build/lde_strip/6_final.gds $(STRIP_LEF)
 
@@ -86,7 +86,7 @@ define top_stage
 	mkdir -p $(TOP_BUILD)/logs
 	$(3) $(TOP_OPENROAD) $(TOP_SCRIPTS)/$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
-	grep -E '^(die|macro|gathered|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
+	grep -E '^(die|macro|gathered|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|centred|clock groups|clock pins|leaf buffers|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
 top-floorplan: $(TOP_BUILD)/2_4_scan_swap.odb

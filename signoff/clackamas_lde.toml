@@ -55,12 +55,6 @@ scheme = "qualified"
 from = ["u_reg_control.core_read_data"]
 reason = "core read data held while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge rises"
 
-[[crossing]]
-scheme = "static"
-from = ["u_strip*.reg_rdata"]
-to = ["u_reg_return*.read_data"]
-reason = "bits 31:26 of each partition's reg_rdata are tied low inside it (no strip register is wider than 26 bits), so its timing view has no arc for them"
-
 [[allow]]
 what = "unread_input"
 names = ["pix_data[62]", "pix_data[63]", "pix_data[126]", "pix_data[127]", "pix_data[190]", "pix_data[191]", "pix_data[254]", "pix_data[255]"]

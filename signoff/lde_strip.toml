@@ -32,6 +32,17 @@ input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
+name = ["reg_rdata", "dec_valid", "dec_row", "dec_col", "dec_level"]
+modes = ["shift"]
+output_ns = [-0.05, 2.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]

@@ -26,10 +26,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
-# every port takes 40 % of the shift period
-set inputs [get_ports {rst_n pix_valid pix_data[*] reg_valid reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
+# Bus ports take 40 % of the shift period. The scan ports take 60 %, because
+# the top's own scan ports already take 40 % and the wire to the partition
+# comes on top. The decision and read-data outputs hold their value for 50 ps
+# after the clock, as in func, because their capture registers at the top may
+# be clocked that much later.
+set inputs [get_ports {rst_n pix_valid pix_data[*] reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$clk_arrival -max 2000 $inputs
 set_input_delay {*}$clk_arrival -min 0 $inputs
-set outputs [get_ports {reg_rdata[*] dec_valid dec_row[*] dec_col[*] dec_level[*] scan_out[*]}]
+set outputs [get_ports {reg_rdata[*] dec_valid dec_row[*] dec_col[*] dec_level[*]}]
 set_output_delay {*}$clk_arrival -max 2000 $outputs
-set_output_delay {*}$clk_arrival -min 0 $outputs
+set_output_delay {*}$clk_arrival -min -50 $outputs
+set_input_delay {*}$clk_arrival -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_arrival -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]

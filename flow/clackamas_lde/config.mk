@@ -57,7 +57,7 @@ export TOP_PLL_HALO = 5.0
 export TOP_PLL_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
 # power grid
-export TOP_M5_PITCH = 5.4
+export TOP_M5_PITCH = 5.376
 export TOP_M8_PITCH = 8.64
 export TOP_M8_OFFSET = 2.16
 export TOP_M9_PITCH = 21.6
@@ -79,6 +79,17 @@ export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export TOP_CTS_ROOT = BUFx12f_ASAP7_75t_L
 export TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 export TOP_CTS_ARGS =
+# clock trunk under the partitions (um above the die edge), its repeater
+# step (um) and the bins of the bottom strip that get a tap each
+export TOP_CLOCK_TRUNK_Y = 46.0
+export TOP_CLOCK_TRUNK_STEP_UM = 50
+export TOP_CLOCK_BOTTOM_BINS = 6
+# leaf nets are split where their registers lie further apart than this (um),
+# and leaf buffers further than the next from their registers' centre are moved
+export TOP_LEAF_SPLIT_UM = 20
+export TOP_LEAF_GATHER_UM = 10
+# slew (ps) over which the flow lists clock pins, the kit's limit at TT
+export TOP_CLOCK_SLEW_PS = 60
 # delay cell and its delay at SS for balancing the register groups
 export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_STEP_PS = 16
@@ -87,12 +98,16 @@ export TOP_HOLD_MARGIN = 15
 # hold repair needs more buffers than the default fifth of the cell count.
 export TOP_HOLD_BUFFER_PERCENT = 40
 # hold margin (ps) and slew margin (%) of the repair on the routed database
-export TOP_ECO_HOLD_MARGIN = 10
-export TOP_ECO_SLEW_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 20
+export TOP_ECO_SLEW_MARGIN = 20
 # delay estimates for choosing each partition's clock tap: its own buffer,
 # and the wire from the tap per um
 export TOP_PARTITION_BUFFER_PS = 20
 export TOP_PARTITION_WIRE_PS_UM = 0.3
+# the partitions are tapped within this distance (um)
+export TOP_PARTITION_TAP_UM = 120
+# longest clock wire (um) before a repeater
+export TOP_CLOCK_WIRE_UM = 60
 
 # routing, M1 left to the cells' pins and rails
 export TOP_SIGNAL_LAYERS = M2-M7

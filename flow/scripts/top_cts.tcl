@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/clock_macros.tcl
+source [file dirname [info script]]/top_clock.tcl
 
 # The tree is built with the slow corner alone, whose partition view gives
 # the insertion delay that the partitions' clock pins are balanced against.
@@ -31,10 +32,38 @@ foreach iterm [concat $sram_pins $strip_pins] {
 puts "sram clock pins held back: [llength $sram_pins]"
 puts "partition clock pins held back: [llength $strip_pins]"
 
-clock_tree_synthesis -root_buf [setting TOP_CTS_ROOT] -buf_list [setting TOP_CTS_BUFFERS] \
+# The builder's own tree spans the die and crosses the partitions, whose
+# blockages the global router then went around: register groups that the
+# builder had balanced within 25 ps spread over 250 ps at global routing. The
+# builder therefore builds only the trees inside each region (the column, the
+# channels and bins of the bottom strip), below taps on a trunk of its own
+# under the partitions, and the trees behind the clock gates.
+set tap_nets [build_clock_trunk clk [setting TOP_CTS_ROOT] [setting TOP_CLOCK_TRUNK_Y] \
+  [setting TOP_CLOCK_TRUNK_STEP_UM] [setting TOP_CLOCK_BOTTOM_BINS]]
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {$name ne "clk" && [$block findBTerm $name] ne "NULL"} {
+      lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+    }
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf [setting TOP_CTS_ROOT] -buf_list [setting TOP_CTS_BUFFERS] \
   -sink_clustering_enable -repair_clock_nets {*}[setting TOP_CTS_ARGS]
 
 hang_macro_clocks $sram_pins clk
+mark_clock_nets clk
+isolate_trunk_registers clk [lindex [setting TOP_CTS_BUFFERS] 0]
+split_leaf_nets [setting TOP_LEAF_SPLIT_UM]
+gather_leaf_buffers [setting TOP_LEAF_GATHER_UM]
+buffer_clock_gates [setting TOP_LEAF_GATHER_UM] [setting TOP_BALANCE_CELL]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -46,63 +75,39 @@ foreach round {1 2} {
   balance_clock_groups clk [setting TOP_BALANCE_CELL] [setting TOP_BALANCE_STEP_PS]
   estimate_parasitics -placement
   report_clock_groups clk "round $round"
+  report_group_extremes clk 3
 }
 
 # Each partition's clock pin gets a buffer of its own in the channel beside
-# it, fed from the tree net whose arrival plus the buffer's and the wire's
-# estimated delay comes nearest the top registers' mean arrival less the
-# partition's own insertion delay.
-set mean [mean_clock_arrival clk]
-set inner [view_insertion_delay $::env(STRIP_LIB_SS)]
-set target [expr {$mean - $inner}]
-puts [format "partition clock target %.1f ps: registers' mean %.1f ps less insertion delay %.1f ps" \
-  $target $mean $inner]
-
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![ungated_buffer $inst clk]} continue
-  set output [$inst findITerm Y]
-  set arrival [get_property [get_pins [$output getName]] arrival_max_rise]
-  lassign [$output getAvgXY] found x y
-  lappend taps [list [$output getNet] $arrival $x $y]
-}
-
+# it, fed from the tree net that suits the partition's insertion delay.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster [lindex [setting TOP_CTS_BUFFERS] 0]]
 set index 0
 foreach iterm $strip_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_error 1e30
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$arrival + [setting TOP_PARTITION_BUFFER_PS] + $distance * [setting TOP_PARTITION_WIRE_PS_UM]}]
-    set error [expr {abs($estimate - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $net
-    }
-  }
-
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$index]
   set net [odb::dbNet_create $block clknet_partition_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {$pin_x - round(4.0 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts "partition [[$iterm getInst] getName] clocked from [$best getName]"
   incr index
 }
+tap_partition_clocks clk ss [view_insertion_delay $::env(STRIP_LIB_SS)] \
+  [setting TOP_PARTITION_BUFFER_PS] [setting TOP_PARTITION_WIRE_PS_UM] [setting TOP_PARTITION_TAP_UM] \
+  [lindex [setting TOP_CTS_BUFFERS] 0] [setting TOP_BALANCE_STEP_PS]
 estimate_parasitics -placement
-repair_clock_nets
+
+# Trunk nets of 110 um with 19 loads reached 280 ps of slew at global
+# routing, so long clock wires get repeaters.
+repair_clock_nets -max_wire_length [setting TOP_CLOCK_WIRE_UM]
 
 # The builder puts some buffers of the gates' tree over the partitions, the
 # farthest 45 um from a row, so they may move further than the default.
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
+mark_clock_nets clk
 global_connect
 estimate_parasitics -placement
 

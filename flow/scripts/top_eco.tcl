@@ -1,4 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/clock_macros.tcl
+source [file dirname [info script]]/top_clock.tcl
 
 # Slew and hold repair on the routed top with extracted parasitics. Only the
 # new and resized cells are placed, and the top is routed again along its
@@ -17,6 +19,8 @@ proc extract_top {} {
 }
 extract_top
 report_top_corners routed
+report_clock_groups clk routed
+report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
 # every cell and its master before the repair
 set before {}

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/clock_macros.tcl
+source [file dirname [info script]]/top_clock.tcl
 
 load_top_tree_stage 5_3_eco
 
@@ -26,6 +28,8 @@ puts "wrote $top_build/6_final.spef"
 
 report_top_corners final
 report_partition_clocks
+report_clock_groups clk final
+report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 report_tns
 report_design_area
 report_clock_skew -setup

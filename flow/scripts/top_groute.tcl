@@ -1,10 +1,11 @@
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/clock_macros.tcl
+source [file dirname [info script]]/top_clock.tcl
 
 load_top_tree_stage 4_cts
+mark_clock_nets clk
 file mkdir $top_build/reports
 
-# M1 carries only the cells' own pins and the rails. The partitions' abstracts
-# block M1 to M5, so only M6 and M7 cross them.
 set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
 set_global_routing_layer_adjustment [setting TOP_SIGNAL_LAYERS] [setting TOP_GRT_ADJUSTMENT]
 
@@ -13,6 +14,8 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $top_build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_top_corners routed
+report_clock_groups clk routed
+report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
 # repair with the routes' parasitics, scan enable freed as before the routes
 unset_case_analysis [get_ports scan_en]
@@ -31,5 +34,7 @@ report_top_corners repaired
 report_partition_clocks
 report_tns
 report_design_area
+report_clock_groups clk repaired
+report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
 write_stage 5_1_grt
