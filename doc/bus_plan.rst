@@ -56,9 +56,7 @@ Read data
 ~~~~~~~~~
 
 ``reg_rdata`` leaves the partition's bottom edge and is captured by the
-return station ``u_reg_return<s>`` below the partition. Part of the station
-of ``u_strip3`` is placed in channel 3, just above the bottom strip. The stage
-after the
+return station ``u_reg_return<s>`` below the partition. The stage after the
 station ends at the read multiplexer of ``u_reg_control`` in the left column,
 whose result is loaded into the core read-data register. ``reg_rdata[31:26]``
 are tied low inside the partition, so they carry no timing.
@@ -77,11 +75,12 @@ Reset, clock and test
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each strip's ``rst_n`` is driven from the reset pipeline of ``u_reset``
-through one station, so the first beat accepted at the block input meets a
-strip that is already out of reset. The four stations of the RTL hold equal
-values, and synthesis merges them into one register,
-``u_pix_station3.strip_rst_n``, which drives all four partitions from channel
-3. ``clk`` reaches the partition's clock pin through the top's clock tree,
+through one station of its own, ``u_pix_station<s>.strip_rst_n``, so the
+first beat accepted at the block input meets a strip that is already out of
+reset. The four stations hold equal values, and the register keeps a keep
+attribute in the RTL, because synthesis otherwise merges them into one
+register that drives all four partitions from one channel.
+``clk`` reaches the partition's clock pin through the top's clock tree,
 with no gate on the way. The partition scan chains run from
 ``scan_in[4s+3:4s]`` to ``scan_out[4s+3:4s]`` on the bottom edge under each
 partition, through one port buffer each way. ``scan_en`` is held by case
@@ -110,44 +109,44 @@ Strip ``s`` is the instance ``u_strip<s>``. The columns give, for one copy:
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 bus          strip  layers  stations                      repeaters  per bit  feedthroughs  setup           hold
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-pixel        0      M2-M5   1 in left column              168        4        0             598 (func SS)   16 (func FF)
-pixel        1      M2-M7   1 in channel 1                246        5        0             578 (func SS)   39 (func FF)
-pixel        2      M2-M7   1 in channel 2                324        7        0             474 (func SS)   40 (func FF)
-pixel        3      M2-M7   1 in channel 3                254        6        0             379 (func SS)   47 (func FF)
-register     0      M2-M7   1 in left column              370        12       0             395 (func SS)   3 (func FF)
-register     1      M2-M7   1 in channel 1                330        12       0             437 (func SS)   55 (func FF)
-register     2      M2-M7   1 in channel 2                359        13       0             379 (func SS)   47 (func FF)
-register     3      M2-M7   1 in channel 3                376        13       0             272 (func SS)   47 (func FF)
-read data    0      M2-M7   1 in bottom strip             18         3        0             494 (func SS)   15 (func FF)
-read data    1      M2-M6   1 in bottom strip             15         2        0             585 (func SS)   12 (func FF)
-read data    2      M2-M5   1 in bottom strip             10         2        0             494 (func SS)   10 (func FF)
-read data    3      M2-M6   1 in channel 3, bottom strip  40         4        0             416 (func SS)   12 (func FF)
-decision     0      M2-M6   0                             28         2        0             545 (func SS)   149 (func FF)
-decision     1      M2-M6   0                             0          0        0             631 (func SS)   39 (func FF)
-decision     2      M2-M5   0                             0          0        0             768 (func SS)   12 (func FF)
-decision     3      M2-M6   0                             0          0        0             716 (func SS)   31 (func FF)
-reset        0      M2-M7   1 in channel 3                5          5        0             214 (func SS)   286 (func FF)
-reset        1      M2-M7   1 in channel 3                5          5        0             201 (func SS)   286 (func FF)
-reset        2      M2-M7   1 in channel 3                5          5        0             393 (func SS)   201 (func FF)
-reset        3      M2-M7   1 in channel 3                5          5        0             414 (func SS)   69 (func FF)
-clock        0      M2-M7   0                             6          6        0             184 (func SS)   3 (func FF)
-clock        1      M2-M7   0                             6          6        0             191 (func SS)   12 (func FF)
-clock        2      M2-M7   0                             6          6        0             161 (func SS)   10 (func FF)
-clock        3      M2-M6   0                             8          8        0             93 (func SS)    12 (func FF)
-scan chain   0      M2-M5   0                             20         5        0             184 (func SS)   39 (func FF)
-scan chain   1      M2-M5   0                             8          1        0             191 (func SS)   78 (shift FF)
-scan chain   2      M2-M5   0                             8          1        0             161 (func SS)   87 (shift FF)
-scan chain   3      M2-M7   0                             8          1        0             93 (func SS)    86 (func FF)
-scan enable  0      M2-M4   0                             9          9        0             none            none
-scan enable  1      M2-M5   0                             9          9        0             none            none
-scan enable  2      M2-M4   0                             14         14       0             none            none
-scan enable  3      M2-M6   0                             31         31       0             none            none
+pixel        0      M2-M5   1 in left column              197        5        0             565 (func SS)   20 (func FF)
+pixel        1      M2-M7   1 in channel 1                230        4        0             599 (func SS)   44 (func FF)
+pixel        2      M2-M7   1 in channel 2                306        7        0             418 (func SS)   51 (func FF)
+pixel        3      M2-M7   1 in channel 3                283        7        0             376 (func SS)   54 (func FF)
+register     0      M2-M7   1 in left column              108        8        0             567 (func SS)   26 (func FF)
+register     1      M2-M7   1 in channel 1                164        6        0             483 (func SS)   44 (func FF)
+register     2      M2-M7   1 in channel 2                195        6        0             392 (func SS)   49 (func FF)
+register     3      M2-M7   1 in channel 3                211        6        0             339 (func SS)   43 (func FF)
+read data    0      M2-M6   1 in bottom strip             57         4        0             504 (func SS)   12 (func FF)
+read data    1      M2-M6   1 in bottom strip             23         2        0             605 (func SS)   21 (func FF)
+read data    2      M2-M6   1 in bottom strip             26         4        0             505 (func SS)   23 (func FF)
+read data    3      M2-M6   1 in bottom strip             45         3        0             405 (func SS)   21 (func FF)
+decision     0      M2-M7   0                             30         2        0             492 (func SS)   112 (func FF)
+decision     1      M2-M6   0                             0          0        0             586 (func SS)   85 (func FF)
+decision     2      M2-M5   0                             0          0        0             725 (func SS)   29 (func FF)
+decision     3      M2-M5   0                             0          0        0             653 (func SS)   65 (func FF)
+reset        0      M2-M4   1 in left column              1          1        0             652 (func SS)   35 (func FF)
+reset        1      M2-M6   1 in channel 1                3          3        0             620 (func SS)   76 (func FF)
+reset        2      M2-M7   1 in channel 2                5          5        0             493 (func SS)   54 (func FF)
+reset        3      M2-M7   1 in channel 3                5          5        0             464 (func SS)   52 (func FF)
+clock        0      M2-M5   0                             14         14       0             215 (func SS)   12 (func FF)
+clock        1      M2-M6   0                             9          9        0             208 (func SS)   21 (func FF)
+clock        2      M2-M6   0                             10         10       0             186 (func SS)   23 (func FF)
+clock        3      M2-M6   0                             9          9        0             97 (func SS)    21 (func FF)
+scan chain   0      M2-M7   0                             8          1        0             215 (func SS)   61 (func FF)
+scan chain   1      M2-M7   0                             8          1        0             208 (func SS)   53 (func FF)
+scan chain   2      M2-M6   0                             8          1        0             186 (func SS)   68 (func FF)
+scan chain   3      M2-M6   0                             8          1        0             97 (func SS)    87 (func FF)
+scan enable  0      M2-M4   0                             8          8        0             none            none
+scan enable  1      M2-M5   0                             8          8        0             none            none
+scan enable  2      M2-M5   0                             12         12       0             none            none
+scan enable  3      M2-M5   0                             27         27       0             none            none
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 
 Figures
 -------
 
-The table comes from the routed top database of run top_route_2 and from
+The table comes from the routed top database of run top_route_3 and from
 ``make flat-timing`` on it,
 which times both levels flat with extracted parasitics in four runs, modes
 ``func`` and ``shift`` at SS and FF, one mode and corner a run. Each run
@@ -158,17 +157,17 @@ whole-block figures below do, and are estimates.
 =====  ======  ==============  ==============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)
 =====  ======  ==============  ==============  =============
-func   SS      28.3            0.0             17.1
-func   FF      206.7           0.0             2.8
-shift  SS      831.1           0.0             17.1
-shift  FF      914.0           0.0             2.8
+func   SS      33.1            0.0             16.8
+func   FF      227.2           0.0             1.1
+shift  SS      785.9           0.0             16.8
+shift  FF      897.8           0.0             1.1
 =====  ======  ==============  ==============  =============
 
-The worst setup path is the ``map_ready`` input to the output register, which
-is not a bus. Across the boundary the worst setup path is the scan input of
-``u_strip3`` (92.6 ps at SS), and the worst hold path runs from the register
-station of ``u_strip0`` into the partition (2.8 ps at FF), which is also the
-worst hold path of the block.
+The worst setup path runs from the core read-data register to the register
+port's read data, which is not a bus, and the worst hold path is the scan
+input of the port domain's chain. Across the boundary the worst setup path is
+the scan input of ``u_strip3`` (97.0 ps at SS), and the worst hold path runs
+from the read data of ``u_strip0`` to its return station (12.3 ps at FF).
 
 Flat timing also holds the port budgets of the partition's sign-off
 configuration to the time spent outside the partition. At an input this is
