@@ -175,47 +175,83 @@ the partition origin, the 3,400 or so flip-flops of the top and the four
 SRAMs. ``cfg_clk`` reaches only the register port in the left column (84
 flip-flops). Each reset enters beside its clock and is synchronized there.
 
-The clock tree is built after placement, at the slow corner, in three steps
-(``flow/scripts/top_cts.tcl``).
+The clock tree is built after placement, at the slow corner
+(``flow/scripts/top_cts.tcl``, with its procedures in
+``flow/scripts/top_clock.tcl``).
 
-1. The tree builder builds the tree of the top's flip-flops and its 38 clock
-   gates. The clock pins of the SRAMs and of the partitions are taken off the
-   clock net first. Left on it, the builder put the partitions on one macro
-   tree with the clock gates and balanced the partitions' insertion delay
-   against every register, which gave 520 ps of latency and 170 ps of skew.
+1. The clock runs on a trunk of its own, 0.3 um under the partitions in the
+   bottom strip (46 um above the die edge): from the port's buffer to the
+   middle of the die, and from there left and right, with a BUFx12f every
+   50 um. The top's own logic lies in the left column, the three channels
+   and the bottom strip, which all meet along that line. Each of these
+   regions (the bottom strip in six bins) gets a tap buffer at the centre of
+   its sinks, fed from the nearest repeater of the two branches, and its
+   registers and clock gates are moved onto the tap. The tree builder then
+   builds only the trees below each tap and behind each clock gate, so that
+   no clock wire has to cross a partition. The clock pins of the SRAMs and of
+   the partitions are taken off the clock net first.
 2. Each SRAM gets a buffer of its own beside its clock pin, fed from the net
    that feeds the leaf buffer of the nearest ungated register, so that it is
    clocked with the registers around it.
-3. The builder balances the clock gates coarsely over this width. The mean
-   arrivals of the register groups (one group for each clock gate, leaf
-   buffer and SRAM buffer) spread over 95 ps. Each early group is delayed by
-   buffers in front of its gate or leaf buffer towards the latest group, in
-   two rounds with the delays measured in between. The spread falls to about
-   30 ps.
+3. The leaf nets are made short, because the global router takes a net that
+   reaches registers on the signal layers, whatever the clock layers are. A
+   register that the builder hangs on a trunk net gets a leaf buffer of its
+   own. A leaf net whose registers lie more than 20 um apart, as the stations
+   of two channels across a partition do, is split, and every part gets a copy
+   of its leaf buffer. A leaf buffer more than 10 um from its registers'
+   centre moves to the register nearest that centre, since the builder puts
+   some on an SRAM, from where legalization took them 55 um away. A clock
+   gate more than 10 um from the driver of its clock net gets a buffer beside
+   it, because a gate is a sink to the global router too.
+4. The regions lie at different distances from the middle of the trunk,
+   and the builder balances the clock gates coarsely. The mean arrivals of
+   the register groups (one group for each clock gate, leaf buffer and SRAM
+   buffer) spread over 215 ps. Each early group is delayed by buffers in
+   front of its gate or leaf buffer towards the latest group, in two rounds
+   with the delays measured in between.
+5. Each partition's clock pin gets a buffer of its own in the channel beside
+   it, fed by a tap buffer beside the driver of an ungated tree net within
+   120 um. The net is chosen so that its arrival, with both buffers and the
+   wire, comes nearest the mean arrival at the top's registers less the
+   partition's mean insertion delay, and delay buffers in front of the
+   partition's buffer make up an early tap. The insertion delay is read from
+   the partition's slow timing view, midway between its shortest and longest
+   clock path. The partition's flip-flops are then clocked with the top's
+   registers, which the port budgets of both levels assume, and flat timing
+   across both levels checks it.
+6. Clock wires longer than 60 um get repeaters.
 
-Each partition's clock pin then gets a buffer of its own in the channel
-beside it. It is fed from the tree net whose arrival, plus the estimated
-delay of that buffer and of the wire, comes nearest the mean arrival at the
-top's registers less the partition's mean insertion delay. The insertion
-delay is read from the partition's slow timing view, midway between its
-shortest and longest clock path (164 and 219 ps, so 191.5 ps). The partition's
-flip-flops are then clocked with the top's registers, which the port budgets
-of both levels assume, and flat timing across both levels checks it.
+The builder's own tree, from the port over the whole die, crossed the
+partitions with wires of about 100 um. The global router took many of them
+around the partitions through the bottom strip, and register groups that
+the builder had balanced within 25 ps spread over 250 ps at global routing
+(setup -124 ps at SS after the routing repair). Restricting the tree's
+trunk nets to M6 and M7, which cross the partitions, still left a spread of
+200 ps, and centring the groups again on the global routes' parasitics did
+not converge, because every new global routing moved the long clock wires by
+up to 250 ps of slew.
+
+The latency is long because the trunk spans the die and every group is
+delayed to the latest, and the derate on it costs the I/O and scan paths most
+of the hold buffers: an input with a minimum delay of 0 sees the difference
+of the late and the early derate on about 540 ps of clock. The repair frees
+the scan enable, so the shift paths get their hold buffers too.
 
 ==================================  ================  ================
-figure (SS, placed database)        value             run
+figure (SS)                         placed database   routed, sign-off
 ==================================  ================  ================
-top registers' mean arrival         484 ps            top_cts_1
-partition clock pins                278 to 313 ps     top_cts_1
-register group means                484 to 512 ps     top_cts_1
-hold buffers after the tree         5,676             top_cts_1
+register group means                520 to 540 ps     537 to 588 ps
+top registers' mean arrival         499.5 ps          515.6 ps
+port skew (at most 50 ps)           not measured      36.4 ps
+clock-pin slew at TT (at most 60)   not measured      36.9 ps
+partition clock pins                283 to 329 ps     300 to 336 ps
 ==================================  ================  ================
 
-The latency is long because the clock gates' tree spans the die, and the
-derate on it costs the I/O and scan paths most of the hold buffers: an input
-with a minimum delay of 0 sees the difference of the late and the early
-derate on about 480 ps of clock. The repair frees the scan enable, so the
-shift paths get their hold buffers too.
+The placed figures come from the clock tree and repair stages of run
+top_route_3, the routed ones from its final stage and its sign-off run. The
+register group means are the flow's late arrivals with derates. The mean
+arrival and the partition pins are midway between early and late, and the
+skew and slew are sign-off's.
 
 Power grid
 ----------
@@ -224,7 +260,7 @@ Power grid
 layer    direction   width (um)   pitch (um)     where
 =======  ==========  ===========  =============  ==========================================
 M1, M2   horizontal  0.018        0.54 (rails)   rows of the top
-M5       vertical    0.12         5.4            top area and over the SRAMs, not over partitions
+M5       vertical    0.216        5.376          top area and over the SRAMs, not over partitions
 M8       horizontal  1.6          8.64           whole die
 M9       vertical    1.6          21.6           whole die, supply pins of the top
 =======  ==========  ===========  =============  ==========================================
@@ -243,12 +279,26 @@ its length, so at 8.64 um it is about (8.64 / 20)\ :sup:`2` x 10 = 1.9 mV, or 0.
 most of the partition's 1 % for the rails and the cells. The top's 2 % is
 judged by sign-off with the block's supply sources.
 
-The top's M5 straps come every 5.4 um, so every channel and the column hold
-both nets. They cross the SRAMs and join their M4 supply pins. Vias between
-M5 and M8 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
-since the default arrays break the spacing rules of V6 and V8. The platform
-gives M8 and M9 no resistance, so the flow sets them to the extraction
-rules' values before any drop analysis.
+The top's M5 straps come every 5.376 um, so every channel and the column hold
+both nets. Like the partition's straps they are 0.216 um wide and centred on
+M5 tracks, with VDD half a pitch from VSS, so the pitch is a whole number of
+track pairs (0.096 um). They cross the SRAMs and join their M4 supply pins.
+The first strap is placed on the track that keeps every strap furthest from
+the ends of the SRAMs' supply pins (0.62 um), because a strap over a pin end
+gets a narrow via there.
+
+Vias between M5 and M8 use a cut pitch of 0.078 um and those between M8 and
+M9 0.114 um, since the default arrays break the spacing rules of V6 and V8.
+Each M5 to M8 stack has at most four rows of cuts, which keeps its M6 and M7
+pads 0.288 um tall, within the 0.64 um that the rules allow M6 across its
+direction, and every V7 cut inside its M7 pad. The platform gives M8 and M9
+no resistance, so the flow sets them to the extraction rules' values before
+any drop analysis.
+
+With 0.12 um straps, as in run top_route_2, the grid used a via whose name
+the partition's GDS also uses for other shapes. The merged GDS gives both
+the union of the two, which bent the top's M5 straps (22,602 markers), and
+the 1.6 um tall stack pads broke the M6 width rule (702 markers).
 
 Boundary budgets
 ----------------

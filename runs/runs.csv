@@ -21,3 +21,10 @@ clackamas_lde,top_route_1,eco,0.0295,0,0.0056,0,0,
 clackamas_lde,top_route_1,signoff,0.0321,0,0.0056,0,43501,3471.6
 clackamas_lde,top_route_2,eco,0.0320,0,0.0086,0,0,
 lde_strip,strip_signoff_3,signoff,0.0426,0,0.0097,0,0,4214.6
+clackamas_lde,top_route_3 (builder's tree),grt,-0.1236,-4.0054,0.0081,0,,
+clackamas_lde,top_route_3,grt,-0.0022,-0.0049,0.0081,0,,
+clackamas_lde,top_route_3,route,0.0374,0,-0.0009,0,0,
+clackamas_lde,top_route_3 (hold margin 10),eco,0.0310,0,-0.0059,0,0,
+clackamas_lde,top_route_3,eco,0.0331,0,0.0011,0,0,
+clackamas_lde,top_route_3,signoff,0.0323,0,0.0011,0,980,3494.8
+lde_strip,strip_signoff_5,signoff,0.0426,0,0.0097,0,0,4214.6

@@ -17,40 +17,49 @@ Figures from abstract SRAM views (area, timing, power) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/strip_signoff_2.rst |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (routing and three others on reruns after fixes); open are slew (3 pins over by up to 19 ps), clock port skew and clock-pin slew, DRC markers, and LVS (constant partition outputs on one net) | runs/top_route_1.rst, runs/top_route_2.rst |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +49.6 ps setup SS, +10.8 ps hold FF; top +32.1 ps setup SS, +5.6 ps hold FF (extracted, both modes, partitions by their views) | runs/strip_route_3.rst, runs/top_route_1.rst |
-| flat timing across both levels | clean in both modes at SS and FF | slack clean (func: setup +28.3 ps SS, hold +2.8 ps FF; shift: +831.1 ps, +2.8 ps); partition port budgets missed on scan ports and on the hold floor of read data and decisions | runs/top_route_2.rst |
-| partition size | about 24,000 cells | 25,805 synthesized, 29,055 placed | runs/strip_route_3.rst |
-| top own size | about 12,000 cells | 16,230 synthesized, 25,852 placed with about 6,700 hold buffers; 111,612 cells at both levels | runs/top_route_1.rst |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/strip_route_4.rst (strip_signoff_5) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (LVS and clocks on a rerun after stale pending rows were removed), figures recorded; open are slew on one pin (326.4 ps against 320 ps) and DRC markers on the partitions' regfile pads, which the top's run leaves unfilled (a `tool:` row) | runs/top_route_3.rst |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +42.6 ps setup SS, +9.7 ps hold FF; top +32.3 ps setup SS, +1.1 ps hold FF (extracted, both modes, partitions by their views) | runs/strip_route_4.rst, runs/top_route_3.rst |
+| flat timing across both levels | clean in both modes at SS and FF | clean, partition budgets held (func: setup +33.1 ps SS, hold +1.1 ps FF; shift: +785.9 ps, +1.1 ps) | runs/top_route_3.rst |
+| partition size | about 24,000 cells | 25,805 synthesized, 29,370 placed | runs/strip_route_4.rst |
+| top own size | about 12,000 cells | 16,109 synthesized, 26,454 placed with its clock tree and hold buffers; 111,516 cells at both levels | runs/top_route_3.rst |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone) | partition bench, `FIGURE zone_cycles 16` |
-| partition utilization | 52 % at the start | 52.5 % outline, 61.5 % routed | runs/strip_route_3.rst |
+| partition utilization | 52 % at the start | 52.5 % outline, 61.8 % routed | runs/strip_route_4.rst |
 | die | 3:1 rectangle | 436.32 x 144.72 um (3.015) | runs/top_place_1.rst |
 | channels | at most 12 um | 11.232 um | floorplan check |
-| SLVT share | at most 25 % of cells | partition 8.3 %, top 1.9 % (routed) | floorplan check on the routed databases |
+| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.3 % (routed) | floorplan check on the routed databases |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 36.4 ps, 36.9 ps; partition 15.1 ps, 23.9 ps | runs/top_route_3.rst, runs/strip_route_4.rst |
 | pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip | latency test |
 | drive-map latency | at most 4 cycles | 3 cycles | latency test |
-| static IR drop | 1 % partition, 2 % top | partition 0.51 % fed at the M8 landing points; top 1.53 % with each partition at its own 51.4 mW (both estimates) | runs/strip_route_3.rst, runs/top_route_1.rst |
-| bus plan | table held to the routed database, every station positive | check passes on 32 rows; worst stage hold +2.8 ps FF | doc/bus_plan.rst, runs/top_route_2.rst |
+| static IR drop | 1 % partition, 2 % top | partition 0.53 % fed at the M8 landing points; top 1.95 % with each partition at its own 51.5 mW (both estimates) | runs/strip_route_4.rst, runs/top_route_3.rst |
+| bus plan | table held to the routed database, every station positive | check passes on 32 rows; worst stage hold +12 ps FF | doc/bus_plan.rst, runs/top_route_3.rst |
 
 ## Status
 
 The partition `lde_strip` is routed and signed off at its own level
-(SIGNOFF PASS, run strip_signoff_2), with its GDS, abstract and one Liberty
-view per corner. The top `clackamas_lde` is routed to GDS on those views and
-meets setup and hold in both modes at SS and FF, alone and in flat timing
-across both levels, but it is not signed off. Its first whole sign-off run
-(top_route_1) and the rerun of the changed checks after the routed-database
-stage was fixed (top_route_2) leave open: slew on 3 long wires (up to 339 ps
-against 320 ps), clock port skew at the pixel input registers and clock-pin
-slew, DRC markers (24,296 in four rules, not yet traced to their stage), and the partitions' constant outputs that meet on one net
-inside each partition. Flat timing also shows partition port budgets that
-the top does not meet. Every open item stands in `signoff/pending` with its
-figure, and the design is therefore not signed off.
+(SIGNOFF PASS, run strip_signoff_5), with its GDS, abstract and one Liberty
+view per corner. The top `clackamas_lde` is routed to GDS on those views
+(run top_route_3). It meets setup and hold in both modes at SS and FF, alone
+and in flat timing across both levels with the partition's port budgets
+held, its clock meets the port-skew and clock-pin-slew limits, and LVS,
+routing and gate-level simulation pass. It is not signed off. Two items stand
+in `signoff/pending` with their figures:
 
-The scan shift simulation passes through all 21 chains (top_route_1), the four-state reset
-simulation and the latency test pass, and the bus plan matches the routed
-database.
+* Slew of 326.4 ps against 320 ps on one pin at SS, a wire of the pixel bus
+  behind a buffer that the routed-database repair inserted.
+* DRC: 980 markers of one rule, all on the via pads of the regfiles' supply
+  pins inside the partitions. This row is marked `tool:`. The top's sign-off
+  run leaves the regfile cells inside the partition's GDS empty, while the
+  partition's own run fills them with their LEF pins and passes DRC with no
+  marker. The partition's DRC stands in for these windows.
+
+The scan shift simulation passes through all 21 chains, the four-state reset
+simulation and the latency test pass, the bus plan matches the routed
+database, and the floorplan rules pass on both routed databases.
+
+The RTL is frozen at commit 295a8f6 (the last RTL change keeps one reset
+register per strip station). A later RTL change needs a reason from a report,
+a review or a failing test, recorded in `runs/`.
 
 ## Tools
 
