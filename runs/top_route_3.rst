@@ -79,7 +79,10 @@ Results
 The partition views were those of run strip_route_4. The routed-database
 stage ran twice on the same routed database. With a hold margin of 10 ps it
 left hold at FF at -5.9 ps on one scan input, which sign-off confirmed
-(-5.875 ps); with 20 ps it inserted 2,284 hold buffers and left +1.1 ps.
+(-5.875 ps), and sign-off's routing check found one M4 corner-spacing marker
+(``clkdelay_clk_800_net`` and ``net11540`` at 73.590, 47.316 um) that the
+router had not reported. With 20 ps it inserted 2,284 hold buffers, left
++1.1 ps, and the routing check passed.
 
 ==================================  =================  =================
 figure                              top_route_2        top_route_3

@@ -26,11 +26,11 @@ Figures from abstract SRAM views (area, timing, power) are estimates.
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone) | partition bench, `FIGURE zone_cycles 16` |
 | partition utilization | 52 % at the start | 52.5 % outline, 61.8 % routed | runs/strip_route_4.rst |
 | die | 3:1 rectangle | 436.32 x 144.72 um (3.015) | runs/top_place_1.rst |
-| channels | at most 12 um | 11.232 um | floorplan check |
-| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.3 % (routed) | floorplan check on the routed databases |
+| channels | at most 12 um | 11.232 um | floorplan check on the routed top, run top_route_3 |
+| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.3 % (routed) | floorplan check on the routed databases of runs strip_route_4 and top_route_3 |
 | clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 36.4 ps, 36.9 ps; partition 15.1 ps, 23.9 ps | runs/top_route_3.rst, runs/strip_route_4.rst |
-| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip | latency test |
-| drive-map latency | at most 4 cycles | 3 cycles | latency test |
+| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip | `tests/latency/run.sh` on the frozen RTL (295a8f6), in CI |
+| drive-map latency | at most 4 cycles | 3 cycles | `tests/latency/run.sh` on the frozen RTL (295a8f6), in CI |
 | static IR drop | 1 % partition, 2 % top | partition 0.53 % fed at the M8 landing points; top 1.95 % with each partition at its own 51.5 mW (both estimates) | runs/strip_route_4.rst, runs/top_route_3.rst |
 | bus plan | table held to the routed database, every station positive | check passes on 32 rows; worst stage hold +12 ps FF | doc/bus_plan.rst, runs/top_route_3.rst |
 
