@@ -112,6 +112,12 @@ export TOP_REPAIR_DONT_USE = BUFx2_* BUFx3_*
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
+# Drivers of nets spanning this many um are sized so that their slew stays
+# under the library's limit (ps at SS) after growing by this factor in the
+# reroute of the routed database.
+export TOP_ECO_LONG_NET_UM = 40
+export TOP_ECO_REROUTE_SLEW_GROWTH = 1.6
+export TOP_SLEW_LIMIT_PS = 320
 # delay estimates for choosing each partition's clock tap: its own buffer,
 # and the wire from the tap per um
 export TOP_PARTITION_BUFFER_PS = 20

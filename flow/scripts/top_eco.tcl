@@ -31,12 +31,90 @@ foreach inst [$block getInsts] {
 
 report_crossing_slew
 
-# Slew is repaired first. A few long wires of the routed top (pixel bus,
-# read data below the partitions) exceed the 320 ps limit at SS once
-# extracted, so a margin is kept. The repair sees no wire on the nets that
+# the global router follows every change from here on
+global_route -start_incremental
+
+# Long wires gain coupling in the full reroute below. The register
+# read-return nets in the bottom strip, driven by SDFHx1, rose by up to 1.56
+# times in slew (run top_route_4: 244 to 323 ps at _18909_/C2, same length,
+# wire capacitance 17.3 to 23.1 fF), so the driver of every long net is sized
+# for that growth before the reroute.
+set long_um [setting TOP_ECO_LONG_NET_UM]
+set growth [setting TOP_ECO_REROUTE_SLEW_GROWTH]
+set slew_limit [setting TOP_SLEW_LIMIT_PS]
+set sized 0
+set unsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  if {$span < $long_um} continue
+
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [get_pins [$iterm getName]]
+  }
+  set inst [$driver getInst]
+  set previous ""
+  set previous_slew 0.0
+  while 1 {
+    set slew 0.0
+    foreach pin $pins {
+      set slew [tcl::mathfunc::max $slew [get_property $pin slew_max]]
+    }
+    set master [[$inst getMaster] getName]
+
+    # a wire-bound net gains little from a larger driver: the last size up
+    # is taken back
+    if {$previous ne "" && $slew > 0.95 * $previous_slew} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$previous] 0]
+      incr sized -1
+      puts [format "long net %s (%.0f um): %.1f ps, wire-bound at %s" [$net getName] $span $previous_slew $previous]
+      incr unsized
+      break
+    }
+    if {$slew * $growth <= $slew_limit} break
+
+    set larger ""
+    if {[regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> base drive fast corner]} {
+      for {set next [expr {$drive + 1}]} {$next <= 16 && $larger eq ""} {incr next} {
+        foreach candidate [list $base$next$fast$corner $base${next}f$corner $base$next$corner] {
+          if {[get_lib_cells -quiet */$candidate] ne ""} {
+            set larger $candidate
+            break
+          }
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts [format "long net %s (%.0f um): %.1f ps at its largest driver %s" [$net getName] $span $slew $master]
+      incr unsized
+      break
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    puts [format "long net %s (%.0f um): %.1f ps, %s sized from %s to %s" \
+      [$net getName] $span $slew [$inst getName] $master $larger]
+    incr sized
+    set previous $master
+    set previous_slew $slew
+  }
+}
+puts "eco long nets: $sized driver sizes up, $unsized nets left to a larger driver or a wire-bound one"
+
+# Slew is repaired next, over what the sizing changed too. A few long wires
+# of the routed top (pixel bus, read data below the partitions) exceed the
+# 320 ps limit at SS once extracted, so a margin is kept. The repair sees no wire on the nets that
 # it makes, so it put a BUFx2 in front of a 96 um wire over u_strip0 (run
 # top_route_3, 326 ps): the weak buffers are left out.
-global_route -start_incremental
 set_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_design -slew_margin [setting TOP_ECO_SLEW_MARGIN]
 unset_dont_use [setting TOP_REPAIR_DONT_USE]
