@@ -14,6 +14,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, so the library's
+# limit is held at every pin of the top, partition inputs included.
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -41,7 +41,7 @@ proc scan_order {flops} {
 # Chains by location, one clock domain at a time. The plan lists, for each
 # clock port, the index of its first chain on the scan ports and its chain
 # count. Chain i runs from in_port[i] through its flip-flops to out_port[i].
-proc scan_stitch {plan in_port out_port sync_first_patterns} {
+proc scan_stitch {plan in_port out_port sync_first_patterns {out_buffer_at last}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -138,7 +138,18 @@ proc scan_stitch {plan in_port out_port sync_first_patterns} {
       set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $out_net
-      $buffer setLocation {*}[$last getLocation]
+
+      # At the top the buffer stands at its port, as the input's does, so
+      # that the long wire of a chain that ends far from its port lies
+      # between two cells, where slew repair reaches it. Beside the last
+      # flip-flop it left 280 um of wire on the port (chain 16, 434 ps in
+      # the routed top).
+      if {$out_buffer_at eq "port"} {
+        set pin_box [$out_bterm getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      } else {
+        $buffer setLocation {*}[$last getLocation]
+      }
       $buffer setPlacementStatus PLACED
 
       puts [format "chain %d on %s: %d flip-flops from %s\[%d\] to %s\[%d\]" $index $clock \
