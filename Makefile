@@ -28,7 +28,7 @@ help:
 	@echo "                       strip-image strip-clean"
 	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-check-cases top-cts top-grt top-route"
 	@echo "                       top-final top-gds top-views top-image top-clean"
-	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff"
+	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff handoff-cases"
 	@echo "checks on a landing:   ci"
 
 # checks on every landing: sign-off's function groups with coverage at both

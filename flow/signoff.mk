@@ -2,7 +2,7 @@ SIGNOFF_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_BUILD := $(SIGNOFF_HOME)/build
 HANDOFF := $(SIGNOFF_BUILD)/handoff
 
-.PHONY: signoff signoff-strip signoff-top signoff-own signoff-strip-own signoff-top-own handoff cell-count \
+.PHONY: signoff signoff-strip signoff-top signoff-own signoff-strip-own signoff-top-own handoff handoff-cases cell-count \
         signoff-top-scan signoff-top-flat signoff-top-bus signoff-reset signoff-latency signoff-cells \
         strip-check-final top-check-final top-views
 
@@ -64,27 +64,45 @@ top-check-final: $(SIGNOFF_BUILD)/clackamas_lde/6_final.odb
 	CHECK_DB=$< CHECK_SETTINGS=$(SIGNOFF_HOME)/flow/clackamas_lde/config.mk \
 	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
 
-# hand-off views of both levels: GDS, abstract, one Liberty view a corner,
-# netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, abstract, one Liberty view a corner,
+# netlist, SPEF and the SDC of each mode, then every view read back into the
+# tools. The summary for the release record is build/handoff/readback.txt.
+# The SDC is written by the timer from each mode's constraint files, the same
+# files that signoff/*.toml name, because the committed ones call the signoff
+# helpers for their port budgets.
+HANDOFF_MODES = func shift
+HANDOFF_SDC_RUN = openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/handoff_sdc.tcl
+
 handoff: strip-views strip-gds top-views top-gds
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	cp $(SIGNOFF_BUILD)/lde_strip/6_final.gds $(HANDOFF)/lde_strip.gds
 	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip.lef $(HANDOFF)/lde_strip.lef
 	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip_ss.lib $(SIGNOFF_BUILD)/lde_strip/lde_strip_ff.lib \
 	   $(SIGNOFF_BUILD)/lde_strip/lde_strip_tt.lib $(HANDOFF)/
 	cp $(SIGNOFF_BUILD)/lde_strip/6_final.v $(HANDOFF)/lde_strip.v
 	cp $(SIGNOFF_BUILD)/lde_strip/6_final.spef $(HANDOFF)/lde_strip.spef
-	cp constraints/lde_strip/func.sdc $(HANDOFF)/lde_strip_func.sdc
-	cp constraints/lde_strip/shift.sdc $(HANDOFF)/lde_strip_shift.sdc
 	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.gds $(HANDOFF)/clackamas_lde.gds
 	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde.lef $(HANDOFF)/clackamas_lde.lef
 	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ss.lib $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ff.lib \
 	   $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_tt.lib $(HANDOFF)/
 	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.v $(HANDOFF)/clackamas_lde.v
 	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.spef $(HANDOFF)/clackamas_lde.spef
-	cp constraints/clackamas_lde/func.sdc $(HANDOFF)/clackamas_lde_func.sdc
-	cp constraints/clackamas_lde/shift.sdc $(HANDOFF)/clackamas_lde_shift.sdc
-	ls -l $(HANDOFF)
+	for mode in $(HANDOFF_MODES); do \
+	  FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(SIGNOFF_BUILD)/lde_strip HANDOFF_LEVEL=lde_strip \
+	    HANDOFF_CONSTRAINTS=$(SIGNOFF_HOME)/constraints/lde_strip/$$mode.sdc \
+	    HANDOFF_SDC=$(HANDOFF)/lde_strip_$$mode.sdc $(HANDOFF_SDC_RUN) > $(HANDOFF)/logs/sdc_lde_strip_$$mode.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/sdc_lde_strip_$$mode.log; exit 1; }; \
+	  $(TOP_ENV) HANDOFF_LEVEL=clackamas_lde \
+	    HANDOFF_CONSTRAINTS="$(SIGNOFF_HOME)/constraints/clackamas_lde/$$mode.sdc $(SIGNOFF_HOME)/constraints/clackamas_lde/partition_outputs.sdc" \
+	    HANDOFF_SDC=$(HANDOFF)/clackamas_lde_$$mode.sdc $(HANDOFF_SDC_RUN) > $(HANDOFF)/logs/sdc_clackamas_lde_$$mode.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/sdc_clackamas_lde_$$mode.log; exit 1; }; \
+	done
+	FLOW_HOME=$(FLOW_HOME) bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
+
+# every bad view must make the readback fail for its own reason
+handoff-cases: handoff
+	FLOW_HOME=$(FLOW_HOME) bash $(SIGNOFF_HOME)/tests/handoff/run.sh $(HANDOFF) $(SIGNOFF_BUILD)/handoff_cases
 
 # placed instances of both routed levels by kind
 cell-count:

@@ -1,0 +1,1 @@
+s/pin("map_last")/pin("map_end")/

@@ -1,0 +1,1 @@
+s/^ lde_strip u_strip0 (/ lde_strip_copy u_strip0 (/

@@ -1,0 +1,1 @@
+/^current_design / a source /opt/signoff/sdc.tcl

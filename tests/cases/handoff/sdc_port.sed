@@ -1,0 +1,1 @@
+/^create_clock / s/get_ports {clk}/get_ports {clock}/
