@@ -37,3 +37,5 @@ clackamas_lde,top_route_4 (M6 and M7 at full capacity),grt,-0.0018,-0.0018,0.010
 clackamas_lde,top_route_4,route,0.0325,0,-0.0018,0,0,
 clackamas_lde,top_route_4,eco,0.0341,0,0.0114,0,0,
 clackamas_lde,top_route_4,signoff,0.0288,0,0.0114,0,980,3429.9
+clackamas_lde,top_route_5 (long-net drivers sized in the ECO),eco,0.0354,0,0.0172,0,0,
+clackamas_lde,top_route_6 (and 320 ps slew limit on the design),eco,0.0353,0,0.0166,0,0,
