@@ -277,8 +277,8 @@ Each partition's supply pins are its M5 straps. Via stacks from M8 down to
 M5 land wherever an M8 strap crosses a partition strap of the same net. The
 M8 straps keep one pitch (8.64 um) and one offset from the partition origin
 (VDD centred 2.16 um above it, VSS 4.32 um higher), the same for all four
-copies, so every copy has the same 462 landing points. The partition's own IR
-analysis feeds its straps only at those points.
+copies, so every copy has the same 704 landing points, 352 for each net.
+The partition's own IR analysis feeds its straps only at those points.
 
 The pitch follows from the partition's share of the drop. A 20 um M5 segment
 over a 5 mW regfile drops about 10 mV between two feed points (*Design

@@ -38,7 +38,7 @@ The M9 straps come every 10.8 um instead of 21.6 um, which halves the
 longest M8 run to an M9 strap, and the M8 straps are 2.0 um wide instead of
 1.6 um, the widest that the kit's rules allow (PDN-0107 at 2.4 um). The M8
 pitch (8.64 um) and its offset from the partition origin stay, so the
-landing points on the partitions are the same 462 a copy (design review R6).
+landing points on the partitions are the same 704 a copy (design review R6).
 The stacks keep four rows of cuts for the M6 width rule. The derivation is in
 the power-grid section of the top floorplan document.
 

@@ -47,7 +47,7 @@ Second fix: full capacity on M6 and M7 at global routing
 
 The global router took 25 % of every layer's capacity off
 (``TOP_GRT_ADJUSTMENT``), M6 and M7 included. Over a partition these are the
-only layers, and the partition's via stacks (462 landings a copy) take some
+only layers, and the partition's via stacks (704 landings a copy) take some
 of their tracks as well, so the router found the band of the stations
 congested and routed around. M6 and M7 now keep their full capacity
 (``TOP_GRT_CROSSING_ADJUSTMENT`` = 0). Both were judged at global routing on
