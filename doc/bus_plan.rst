@@ -164,8 +164,11 @@ scan enable  3      M2-M5   0                             29         29       0 
 Figures
 -------
 
-The table comes from the routed top database of run top_route_4 and from
-``make flat-timing`` on it, which times both levels flat with extracted
+The table by strip is generated: ``make bus-plan-table`` writes it with
+``flow/scripts/bus_plan_table.py`` from the lines that ``make bus-plan-check``
+printed for one run, and the check holds every later run to it. It comes from
+the routed top database of run top_route_4 and from ``make flat-timing`` on
+it, which times both levels flat with extracted
 parasitics in four runs, modes ``func`` and ``shift`` at SS and FF, one mode
 and corner a run. Each run writes ``build/flat_timing/<mode>_<corner>.rpt``.
 The bus stages do not pass through an SRAM, so their slack does not rest on

@@ -16,7 +16,7 @@ FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_
 
 FLAT_RUNS := $(addprefix flat-timing-,func_SS func_FF shift_SS shift_FF)
 
-.PHONY: flat-timing flat-timing-cases $(FLAT_RUNS) bus-plan-check bus-plan-cases
+.PHONY: flat-timing flat-timing-cases $(FLAT_RUNS) bus-plan-check bus-plan-table bus-plan-cases
 
 # one mode and one corner a run, four single-threaded runs side by side
 flat-timing:
@@ -41,7 +41,14 @@ BUS_PLAN_DOC ?= $(FLAT_HOME)/doc/bus_plan.rst
 BUS_PLAN_ENV = BUS_PLAN_DB=$(BUS_PLAN_DB) BUS_PLAN_DOC=$(BUS_PLAN_DOC) BUS_PLAN_REPORTS=$(FLAT_BUILD)
 
 bus-plan-check:
-	$(BUS_PLAN_ENV) openroad -no_init -no_splash -exit -threads 1 $(FLAT_SCRIPTS)/check_bus_plan.tcl
+	mkdir -p $(FLAT_BUILD)
+	$(BUS_PLAN_ENV) openroad -no_init -no_splash -exit -threads 1 $(FLAT_SCRIPTS)/check_bus_plan.tcl \
+	  > $(FLAT_BUILD)/bus_plan_check.log 2>&1; status=$$?; cat $(FLAT_BUILD)/bus_plan_check.log; exit $$status
+
+# The table by strip in the document is generated: it is rewritten from the
+# lines of the last check, which then holds the next run to it.
+bus-plan-table:
+	python3 $(FLAT_SCRIPTS)/bus_plan_table.py $(FLAT_BUILD)/bus_plan_check.log $(BUS_PLAN_DOC)
 
 bus-plan-cases:
 	$(BUS_PLAN_ENV) bash $(FLAT_HOME)/tests/cases/bus_plan/run.sh
