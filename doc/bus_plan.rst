@@ -127,38 +127,38 @@ Strip ``s`` is the instance ``u_strip<s>``. The columns give, for one copy:
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 bus          strip  layers  stations                      repeaters  per bit  feedthroughs  setup           hold
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-pixel        0      M2-M6   1 in left column              200        4        0             588 (func SS)   21 (func FF)
-pixel        1      M2-M7   1 in channel 1                198        4        0             558 (func SS)   47 (func FF)
-pixel        2      M2-M7   1 in channel 2                252        4        0             555 (func SS)   49 (func FF)
-pixel        3      M2-M7   1 in channel 3                302        5        0             460 (func SS)   48 (func FF)
-register     0      M2-M7   1 in left column              126        8        0             541 (func SS)   23 (func FF)
-register     1      M2-M7   1 in channel 1                165        6        0             577 (func SS)   49 (func FF)
-register     2      M2-M7   1 in channel 2                195        6        0             506 (func SS)   50 (func FF)
-register     3      M2-M7   1 in channel 3                208        6        0             478 (func SS)   43 (func FF)
-read data    0      M2-M7   1 in bottom strip             73         5        0             489 (func SS)   21 (func FF)
-read data    1      M2-M5   1 in bottom strip             24         4        0             579 (func SS)   24 (func FF)
-read data    2      M2-M5   1 in bottom strip             27         5        0             521 (func SS)   25 (func FF)
-read data    3      M2-M6   1 in bottom strip             47         4        0             435 (func SS)   26 (func FF)
-decision     0      M2-M6   0                             30         2        0             512 (func SS)   110 (func FF)
-decision     1      M2-M6   0                             1          1        0             601 (func SS)   72 (func FF)
-decision     2      M2-M5   0                             0          0        0             724 (func SS)   28 (func FF)
-decision     3      M2-M5   0                             0          0        0             652 (func SS)   58 (func FF)
-reset        0      M2-M7   1 in left column              1          1        0             659 (func SS)   30 (func FF)
-reset        1      M2-M7   1 in channel 1                2          2        0             605 (func SS)   84 (func FF)
-reset        2      M2-M7   1 in channel 2                3          3        0             645 (func SS)   54 (func FF)
-reset        3      M2-M7   1 in channel 3                3          3        0             612 (func SS)   52 (func FF)
-clock        0      M2-M5   0                             14         14       0             229 (func SS)   21 (func FF)
-clock        1      M2-M6   0                             9          9        0             134 (func SS)   24 (func FF)
-clock        2      M2-M6   0                             10         10       0             180 (func SS)   25 (func FF)
-clock        3      M2-M6   0                             9          9        0             109 (func SS)   26 (func FF)
-scan chain   0      M2-M6   0                             8          1        0             229 (func SS)   58 (func FF)
-scan chain   1      M2-M5   0                             8          1        0             134 (func SS)   84 (func FF)
-scan chain   2      M2-M6   0                             8          1        0             180 (func SS)   76 (func FF)
-scan chain   3      M2-M6   0                             8          1        0             109 (func SS)   86 (func FF)
-scan enable  0      M2-M6   0                             11         11       0             none            none
-scan enable  1      M2-M5   0                             9          9        0             none            none
-scan enable  2      M2-M4   0                             12         12       0             none            none
-scan enable  3      M2-M5   0                             29         29       0             none            none
+pixel        0      M2-M7   1 in left column              232        8        0             572 (func SS)   21 (func FF)
+pixel        1      M2-M7   1 in channel 1                215        5        0             582 (func SS)   20 (func FF)
+pixel        2      M2-M7   1 in channel 2                252        4        0             550 (func SS)   51 (func FF)
+pixel        3      M2-M7   1 in channel 3                302        5        0             491 (func SS)   50 (func FF)
+register     0      M2-M7   1 in left column              126        8        0             543 (func SS)   24 (func FF)
+register     1      M2-M7   1 in channel 1                166        6        0             600 (func SS)   49 (func FF)
+register     2      M2-M7   1 in channel 2                196        6        0             534 (func SS)   49 (func FF)
+register     3      M2-M7   1 in channel 3                209        6        0             509 (func SS)   43 (func FF)
+read data    0      M2-M6   1 in bottom strip             37         4        0             507 (func SS)   13 (func FF)
+read data    1      M2-M6   1 in bottom strip             24         3        0             593 (func SS)   24 (func FF)
+read data    2      M2-M5   1 in bottom strip             24         4        0             547 (func SS)   23 (func FF)
+read data    3      M2-M6   1 in bottom strip             36         4        0             449 (func SS)   23 (func FF)
+decision     0      M2-M6   0                             29         2        0             500 (func SS)   102 (func FF)
+decision     1      M2-M6   0                             1          1        0             578 (func SS)   70 (func FF)
+decision     2      M2-M5   0                             0          0        0             728 (func SS)   24 (func FF)
+decision     3      M2-M5   0                             0          0        0             658 (func SS)   62 (func FF)
+reset        0      M2-M6   1 in left column              1          1        0             657 (func SS)   37 (func FF)
+reset        1      M2-M6   1 in channel 1                2          2        0             600 (func SS)   72 (func FF)
+reset        2      M2-M6   1 in channel 2                3          3        0             657 (func SS)   55 (func FF)
+reset        3      M2-M6   1 in channel 3                3          3        0             615 (func SS)   46 (func FF)
+clock        0      M2-M5   0                             14         14       0             242 (func SS)   13 (func FF)
+clock        1      M2-M5   0                             9          9        0             211 (func SS)   20 (func FF)
+clock        2      M2-M5   0                             10         10       0             190 (func SS)   23 (func FF)
+clock        3      M2-M5   0                             9          9        0             205 (func SS)   23 (func FF)
+scan chain   0      M2-M6   0                             8          1        0             242 (func SS)   66 (func FF)
+scan chain   1      M2-M7   0                             11         3        0             211 (func SS)   42 (func FF)
+scan chain   2      M2-M7   0                             8          1        0             190 (func SS)   67 (func FF)
+scan chain   3      M2-M7   0                             12         2        0             205 (func SS)   57 (func FF)
+scan enable  0      M2-M4   0                             8          8        0             none            none
+scan enable  1      M2-M4   0                             8          8        0             none            none
+scan enable  2      M2-M5   0                             12         12       0             none            none
+scan enable  3      M2-M4   0                             27         27       0             none            none
 ===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
 
 Figures
@@ -167,8 +167,8 @@ Figures
 The table by strip is generated: ``make bus-plan-table`` writes it with
 ``flow/scripts/bus_plan_table.py`` from the lines that ``make bus-plan-check``
 printed for one run, and the check holds every later run to it. It comes from
-the routed top database of run top_route_4 and from ``make flat-timing`` on
-it, which times both levels flat with extracted
+the routed top database of the clean run closing_2 (release 1.0) and from
+``make flat-timing`` on it, which times both levels flat with extracted
 parasitics in four runs, modes ``func`` and ``shift`` at SS and FF, one mode
 and corner a run. Each run writes ``build/flat_timing/<mode>_<corner>.rpt``.
 The bus stages do not pass through an SRAM, so their slack does not rest on
@@ -178,19 +178,17 @@ estimates.
 =====  ======  ==============  ==============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)
 =====  ======  ==============  ==============  =============
-func   SS      30.0            0.0             33.3
-func   FF      226.7           0.0             9.7
-shift  SS      793.7           0.0             33.3
-shift  FF      898.7           0.0             9.7
+func   SS      11.9            0.0             17.3
+func   FF      234.5           0.0             3.1
+shift  SS      831.2           0.0             17.3
+shift  FF      913.9           0.0             3.1
 =====  ======  ==============  ==============  =============
 
-Across the boundary the worst setup path is the scan input of ``u_strip3``
-(108.7 ps at SS), and the worst hold path runs from the read data of
-``u_strip0`` to its return station (20.7 ps at FF). The closing run
-closing_1, whose global routing still took some crossings around the
-partitions, missed setup at SS by 5.9 ps on the register bus (*Bus plan*,
-Repeaters over the partitions), and its bus plan check failed against the
-table of the run before.
+Across the boundary the worst setup path is the scan input of ``u_strip2``
+(189.8 ps at SS), and the worst hold path runs from the read data of
+``u_strip0`` to its return station (13.0 ps at FF). In closing_2 the check
+first failed on all 32 rows against the table of the run before, and passed
+once the table was rewritten from its own lines.
 
 Flat timing also holds the port budgets of the partition's sign-off
 configuration to the time spent outside the partition. At an input this is

@@ -39,3 +39,7 @@ clackamas_lde,top_route_4,eco,0.0341,0,0.0114,0,0,
 clackamas_lde,top_route_4,signoff,0.0288,0,0.0114,0,980,3429.9
 clackamas_lde,top_route_5 (long-net drivers sized in the ECO),eco,0.0354,0,0.0172,0,0,
 clackamas_lde,top_route_6 (and 320 ps slew limit on the design),eco,0.0353,0,0.0166,0,0,
+lde_strip,closing_2 (release 1.0),signoff,0.0426,0,0.0097,0,0,4214.6
+clackamas_lde,closing_2 (release 1.0),route,0.0344,0,0.0044,0,0,
+clackamas_lde,closing_2 (release 1.0),eco,0.0119,0,0.0031,0,0,
+clackamas_lde,closing_2 (release 1.0),signoff,0.0119,0,0.0031,0,896,3395.5

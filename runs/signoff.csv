@@ -1,18 +1,18 @@
 name,figure,value
 clackamas_lde,bench_map_cycles,2876
-clackamas_lde,cell_area_um2,3450.46
+clackamas_lde,cell_area_um2,3395.48
 clackamas_lde,core_area_um2,62908.6
 clackamas_lde,die_area_um2,63144.2
 clackamas_lde,excepted_endpoints,324
 clackamas_lde,exceptions,15
-clackamas_lde,hold_slack_ns,0.004549
+clackamas_lde,hold_slack_ns,0.003083
 clackamas_lde,max_delays_ns,1
 clackamas_lde,period_ns,1
-clackamas_lde,power_mw,241.1
-clackamas_lde,setup_slack_ns,-0.005882
+clackamas_lde,power_mw,240.454
+clackamas_lde,setup_slack_ns,0.011874
 clackamas_lde,synth_cells,16109
 clackamas_lde,timed_endpoints,15324
-clackamas_lde,wire_length_um,232419
+clackamas_lde,wire_length_um,210452
 lde_strip,bench_zone_cycles,16
 lde_strip,cell_area_um2,4214.64
 lde_strip,core_area_um2,8695.51
