@@ -76,8 +76,8 @@ reading, and R11 onwards from the project's own work.
      - high
      - The top's IR analysis loads each ``lde_strip`` with its own run's
        power, which is the sign-off command's default for a hardened block.
-     - top IR run: sign-off's ``ir`` in the closing run closing_1, 1.65 %
-       on VDD and VSS against the top's 2 % (estimate)
+     - top IR run: sign-off's ``ir`` in the clean run closing_2 (release
+       1.0), 1.65 % on VDD and VSS against the top's 2 % (estimate)
    * - R8
      - A frame aborted after 9 zone rows left 36 words in the collector. A
        word count then completed the next frame with rows 9 to 17 of the old

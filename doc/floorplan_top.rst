@@ -308,7 +308,7 @@ Both parts of the path along M8 are reduced. M9 straps every 10.8 um halve
 the longest M8 run, and M8 straps 2.0 um wide, the widest that the kit's
 rules allow, have a fifth less resistance per um. Together they take the M8
 part from about 7 mV to about 2.8 mV (7 x 0.5 x 0.8), for an estimate near
-9 mV or 1.3 %. Sign-off read 1.65 % (11.5 mV) in run closing_1, with at most
+9 mV or 1.3 %. Sign-off read 1.65 % (11.5 mV) in runs closing_1 and closing_2, with at most
 2.9 mA in an M8 segment. Most of what is left lies in the stacks and in the
 partition's own M5 pins between the middle row and the nearest landing, a
 stretch that the partition's analysis also counts. The M8 pitch and offset stay as they are, so the landing

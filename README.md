@@ -13,76 +13,107 @@ ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
 ## Targets and results
 
-Figures from abstract SRAM views (area, timing, power) are estimates.
+Every figure comes from the clean-checkout run closing_2 of release 1.0
+(`runs/closing_2.rst`). Figures from abstract SRAM views (power, IR drop,
+slack on paths through an SRAM) are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from a clean checkout | runs/closing_1.rst |
-| sign-off, top | SIGNOFF PASS | not signed off. Clean run: SIGNOFF FAIL, 26 checks pass, setup -5.9 ps and one slew pin at 321.3 ps fail, DRC stands on its `tool:` row. After the routing fix (run top_route_4): 27 checks pass, setup +28.8 ps, one slew pin at 323.1 ps fails | runs/closing_1.rst, runs/top_slew_1.rst |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +42.6 ps setup SS, +9.7 ps hold FF; top +30.0 ps setup SS, +9.7 ps hold FF (flat timing of run top_route_4, extracted, both modes) | runs/closing_1.rst, runs/top_slew_1.rst |
-| flat timing across both levels | clean in both modes at SS and FF | clean in run top_route_4, partition budgets held (func: setup +30.0 ps SS, hold +9.7 ps FF; shift: +793.7 ps, +9.7 ps); the clean run missed func SS by 5.9 ps | doc/bus_plan.rst, runs/closing_1.rst |
-| partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 29,370 placed | runs/closing_1.rst |
-| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 25,670 placed (see Size below) | runs/closing_1.rst |
-| total | about 108,000 placed cells | 143,150 placed (4 x 29,370 + 25,670), 111,516 logic cells | runs/closing_1.rst |
-| bins searched per cycle | 2 to 4 | 4 (16 cycles a zone) | partition bench, `FIGURE zone_cycles 16` |
-| partition utilization | 52 % at the start | 52.5 % outline, 61.8 % routed | runs/closing_1.rst |
-| die | 3:1 rectangle, goals 8,750 and 63,200 um2 | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 | runs/closing_1.rst |
-| channels | at most 12 um | 11.232 um | floorplan check, run closing_1 |
-| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.1 % (routed) | floorplan check, run closing_1 |
-| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 37.9 ps, 34.0 ps; partition 15.1 ps, 23.9 ps | runs/closing_1.rst |
-| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip | `tests/latency/run.sh` on the frozen RTL (295a8f6), in CI and run closing_1 |
-| drive-map latency | at most 4 cycles | 3 cycles | `tests/latency/run.sh` on the frozen RTL (295a8f6), in CI and run closing_1 |
-| static IR drop | 1 % partition, 2 % top | partition 0.53 % fed at the M8 landing points; top 1.65 % with each partition at its own 51.5 mW (both estimates) | runs/closing_1.rst, runs/top_ir_1.rst |
-| bus plan | table held to the routed database, every station positive | check passes on 32 rows of run top_route_4; worst stage hold +21 ps FF | doc/bus_plan.rst |
+| target | specification | measured in closing_2 |
+|---|---|---|
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` stands on its `tool:` row (896 markers inside the partitions, see below) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +42.6 ps setup SS, +9.7 ps hold FF; top +11.9 ps setup SS, +3.1 ps hold FF (sign-off) |
+| flat timing across both levels | clean in both modes at SS and FF | func +11.9 ps setup SS, +3.1 ps hold FF; shift +831.2 ps, +3.1 ps; partition budgets held |
+| partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 29,370 placed |
+| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 25,186 placed (see Size below) |
+| total | about 108,000 placed cells | 142,666 placed (4 x 29,370 + 25,186), 111,516 logic cells |
+| bins searched per cycle | 2 to 4 | 4 (16 cycles a zone, partition bench `FIGURE zone_cycles 16`) |
+| partition utilization | 52 % at the start | 52.5 % outline, 61.8 % routed |
+| die | 3:1 rectangle, goals 8,750 and 63,200 um2 | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 |
+| channels | at most 12 um | 11.232 um (floorplan rules) |
+| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.0 % (floorplan rules) |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 44.3 ps, 29.9 ps; partition 15.1 ps, 23.9 ps |
+| slew | 320 ps at SS on every pin, partition pins and ports included | within the limit at both levels |
+| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`, RTL frozen at 295a8f6) |
+| drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`) |
+| static IR drop | 1 % partition, 2 % top | partition 0.53 % fed at the M8 landing points; top 1.65 % with each partition at its own 51.5 mW (both estimates) |
+| power at TT | | 240.5 mW for the block, 51.5 mW a partition (estimates) |
+| bus plan | table held to the routed database, every stage positive | passes on 32 rows, worst stage setup 190 ps SS, hold 13 ps FF |
+| scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
 
-## Status
+## Release 1.0
 
-The design is not signed off. The closing run closing_1 rebuilt both levels
-from a clean checkout and ran `make -k signoff` (178 minutes at 8 threads).
-The partition `lde_strip` signs off (SIGNOFF PASS) with its GDS, abstract and
-one Liberty view per corner. The top `clackamas_lde` failed setup at SS by
-5.9 ps and slew on one pin (321.3 ps against 320 ps). Both came from wires
-that global routing took around a partition on M2 to M5 instead of over it on
-M6. The fix (full capacity on M6 and M7 at global routing, commit ce38f8e)
-came after that run, and run top_route_4 carried it from global routing to
-sign-off on the same placement: setup +30.0 ps at SS, hold +9.7 ps at FF,
-flat timing clean in both modes, the bus plan check passes, and one slew pin
-remains. The items in `signoff/pending`:
+Release 1.0 is commit 96df3bb. `make -k signoff handoff-cases NUM_CORES=8`
+ran on it once in a fresh clone with an empty `build/` (run closing_2,
+193 minutes to the end of the project's checks at 8 threads), and every
+figure in this file comes from that run. Later commits change only
+documents, run records, the generated bus plan table with its generator
+(`make bus-plan-table`) and the make recipe that keeps the bus plan check's
+lines.
 
-* Slew of 323.1 ps against 320 ps on one pin at SS in run top_route_4
-  (`_18909_/C2`), a 110 um net from a flip-flop in the bottom strip that went
-  over the limit in the full reroute that follows the routed-database repair.
-* DRC: 896 markers of one rule in run closing_1, all on the via pads of the
-  regfiles' supply pins inside the partitions. This row is marked `tool:`.
-  The top's sign-off run leaves the regfile cells inside the partition's GDS
-  empty, while the partition's own run fills them with their LEF pins and
-  passes DRC with no marker. The partition's DRC stands in for these
-  windows.
-* Record: run top_route_4's setup slack and wire length differ from the
-  figures that closing_1 recorded, because the routing fix moved them. The
-  next clean run records them again.
+Closed in that run: the partition's sign-off (SIGNOFF PASS), every check of
+the top's sign-off but `drc`, flat timing across both levels in both modes
+at SS and FF, the bus plan, the floorplan rules at both levels, scan shift
+through all 21 chains, the four-state reset simulation, the latencies, and
+the read-back of all 18 hand-off views (`make handoff`), whose 16 bad cases
+each failed as they must.
 
-The scan shift simulation passes through all 21 chains, the four-state reset
-simulation and the latency test pass, and the floorplan rules pass on both
-routed databases (run closing_1). The next clean run, on the commit that
-holds the routing fix, is the open closing step.
+Open, each with its row in `signoff/pending`:
+
+* `clackamas_lde:drc`, a `tool:` row. The top's DRC found 896 markers of
+  M4.W.3 on the sampled windows, all inside the four partitions on the via
+  pads of the regfiles' M4 supply pins. The top's run takes only the top's
+  own SRAM as its LEF pins and leaves the regfile cells inside the
+  partition's GDS undrawn. The partition's own sign-off takes the regfiles
+  as their LEF pins and passes DRC with no marker (run closing_2), and that
+  check stands in for these windows.
+
+Weaknesses that no check fails: the top's hold margin at FF is 3.1 ps, with
+2,271 of its 7,013 hold buffers from the 20 ps margin of the
+routed-database stage; scan chains run between clock leaf groups, which
+costs hold buffers; the partition's timing views carry no slew limit on
+their pins (the top's constraints hold 320 ps on every pin instead); two
+surviving mutants are listed in *Verification*, Known weaknesses.
+
+The release was built with OpenROAD 26Q2 and the ORFS flow installed with
+it, Yosys 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus
+Verilog 13.0, KLayout 0.30.8 (the Python module 0.30.12) and `signoff` 1.6d.
+To rebuild it, clone the commit, point `build/` at an empty folder and run
+`make -k signoff handoff NUM_CORES=8`. Runs at a fixed thread count repeat
+exactly.
+
+### Hand-off views
+
+`make handoff` writes these into `build/handoff` and reads each back
+(`build/handoff/readback.txt`). In release 1.0 they come from run closing_2.
+
+| view | `lde_strip` | `clackamas_lde` |
+|---|---|---|
+| GDS | `lde_strip.gds` | `clackamas_lde.gds`, the partition merged in |
+| abstract | `lde_strip.lef`, M1 to M5 blocked | `clackamas_lde.lef`, M1 to M9 blocked, the PLL keep-out open below M8 |
+| Liberty, one per corner | `lde_strip_ss.lib`, `_ff`, `_tt` | `clackamas_lde_ss.lib`, `_ff`, `_tt` |
+| netlist | `lde_strip.v` | `clackamas_lde.v` |
+| parasitics | `lde_strip.spef` | `clackamas_lde.spef` |
+| SDC, per mode | `lde_strip_func.sdc`, `_shift.sdc` | `clackamas_lde_func.sdc`, `_shift.sdc` |
+
+The SDC files are written by the timer from the constraint files, so they
+stand alone. `doc/integration.rst` tells the SoC what the block needs.
 
 ## Size
 
 The placed figures count every instance except fill, taps and macros, as
 sign-off does, and come from `make cell-count` on the databases of run
-closing_1 (its record has the split by kind). The logic figures are
+closing_2 (its record has the split by kind). The logic figures are
 sign-off's count of the synthesized netlists with buffers and ties aside.
 
 | level | logic cells | placed cells | of which hold, clock and repair buffers |
 |---|---|---|---|
 | `lde_strip`, each of 4 copies | 24,130 | 29,370 | 8,685 |
-| `clackamas_lde`, own cells | 14,996 | 25,670 | 13,275 |
-| block | 111,516 | 143,150 | 48,015 |
+| `clackamas_lde`, own cells | 14,996 | 25,186 | 12,792 |
+| block | 111,516 | 142,666 | 47,532 |
 
-The block has 33 % more placed cells than the requirements' estimate of
+The block has 32 % more placed cells than the requirements' estimate of
 108,000, and 3 % more logic cells. The difference lies mostly in buffers:
-21,082 hold buffers, 3,309 clock buffers and 23,624 buffers of slew, wire and
+20,837 hold buffers, 3,314 clock buffers and 23,381 buffers of slew, wire and
 setup repair. The top's own logic is 16,109 cells at synthesis against a
 planned 12,000. `make top-count` gives each unit's cells from a synthesis
 that keeps module boundaries (16,451 in all, 2 % above the flat count), and
@@ -126,9 +157,9 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level, and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies |
-| `make handoff` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout; the bad views that the read-back must fail |
 | `make cell-count`, `make top-count` | placed instances of both routed levels by kind, and the top's cells by unit |
-| `make flat-timing`, `make bus-plan-check` | flat timing across both levels (both modes, SS and FF), and the bus plan against the routed top |
+| `make flat-timing`, `make bus-plan-check`, `make bus-plan-table` | flat timing across both levels (both modes, SS and FF), the bus plan against the routed top, and the plan's table rewritten from the last check |
 | `tests/latency/run.sh`, `tests/reset/run.sh`, `tests/scan/run.sh` | the fixed latencies, the four-state reset simulation and the scan shift simulation |
 
 `.ci/run` installs what is missing and calls `make ci`. Each stage depends on
@@ -141,6 +172,7 @@ over an old `build/` reruns only the stages whose inputs changed.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/floorplan_strip.rst`, `doc/floorplan_top.rst`: floorplans, clocking and the power grid with their sizes derived.
 - `doc/bus_plan.rst`: every bus between the top and the partitions, with its stations and flat slack.
+- `doc/integration.rst`: what the SoC needs to place the block, and the hand-off views.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/verification.rst`: the benches, the project's own simulations, mutants and known weaknesses.
 - `runs/`: the table of runs (`runs/runs.csv`), the recorded sign-off figures (`runs/signoff.csv`) and a record of each run that decided something.
