@@ -11,16 +11,12 @@ sits in a keep-out at the middle of the bottom edge, beside the panel PHY.
 Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
-The block is not signed off. The partition passes its own sign-off in run
-closing_1, which rebuilt both levels from a clean checkout. The top failed
-that run on setup and slew, because global routing took some wires around a
-partition instead of over it. Run top_route_4 carried the fix (commit
-ce38f8e) from global routing to sign-off on the same placement and leaves
-one slew pin over the limit. Every figure below names the run that made it.
-The partition's figures come from closing_1. The top's come from
-top_route_4 where that run recorded them and from closing_1 otherwise. A
-clean run on the fixed commit will replace them. Figures that rest on the
-abstract SRAM views are estimates and are marked as such.
+Every figure below comes from run closing_2, which rebuilt both levels of
+release 1.0 from a clean checkout. The partition passes its sign-off there.
+The top passes every check of its sign-off except DRC, which stays open
+because the sign-off command leaves the regfiles inside the partition's GDS
+undrawn at the top (see Open items). Figures that rest on the abstract SRAM
+views are estimates and are marked as such.
 
 Outline and layers
 ------------------
@@ -125,10 +121,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              51.5 mW                  closing_1
-power of the block, partitions in       241.1 mW                 closing_1
-static drop in a partition              0.53 %            1 %    closing_1
-static drop in the top, VDD and VSS     1.65 % (11.5 mV)  2 %    closing_1
+power of one ``lde_strip``              51.5 mW                  closing_2
+power of the block, partitions in       240.5 mW                 closing_2
+static drop in a partition              0.53 %            1 %    closing_2
+static drop in the top, VDD and VSS     1.65 % (11.5 mV)  2 %    closing_2
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -166,7 +162,7 @@ The block builds its own tree from the ``clk`` pin, with a trunk under the
 partitions and the partitions' clock pins balanced to the top's registers
 (*Top floorplan*, Clocking). The insertion delay is long, because the trunk
 spans the die and every register group is delayed to the latest. In run
-top_route_3 the mean arrival at the top's registers was 515.6 ps at SS. The
+closing_2 the mean arrival at the top's registers was 498.5 ps at SS. The
 timing views carry it in their arcs. The port budgets count from the mean
 clock arrival at the block's own registers, not from the ``clk`` pin, so the
 SoC registers at the pixel and drive-map ports must be clocked about as late
@@ -312,7 +308,7 @@ takes 1,146 shift cycles.
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed on runs closing_1 and top_route_4. Capture is not simulated, and
+It passed on run closing_2. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -386,7 +382,7 @@ points as its sources (``signoff/lde_strip.sources.toml``).
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-The partition signs off in run closing_1 (SIGNOFF PASS, 28 checks). Checks
+The partition signs off in run closing_2 (SIGNOFF PASS, 28 checks). Checks
 that do not apply to it are frozen views, antenna (the kit has no antenna
 rules), rebuilt views, levels, faults and the record. Its figures are in the
 first column under Results.
@@ -394,50 +390,47 @@ first column under Results.
 Results
 -------
 
-Sign-off of each level, with the limits of its configuration:
+Sign-off of each level in run closing_2, with the limits of its
+configuration:
 
-=========================  ==============  ==============  ==============  ============
-figure                     ``lde_strip``   top             top             limit
-                           closing_1       closing_1       top_route_4
-=========================  ==============  ==============  ==============  ============
-verdict                    PASS, 28        FAIL, 26        FAIL, 27
-                           checks          checks pass     checks pass
-setup at SS                +42.6 ps        -5.9 ps         +28.8 ps        0
-hold at FF                 +9.7 ps         +4.5 ps         +11.4 ps        0
-worst slew at SS           within limit    321.3 ps        323.1 ps        320 ps
-clock port skew            15.1 ps         37.9 ps         not recorded    50 ps
-clock-pin slew at TT       23.9 ps         34.0 ps         not recorded    60 ps
-cell area                  4,214.6 um2     3,450.5 um2     3,429.9 um2
-wire length                132.1 mm        232.4 mm        213.0 mm
-placed cells               29,370          25,670          not recorded
-SLVT share                 8.4 %           2.1 %           not recorded    25 %
-DRC markers                0               896 (tool:)     980 (tool:)
-=========================  ==============  ==============  ==============  ============
+=========================  ==============  ==============  ============
+figure                     ``lde_strip``   top             limit
+=========================  ==============  ==============  ============
+verdict                    PASS, 28        OPEN, 28
+                           checks          checks pass,
+                                           DRC open
+setup at SS                +42.6 ps        +11.9 ps        0
+hold at FF                 +9.7 ps         +3.1 ps         0
+worst slew at SS           within limit    within limit    320 ps
+clock port skew            15.1 ps         44.3 ps         50 ps
+clock-pin slew at TT       23.9 ps         29.9 ps         60 ps
+cell area                  4,214.6 um2     3,395.5 um2
+wire length                132.1 mm        210.5 mm
+placed cells               29,370          25,186
+SLVT share                 8.4 %           2.0 %           25 %
+DRC markers                0               896 (tool:)
+=========================  ==============  ==============  ============
 
-The top failed run closing_1 on setup and slew, and run top_route_4 on slew
-and on the record check, which holds a run to the figures of the last clean
-run. The block holds 143,150 placed cells (4 x 29,370 + 25,670 in run
-closing_1).
+The block holds 142,666 placed cells (4 x 29,370 + 25,186).
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
 
-=====  ======  ==================  ==================  ==================  ==================
-mode   corner  setup WNS           setup WNS           hold WNS            hold WNS
-               closing_1           top_route_4         closing_1           top_route_4
-=====  ======  ==================  ==================  ==================  ==================
-func   SS      -5.9                +30.0               +20.9               +33.3
-func   FF      +225.5              +226.7              +4.5                +9.7
-shift  SS      +771.6              +793.7              +20.9               +33.3
-shift  FF      +889.8              +898.7              +4.5                +9.7
-=====  ======  ==================  ==================  ==================  ==================
+=====  ======  =========  ========
+mode   corner  setup WNS  hold WNS
+=====  ======  =========  ========
+func   SS      +11.9      +17.3
+func   FF      +234.5     +3.1
+shift  SS      +831.2     +17.3
+shift  FF      +913.9     +3.1
+=====  ======  =========  ========
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan*. In run
-top_route_4 the bus plan check, the scan shift simulation through all 21
-chains and the floorplan rules pass. The reset simulation and the latency
-test pass on the frozen RTL (2 cycles to every strip, 3 cycles for the map).
+closing_2 the bus plan check, the scan shift simulation through all 21
+chains, the floorplan rules, the reset simulation and the latency test pass
+(2 cycles to every strip, 3 cycles for the map).
 
 Open items
 ----------
@@ -445,30 +438,23 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-slew at SS on the top                one pin at 323.1 ps against 320 ps (``_18909_/C2``) in run
-                                     top_route_4. Its 110 um net runs in the bottom strip from
-                                     ``u_reg_return0.read_data[4]`` and went over the limit in
-                                     the full reroute after the routed-database repair. A slew
-                                     check after that reroute, with a second repair, is the
-                                     next fix.
-DRC on the top                       896 markers of M4.W.3 in run closing_1 (980 in
-                                     top_route_4), all inside the partitions on the via pads
-                                     of the regfiles' supply pins. The top's run leaves the
-                                     regfile cells inside the partition's GDS empty. The
-                                     partition's own DRC, with no marker, stands in for them.
-sign-off record of the top           run top_route_4's setup and wire length differ from
-                                     those recorded by closing_1, because the routing fix
-                                     moved them. The next clean run records them again.
-clean run                            no run has yet rebuilt both levels from a clean checkout
-                                     on the commit with the routing fix. The top's power,
-                                     drop, clock skew, clock-pin slew and cell count are
-                                     still those of closing_1.
+DRC on the top                       896 markers of M4.W.3 in run closing_2, all inside the
+                                     partitions on the via pads of the regfiles' supply pins.
+                                     The top's sign-off run leaves the regfile cells inside
+                                     the partition's GDS empty. The partition's own DRC, with
+                                     no marker, stands in for them.
+hold margin                          +3.1 ps at FF on the top, with 2,271 hold buffers from
+                                     the 20 ps margin of the routed-database stage.
+slew limits in the views             the Liberty views carry no slew limit on their pins. The
+                                     top's constraints hold 320 ps on every pin, partition
+                                     pins and ports included, and the SoC must do the same at
+                                     the block's inputs.
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
                                      kit's macros have no layout. Their simulation models
-                                     are the project's own (``sim/``) and are not among the
-                                     hand-off views.
+                                     are the project's own and are not among the hand-off
+                                     views.
 ===================================  ==========================================================
 
 The figures that rest on the abstract SRAM views are estimates: power, static
@@ -488,7 +474,8 @@ empty view and on any error in those tools, and writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off, so the views
 belong to a signed run only when it follows ``make -k signoff`` on the same
 build. ``make handoff-cases`` feeds it 16 bad views, each of which must
-fail.
+fail. In release 1.0 the views come from run closing_2, where the read-back
+passed on all 18 and all 16 bad cases failed.
 
 ==================================  ==============================================================
 file                                content
