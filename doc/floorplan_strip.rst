@@ -86,16 +86,16 @@ so the partition needs little of the period at its ports. The remainder goes
 to the top level, whose pipeline station drives each input from the channel
 beside the partition and whose registers take each output in the bottom strip.
 
-============================================  =========  =========
-budget                                        ``func``   ``shift``
-============================================  =========  =========
-input delay, pixel, register bus and reset    600 ps     2000 ps
-output delay, decisions and read data         600 ps     2000 ps
-scan input and output delay                   700 ps     3000 ps
-minimum input delay, every input              0          0
-minimum output delay, decisions and read data -50 ps     -50 ps
-minimum output delay, scan outputs            0          0
-============================================  =========  =========
+==============================================  =========  =========
+budget                                          ``func``   ``shift``
+==============================================  =========  =========
+input delay, pixel, register bus and reset      600 ps     2000 ps
+output delay, decisions and read data           600 ps     2000 ps
+scan input and output delay                     700 ps     3000 ps
+minimum input delay, every input                0          0
+minimum output delay, decisions and read data   -50 ps     -50 ps
+minimum output delay, scan outputs              0          0
+==============================================  =========  =========
 
 Delays count from the mean clock arrival at the partition's registers. In
 ``func`` the partition keeps 400 ps less 30 ps of uncertainty at each bus
@@ -249,12 +249,11 @@ the insertion delay that these views give.
 =================================  ==========================  ================
 figure (sign-off, routed)          value                       run
 =================================  ==========================  ================
-mean clock arrival SS / TT / FF    208.2 / 154.9 / 125.2 ps    strip_route_3
-clock tree path in the SS view     164.0 to 219.1 ps           strip_route_3
-clock skew                         37 ps                       strip_route_3
-worst clock-pin slew               66 ps SS, 52 ps FF          strip_route_3
-setup WNS at SS                    +49.6 ps                    strip_route_3
-hold WNS at FF                     +10.8 ps                    strip_route_3
-placed cells                       29,055                      strip_route_3
-utilization                        61.5 %                      strip_route_3
+mean clock arrival SS / TT / FF    217.8 / 162.0 / 130.9 ps    closing_2
+clock skew                         36 ps                       closing_2
+clock-pin slew at TT               23.9 ps                     closing_2
+setup WNS at SS                    +42.6 ps                    closing_2
+hold WNS at FF                     +9.7 ps                     closing_2
+placed cells                       29,370                      closing_2
+utilization                        61.8 %                      closing_2
 =================================  ==========================  ================

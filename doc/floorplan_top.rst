@@ -241,22 +241,22 @@ The SRAM clock groups are balanced 64 ps ahead of the latest register group,
 because the SRAM model holds its inputs for 50 ps after the edge, and leaf
 groups that hold only input registers get the same lead (two groups on the
 placement of run closing_1). The latest group without a lead sets the target.
-Run closing_1 then had no SRAM input under the 15 ps hold margin after the
-tree, against 276 in run top_route_3, and sign-off read 37.9 ps of port skew
-and 34.0 ps of clock-pin slew at TT.
+With the lead, no SRAM input is left under the 15 ps hold margin after the
+tree, against 276 without it, and sign-off read 44.3 ps of port skew and
+29.9 ps of clock-pin slew at TT in run closing_2.
 
 ==================================  ================  ================
 figure (SS)                         placed database   routed, sign-off
 ==================================  ================  ================
-register group means                520 to 540 ps     537 to 588 ps
-top registers' mean arrival         499.5 ps          515.6 ps
-port skew (at most 50 ps)           not measured      36.4 ps
-clock-pin slew at TT (at most 60)   not measured      36.9 ps
-partition clock pins                283 to 329 ps     300 to 336 ps
+register group means                461 to 545 ps     459 to 558 ps
+top registers' mean arrival         500.9 ps          498.5 ps
+port skew (at most 50 ps)           not measured      44.3 ps
+clock-pin slew at TT (at most 60)   not measured      29.9 ps
+partition clock pins                284 to 326 ps     285 to 316 ps
 ==================================  ================  ================
 
 The placed figures come from the clock tree and repair stages of run
-top_route_3, the routed ones from its final stage and its sign-off run. The
+closing_2, the routed ones from its final stage and its sign-off run. The
 register group means are the flow's late arrivals with derates. The mean
 arrival and the partition pins are midway between early and late, and the
 skew and slew are sign-off's.
