@@ -265,11 +265,11 @@ The tree's insertion delay is in the arcs and the source latency is 0. The
 views hold no derate and no uncertainty, so the SoC applies its own. The
 SRAMs inside are timed with their typical view at every corner.
 
-The block's own constraint files find the mean clock arrival with helpers
+The block's own constraint files find the mean clock arrival with procedures
 of the sign-off command. The hand-off SDC of each mode is therefore written
 by the timer from those files on the routed database, and holds the
 propagated clocks and the reference register that the budgets count from,
-with no helper and no variable. The top's modes include the case analysis
+with no such procedure and no variable. The top's modes include the case analysis
 that holds the partitions' ``reg_rdata[31:26]`` at 0. In OpenSTA a clock
 gate whose test enable is held at 1 passes no clock edge, so mode ``shift``
 leaves the registers behind clock gates untimed there. Sign-off and flat

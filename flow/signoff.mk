@@ -69,7 +69,7 @@ top-check-final: $(SIGNOFF_BUILD)/clackamas_lde/6_final.odb
 # tools. The summary for the release record is build/handoff/readback.txt.
 # The SDC is written by the timer from each mode's constraint files, the same
 # files that signoff/*.toml name, because the committed ones call the signoff
-# helpers for their port budgets.
+# procedures for their port budgets.
 HANDOFF_MODES = func shift
 HANDOFF_SDC_RUN = openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/handoff_sdc.tcl
 

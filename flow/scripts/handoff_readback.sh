@@ -80,7 +80,7 @@ for view in "${views[@]}"; do
 done
 [ $failed -eq 0 ] || finish
 
-# The constraints must read without the signoff helpers, on the level that
+# The constraints must read without the signoff procedures, on the level that
 # they name.
 for level in $levels; do
   for mode in $modes; do

@@ -18,9 +18,9 @@ foreach corner [sta::scenes] {
 }
 
 # The mode's constraints find the mean clock arrival with the signoff
-# helpers and set the port budgets against a register near it. They are read
+# procedures and set the port budgets against a register near it. They are read
 # here with the built tree, and write_sdc keeps the propagated clocks and that
-# register, which leaves the copy free of the helpers and of variables. A
+# register, which leaves the copy free of those procedures and of variables. A
 # message while reading means a constraint that did not apply, which
 # write_sdc would leave out without a word.
 set ::clock_tree_built 1

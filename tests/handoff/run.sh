@@ -57,7 +57,7 @@ while read -r name targets change input pattern; do
 done <<'CASES'
 empty_liberty      lde_strip_ss.lib        replace empty.lib              ^FAIL present lde_strip_ss.lib: empty
 missing_spef       clackamas_lde.spef      remove  -                      ^FAIL present clackamas_lde.spef: missing
-sdc_helper         clackamas_lde_func.sdc  sed     sdc_helper.sed         ^FAIL sdc clackamas_lde_func.sdc: needs more than itself
+sdc_procedure      clackamas_lde_func.sdc  sed     sdc_procedure.sed      ^FAIL sdc clackamas_lde_func.sdc: needs more than itself
 sdc_other_level    clackamas_lde_shift.sdc swap    lde_strip_shift.sdc    ^FAIL sdc clackamas_lde_shift.sdc: current_design
 lef_pin            lde_strip.lef           sed     lef_pin.sed            ^FAIL lde_strip_ss.lib pins: .*LEF pins missing 1 \(dec_ready\), ports beyond the LEF 1 \(dec_valid\)
 liberty_pin        clackamas_lde_tt.lib    sed     liberty_pin.sed        ^FAIL clackamas_lde_tt.lib pins: .*LEF pins missing 1 \(map_last\)
