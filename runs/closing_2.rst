@@ -28,7 +28,10 @@ Every check of the top passes except ``drc``, which stands on its
 ``tool:`` row in ``signoff/pending``: the 896 markers lie inside the four
 partitions, on the via pads of the regfiles' supply pins, which the top's
 run leaves undrawn. The partition's own DRC, with no marker in this run,
-stands in for them. The partition rebuilt to the same figures as closing_1.
+stands in for them. The same rule gave 980 markers on the database of run
+top_route_4, checked alone this session with signoff 1.6d
+(``signoff run --only drc``), before this run. The partition rebuilt to the
+same figures as closing_1.
 
 ======================  ==============  ==============  =========================
 figure                  lde_strip       clackamas_lde   limit

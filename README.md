@@ -116,7 +116,9 @@ The block has 32 % more placed cells than the requirements' estimate of
 20,837 hold buffers, 3,314 clock buffers and 23,381 buffers of slew, wire and
 setup repair. The top's own logic is 16,109 cells at synthesis against a
 planned 12,000. `make top-count` gives each unit's cells from a synthesis
-that keeps module boundaries (16,451 in all, 2 % above the flat count), and
+that keeps module boundaries (16,451 in all, 2 % above the flat count; run
+on the frozen RTL when the target was added in commit 9d811e0, not inside
+closing_2, whose flat synthesis gave the same 16,109), and
 that count is the corrected planned size of the top:
 
 | unit | instances | cells | flip-flops |
