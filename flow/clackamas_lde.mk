@@ -53,14 +53,15 @@ $(TOP_STAMPS)/place: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/cts: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
+TOP_HOLD_SCRIPTS = $(TOP_SCRIPTS)/hold_repair.tcl $(TOP_SCRIPTS)/hold_classes.tcl
 $(TOP_STAMPS)/repair: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_HOLD_SCRIPTS) $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/grt: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_groute.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_HOLD_SCRIPTS) $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_route.tcl
 $(TOP_STAMPS)/eco: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_HOLD_SCRIPTS) $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/final: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/gds: top-force $(TOP_HOME)/build/lde_strip/6_final.gds $(STRIP_LEF)

@@ -43,6 +43,12 @@ STRIP_CTS_ROOT = BUFx12f_ASAP7_75t_L
 STRIP_CTS_BUFFERS = BUFx12f_ASAP7_75t_L
 STRIP_SETUP_MARGIN = 20
 STRIP_HOLD_MARGIN = 15
+# Hold repair alone may use the kit's hold cells. One whose output slew at SS
+# passes 200 ps (the 320 ps limit over the growth of 1.6 that a reroute gave)
+# becomes the buffer named here.
+STRIP_HOLD_CELLS = HB*xp67_ASAP7_75t_*
+STRIP_HOLD_BUFFER = BUFx2
+STRIP_HOLD_CELL_SLEW_PS = 200
 
 # routing, M1 left to the cells' pins and rails
 STRIP_SIGNAL_LAYERS = M2-M5
@@ -69,7 +75,9 @@ STRIP_ENV = FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(STRIP_BUILD) STRIP_SDC=$(STRIP_
             SCAN_SYNC_FIRST="$(STRIP_SCAN_SYNC_FIRST)" STRIP_PLACE_DENSITY=$(STRIP_PLACE_DENSITY) \
             STRIP_DONT_USE="$(STRIP_DONT_USE)" STRIP_CTS_ROOT=$(STRIP_CTS_ROOT) \
             STRIP_CTS_BUFFERS="$(STRIP_CTS_BUFFERS)" STRIP_SETUP_MARGIN=$(STRIP_SETUP_MARGIN) \
-            STRIP_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) STRIP_SIGNAL_LAYERS=$(STRIP_SIGNAL_LAYERS) \
+            STRIP_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) STRIP_HOLD_CELLS="$(STRIP_HOLD_CELLS)" \
+            STRIP_HOLD_BUFFER=$(STRIP_HOLD_BUFFER) STRIP_HOLD_CELL_SLEW_PS=$(STRIP_HOLD_CELL_SLEW_PS) \
+            STRIP_SIGNAL_LAYERS=$(STRIP_SIGNAL_LAYERS) \
             STRIP_CLOCK_LAYERS=$(STRIP_CLOCK_LAYERS) STRIP_GRT_ADJUSTMENT=$(STRIP_GRT_ADJUSTMENT) \
             STRIP_FILL_CELLS="$(STRIP_FILL_CELLS)" STRIP_VIEW_SDC=$(STRIP_VIEW_SDC)
 STRIP_OPENROAD = $(STRIP_ENV) /usr/bin/time -f 'Elapsed %e s, peak memory %M KB' \
@@ -88,7 +96,8 @@ $(eval $(call strip_settings,pdn,$(STRIP_M5_PITCH) $(STRIP_M5_WIDTH) $(STRIP_M8_
 $(eval $(call strip_settings,scan,$(STRIP_SCAN_PLAN) $(STRIP_SCAN_SYNC_FIRST)))
 $(eval $(call strip_settings,place,$(STRIP_PLACE_DENSITY) $(STRIP_DONT_USE)))
 $(eval $(call strip_settings,cts,$(STRIP_CTS_ROOT) $(STRIP_CTS_BUFFERS)))
-$(eval $(call strip_settings,repair,$(STRIP_SETUP_MARGIN) $(STRIP_HOLD_MARGIN)))
+$(eval $(call strip_settings,repair,$(STRIP_SETUP_MARGIN) $(STRIP_HOLD_MARGIN) $(STRIP_HOLD_CELLS) $(STRIP_HOLD_BUFFER) \
+  $(STRIP_HOLD_CELL_SLEW_PS)))
 $(eval $(call strip_settings,route,$(STRIP_SIGNAL_LAYERS) $(STRIP_CLOCK_LAYERS) $(STRIP_GRT_ADJUSTMENT)))
 $(eval $(call strip_settings,final,$(STRIP_FILL_CELLS)))
 
@@ -98,7 +107,7 @@ define strip_stage
 	@echo "$(2): openroad $(1), log in $(STRIP_BUILD)/logs/$(2).log"
 	@$(3) $(STRIP_OPENROAD) $(STRIP_SCRIPTS)/$(1) > $(STRIP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(STRIP_BUILD)/logs/$(2).log; exit 1; }
-	@grep -E '^(outline|macro|wrote|chain|swapped|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
+	@grep -E '^(outline|macro|wrote|chain|swapped|hold cells|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
 	  $(STRIP_BUILD)/logs/$(2).log || true
 endef
 
@@ -160,14 +169,16 @@ $(STRIP_BUILD)/4_1_cts.odb: $(STRIP_BUILD)/3_place.odb $(STRIP_BUILD)/settings/c
                             $(call content,$(STRIP_SCRIPTS)/strip_cts.tcl) $(call content,$(STRIP_SCRIPTS)/strip_corners.tcl) $(call content,$(STRIP_SCRIPTS)/clock_macros.tcl)
 	$(call strip_stage,strip_cts.tcl,4_1_cts)
 
-$(STRIP_BUILD)/4_cts.odb: $(STRIP_BUILD)/4_1_cts.odb $(STRIP_BUILD)/settings/repair $(call content,$(STRIP_SCRIPTS)/strip_repair.tcl)
+STRIP_HOLD_SCRIPTS = $(call content,$(STRIP_SCRIPTS)/hold_repair.tcl) $(call content,$(STRIP_SCRIPTS)/hold_classes.tcl)
+$(STRIP_BUILD)/4_cts.odb: $(STRIP_BUILD)/4_1_cts.odb $(STRIP_BUILD)/settings/repair $(call content,$(STRIP_SCRIPTS)/strip_repair.tcl) \
+                          $(STRIP_HOLD_SCRIPTS)
 	$(call strip_stage,strip_repair.tcl,4_2_repair)
 
 # global routing is judged before the detailed routing starts
 strip-grt: $(STRIP_BUILD)/5_1_grt.odb
 
 $(STRIP_BUILD)/5_1_grt.odb: $(STRIP_BUILD)/4_cts.odb $(STRIP_BUILD)/settings/route $(STRIP_BUILD)/settings/repair \
-                            $(call content,$(STRIP_SCRIPTS)/strip_groute.tcl)
+                            $(call content,$(STRIP_SCRIPTS)/strip_groute.tcl) $(STRIP_HOLD_SCRIPTS)
 	$(call strip_stage,strip_groute.tcl,5_1_grt)
 
 strip-route: $(STRIP_BUILD)/5_2_route.odb

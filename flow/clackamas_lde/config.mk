@@ -105,6 +105,12 @@ export TOP_HOLD_MARGIN = 15
 # The I/O and scan paths see the derate on about 500 ps of clock latency, so
 # hold repair needs more buffers than the default fifth of the cell count.
 export TOP_HOLD_BUFFER_PERCENT = 40
+# Hold repair alone may use the kit's hold cells. One whose output slew at SS
+# passes 200 ps (the 320 ps limit over the growth of 1.6 that the reroute of
+# the routed database gave) becomes the buffer named here.
+export TOP_HOLD_CELLS = HB*xp67_ASAP7_75t_*
+export TOP_HOLD_BUFFER = BUFx2
+export TOP_HOLD_CELL_SLEW_PS = 200
 # buffers too weak for the partition crossings, left out of slew repair
 export TOP_REPAIR_DONT_USE = BUFx2_* BUFx3_*
 # setup and hold margin (ps) and slew margin (%) of the repair on the routed
@@ -112,6 +118,9 @@ export TOP_REPAIR_DONT_USE = BUFx2_* BUFx3_*
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SLEW_MARGIN = 20
+# hold slack (ps at FF) within which endpoints are compared before and after
+# the stage
+export TOP_ECO_SHIFT_WINDOW_PS = 60
 # Drivers of nets spanning this many um are sized so that their slew stays
 # under the library's limit (ps at SS) after growing by this factor in the
 # reroute of the routed database.

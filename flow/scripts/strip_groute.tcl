@@ -1,5 +1,7 @@
 source [file dirname [info script]]/strip_setup.tcl
 source [file dirname [info script]]/strip_corners.tcl
+source [file dirname [info script]]/hold_classes.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 load_strip_tree_stage 4_cts
 file mkdir $strip_build/reports
@@ -16,10 +18,13 @@ report_strip_corners routed
 
 # repair with the routes' parasitics, scan enable freed as before the routes
 unset_case_analysis [get_ports scan_en]
+report_hold_classes routed $::env(STRIP_HOLD_MARGIN) [clock_leaf_groups] "leaf group" "leaf groups"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(STRIP_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(STRIP_HOLD_MARGIN) -verbose
+repair_hold_with_cells routed $::env(STRIP_HOLD_CELLS) $::env(STRIP_HOLD_BUFFER) $::env(STRIP_HOLD_CELL_SLEW_PS) \
+  $::env(STRIP_HOLD_MARGIN) -setup_margin $::env(STRIP_SETUP_MARGIN) -verbose
+report_hold_classes repaired $::env(STRIP_HOLD_MARGIN) [clock_leaf_groups] "leaf group" "leaf groups"
 detailed_placement
 global_route -end_incremental -congestion_report_file $strip_build/reports/congestion_repair.rpt
 set_case_analysis 0 [get_ports scan_en]

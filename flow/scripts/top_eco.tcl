@@ -2,6 +2,7 @@ source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/clock_macros.tcl
 source [file dirname [info script]]/top_clock.tcl
 source [file dirname [info script]]/top_reports.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 # Slew and hold repair on the routed top with extracted parasitics. Only the
 # new and resized cells are placed, and the top is routed again along its
@@ -20,6 +21,9 @@ proc extract_top {} {
 }
 extract_top
 report_top_corners routed
+unset_case_analysis [get_ports scan_en]
+set hold_before [hold_endpoints ff [setting TOP_ECO_SHIFT_WINDOW_PS] [clock_regions]]
+set_case_analysis 0 [get_ports scan_en]
 report_clock_groups clk routed
 report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
@@ -124,9 +128,9 @@ unset_dont_use [setting TOP_REPAIR_DONT_USE]
 # so the last setup misses are repaired here, on extracted parasitics.
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN] -verbose
 unset_case_analysis [get_ports scan_en]
-report_hold_classes routed [setting TOP_ECO_HOLD_MARGIN]
-repair_timing -hold -hold_margin [setting TOP_ECO_HOLD_MARGIN] \
-  -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+report_hold_classes routed [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
+repair_hold_with_cells eco [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
+  [setting TOP_ECO_HOLD_MARGIN] -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # new and resized cells
@@ -188,7 +192,9 @@ write_stage 5_3_eco
 extract_top
 report_top_corners eco
 unset_case_analysis [get_ports scan_en]
-report_hold_classes eco [setting TOP_ECO_HOLD_MARGIN]
+report_hold_classes eco [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
+report_hold_shift "routed to eco" $hold_before [hold_endpoints ff [setting TOP_ECO_SHIFT_WINDOW_PS] [clock_regions]]
 set_case_analysis 0 [get_ports scan_en]
+report_hold_cells eco [setting TOP_HOLD_CELLS]
 report_crossing_slew
 report_design_area

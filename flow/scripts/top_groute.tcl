@@ -2,6 +2,7 @@ source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/clock_macros.tcl
 source [file dirname [info script]]/top_clock.tcl
 source [file dirname [info script]]/top_reports.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 load_top_tree_stage 4_cts
 mark_clock_nets clk
@@ -27,14 +28,15 @@ report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
 # repair with the routes' parasitics, scan enable freed as before the routes
 unset_case_analysis [get_ports scan_en]
-report_hold_classes routed [setting TOP_HOLD_MARGIN]
+report_hold_classes routed [setting TOP_HOLD_MARGIN] [clock_regions]
 global_route -start_incremental
 set_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_design
 unset_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_timing -setup -setup_margin [setting TOP_SETUP_MARGIN] -verbose
-repair_timing -hold -hold_margin [setting TOP_HOLD_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
-report_hold_classes repaired [setting TOP_HOLD_MARGIN]
+repair_hold_with_cells routed [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
+  [setting TOP_HOLD_MARGIN] -setup_margin [setting TOP_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+report_hold_classes repaired [setting TOP_HOLD_MARGIN] [clock_regions]
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/reports/congestion_repair.rpt
 set_case_analysis 0 [get_ports scan_en]

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/hold_classes.tcl
+
 # clock region of every instance behind a trunk tap, from the tap nets
 # that build_clock_trunk names clkbuf_region_N_net
 proc clock_regions {} {
@@ -29,76 +31,6 @@ proc clock_regions {} {
     }
   }
   return $regions
-}
-
-# class of a hold path from its start and end pins
-proc hold_class {path regions} {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  if {[get_ports -quiet [get_full_name $start]] ne ""} {
-    return "from input ports"
-  }
-  if {[get_ports -quiet [get_full_name $end]] ne ""} {
-    return "to output ports"
-  }
-  set start_inst [[sta::sta_to_db_inst [$start instance]] getName]
-  set end_inst [[sta::sta_to_db_inst [$end instance]] getName]
-  set end_cell [get_property [$end instance] ref_name]
-  set start_cell [get_property [$start instance] ref_name]
-  if {$end_cell eq "lde_strip"} {
-    return "into partitions"
-  }
-  if {$start_cell eq "lde_strip"} {
-    return "from partitions"
-  }
-  if {[string match fakeram* $end_cell]} {
-    return "into srams"
-  }
-  if {[string match fakeram* $start_cell]} {
-    return "from srams"
-  }
-  set kind [expr {[get_property $end lib_pin_name] eq "SI" ? "scan shift" : "functional"}]
-  if {![dict exists $regions $start_inst] || ![dict exists $regions $end_inst]} {
-    return "$kind, off the trunk"
-  }
-  if {[dict get $regions $start_inst] == [dict get $regions $end_inst]} {
-    return "$kind, within a region"
-  }
-  return "$kind, between regions"
-}
-
-# Hold endpoints under the margin at each corner, by class: count under 0
-# and under the margin, worst slack, and the means of the capture clock's
-# arrival and of the launch clock's arrival less the capture clock's
-proc report_hold_classes {label margin_ps} {
-  set regions [clock_regions]
-  foreach corner [sta::scenes] {
-    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $margin_ps]
-    set stats {}
-    foreach path $paths {
-      set class [hold_class $path $regions]
-      set slack [sta::time_sta_ui [$path slack]]
-      set capture [sta::time_sta_ui [$path target_clk_delay]]
-      set skew [sta::time_sta_ui [$path clk_skew]]
-      if {![dict exists $stats $class]} {
-        dict set stats $class [list 0 0 1e9 0.0 0.0]
-      }
-      lassign [dict get $stats $class] under margin worst capture_sum skew_sum
-      if {$slack < 0} {
-        incr under
-      }
-      incr margin
-      dict set stats $class [list $under $margin [expr {min($worst, $slack)}] \
-        [expr {$capture_sum + $capture}] [expr {$skew_sum + $skew}]]
-    }
-    puts [format "hold classes %s %s, margin %g ps: %d endpoints" $label $corner $margin_ps [llength $paths]]
-    dict for {class values} $stats {
-      lassign $values under margin worst capture_sum skew_sum
-      puts [format "  %-32s under 0: %5d  under margin: %5d  worst %7.1f ps  capture clock %6.1f ps  launch less capture %6.1f ps" \
-        $class $under $margin $worst [expr {$capture_sum / $margin}] [expr {$skew_sum / $margin}]]
-    }
-  }
 }
 
 # Worst slew at SS on the wires over each partition, by bus: nets with pins
