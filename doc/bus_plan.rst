@@ -86,94 +86,125 @@ with no gate on the way. The partition scan chains run from
 partition, through one port buffer each way. ``scan_en`` is held by case
 analysis in both modes, so it has no timed path.
 
-Repeaters over the partitions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repeaters
+~~~~~~~~~
 
 A wire over a partition runs on M6 and M7, and its driver and repeaters can
-stand only in the left column, the channels and the bottom strip. The
-longest span without a repeater is therefore one partition (92.016 um) and
-the part of the column or channel on either side, about 110 um at most. A stage of the pixel or the register bus starts at a station register
-(``SDFHx1``, with an inverter behind its only output, ``QN``) or at a
-repeater in a channel, and each such span gets a buffer of at least the
-strength of BUFx4 in the channel where it starts. BUFx2 and BUFx3 are left
-out of slew repair at global routing and on the routed database, because a
-BUFx2 that the routed-database repair put in front of a 96 um wire of the
-pixel bus over ``u_strip0`` gave 326.4 ps of slew at SS against the 320 ps
-limit (run top_route_3). The repair on the routed database sees no wire on
-the nets that it makes, so it takes the weakest buffer that would serve an
-unloaded net. The flow prints the worst slew at SS on the wires over each
-partition, by the bus that they lead to, after the routed-database stage.
+stand only in the left column, the channels and the bottom strip. A stage of
+the pixel or the register bus starts at a station register (``SDFHx1``, with
+an inverter behind its only output, ``QN``) or at a repeater in a channel,
+and each wire over a partition gets a buffer of at least the strength of
+BUFx4 where it starts. BUFx2 and BUFx3 are left out of slew repair at global
+routing and on the routed database, because a BUFx2 that the routed-database
+repair put in front of a 96 um wire of the pixel bus over ``u_strip0`` gave
+326.4 ps of slew at SS against the 320 ps limit (run top_route_3). The repair
+on the routed database sees no wire on the nets that it makes, so it takes
+the weakest buffer that would serve an unloaded net. The flow prints the
+worst slew at SS on the wires over each partition, by the bus that they lead
+to, after the routed-database stage.
 
-Plan by strip
--------------
+The plan bounds the repeaters by the longest unrepeated span of a bus rather
+than by their number, because hold repair adds buffers to any stage and the
+number changes with every layout. The span of a net is the largest distance
+(x plus y) from its driver to one of its loads, scan loads included. The
+bound holds for every net on the top's side of the bus.
 
-Strip ``s`` is the instance ``u_strip<s>``. The columns give, for one copy:
+Plan
+----
 
-* layers: the lowest and highest routing layer with a wire of the bus on the
-  top's side.
-* stations: registers on each bit between the top end and the partition pin,
-  and the area that holds them (left column, channel ``s`` on the left of
-  ``u_strip<s>``, bottom strip).
-* repeaters: buffers and inverters of the top on the bus, in all and at most
-  on one bit, hold buffers included. The scan flip-flops have only an
-  inverted output, so each register on the way is followed by an inverter.
-* feedthroughs: partition pins other than the bus's own on the way.
-* setup and hold: the worst slack of any stage of the bus in flat timing with
-  extracted parasitics of both levels, setup at SS and hold at FF, with the
-  mode of the run that gave it. A clock row repeats the worst of its strip,
-  because the clock arrival on both sides enters every stage. ``none`` means
-  that no stage is timed in any mode.
+Every bus is designed as the table below gives, and the same plan holds for
+every copy of the partition. The columns are:
 
-===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-bus          strip  layers  stations                      repeaters  per bit  feedthroughs  setup           hold
-===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
-pixel        0      M2-M7   1 in left column              232        8        0             572 (func SS)   21 (func FF)
-pixel        1      M2-M7   1 in channel 1                215        5        0             582 (func SS)   20 (func FF)
-pixel        2      M2-M7   1 in channel 2                252        4        0             550 (func SS)   51 (func FF)
-pixel        3      M2-M7   1 in channel 3                302        5        0             491 (func SS)   50 (func FF)
-register     0      M2-M7   1 in left column              126        8        0             543 (func SS)   24 (func FF)
-register     1      M2-M7   1 in channel 1                166        6        0             600 (func SS)   49 (func FF)
-register     2      M2-M7   1 in channel 2                196        6        0             534 (func SS)   49 (func FF)
-register     3      M2-M7   1 in channel 3                209        6        0             509 (func SS)   43 (func FF)
-read data    0      M2-M6   1 in bottom strip             37         4        0             507 (func SS)   13 (func FF)
-read data    1      M2-M6   1 in bottom strip             24         3        0             593 (func SS)   24 (func FF)
-read data    2      M2-M5   1 in bottom strip             24         4        0             547 (func SS)   23 (func FF)
-read data    3      M2-M6   1 in bottom strip             36         4        0             449 (func SS)   23 (func FF)
-decision     0      M2-M6   0                             29         2        0             500 (func SS)   102 (func FF)
-decision     1      M2-M6   0                             1          1        0             578 (func SS)   70 (func FF)
-decision     2      M2-M5   0                             0          0        0             728 (func SS)   24 (func FF)
-decision     3      M2-M5   0                             0          0        0             658 (func SS)   62 (func FF)
-reset        0      M2-M6   1 in left column              1          1        0             657 (func SS)   37 (func FF)
-reset        1      M2-M6   1 in channel 1                2          2        0             600 (func SS)   72 (func FF)
-reset        2      M2-M6   1 in channel 2                3          3        0             657 (func SS)   55 (func FF)
-reset        3      M2-M6   1 in channel 3                3          3        0             615 (func SS)   46 (func FF)
-clock        0      M2-M5   0                             14         14       0             242 (func SS)   13 (func FF)
-clock        1      M2-M5   0                             9          9        0             211 (func SS)   20 (func FF)
-clock        2      M2-M5   0                             10         10       0             190 (func SS)   23 (func FF)
-clock        3      M2-M5   0                             9          9        0             205 (func SS)   23 (func FF)
-scan chain   0      M2-M6   0                             8          1        0             242 (func SS)   66 (func FF)
-scan chain   1      M2-M7   0                             11         3        0             211 (func SS)   42 (func FF)
-scan chain   2      M2-M7   0                             8          1        0             190 (func SS)   67 (func FF)
-scan chain   3      M2-M7   0                             12         2        0             205 (func SS)   57 (func FF)
-scan enable  0      M2-M4   0                             8          8        0             none            none
-scan enable  1      M2-M4   0                             8          8        0             none            none
-scan enable  2      M2-M5   0                             12         12       0             none            none
-scan enable  3      M2-M4   0                             27         27       0             none            none
-===========  =====  ======  ============================  =========  =======  ============  ==============  ==============
+* layers: the routing layers that a wire of the bus may use in the top, and
+  those that it may use over a partition. M1 is left to the cells' pins, and
+  M8 and M9 carry power.
+* stations: registers on each bit between the top end and the partition pin.
+  ``left of partition`` is the left column for ``u_strip0`` and channel ``s``
+  for ``u_strip<s>``.
+* span: the longest unrepeated span in um.
+* setup and hold: the floor in ps that the slack of every stage of the bus
+  must exceed, in both modes at both corners. ``untimed`` means that no
+  stage of the bus may be timed.
+
+===========  ======  ===============  ========  =================  ============  =========  ==========  =========
+bus          layers  over partitions  stations  station area       feedthroughs  span (um)  setup (ps)  hold (ps)
+===========  ======  ===============  ========  =================  ============  =========  ==========  =========
+pixel        M2-M7   M6-M7            1         left of partition  0             240        0           0
+register     M2-M7   M6-M7            1         left of partition  0             240        0           0
+read data    M2-M7   M6-M7            1         bottom strip       0             210        0           0
+decision     M2-M7   M6-M7            0         none               0             210        0           0
+reset        M2-M7   M6-M7            1         left of partition  0             240        0           0
+clock        M2-M7   M6-M7            0         none               0             120        0           0
+scan chain   M2-M7   M6-M7            0         none               0             210        0           0
+scan enable  M2-M7   M6-M7            0         none               0             210        untimed     untimed
+===========  ======  ===============  ========  =================  ============  =========  ==========  =========
+
+The layers are the top's signal layers, and over a partition the two layers
+that the partition abstract leaves free. The stations are those of the
+sections above, and no bus has a feedthrough, since the top crosses the
+partitions above M5. The spans follow from the sizes in *Top floorplan*:
+
+* Pixel, register and reset buses: 240 um, which is two partitions with the
+  channel between them and the column or a channel on either side (223.8 um
+  across), and the 16 um of the partition's input pin rows. The stage from
+  the left column to the station of ``u_strip3`` crosses three partitions,
+  so the bound leaves it at least one repeater in a channel. A wire over two
+  partitions stays within the slew limit with a strong driver: the longest in
+  run closing_2, 201 um of the register bus from the left column to channel 2
+  (net ``net4680``), reached 245.6 ps at SS after the routed-database stage.
+* Read data, decisions, scan chains and scan enable: 210 um, the longest
+  wire that the bottom strip asks of one driver. The decisions of
+  ``u_strip1`` run from its bottom pins over the keep-out halo to the
+  decision collection, whose far corner lies 156 um further right and
+  49.7 um lower, at the die edge (205.7 um). A scan input runs from its port
+  under the partition to the partition's left edge, 105 um up and about
+  50 um across (154 um in closing_2). Sign-off found no pin over the slew
+  limit on these wires in closing_2.
+* Clock: 120 um, the distance within which the tap buffer that feeds a
+  partition's clock buffer is chosen (*Top floorplan*, Clocking).
+
+The slack floors are 0 ps, since the requirements ask for positive slack at
+every station. No margin is added, because flat timing already carries the
+30 ps setup and 8 ps hold uncertainty and the 5 % derate. ``scan_en`` is held
+by case analysis in both modes, so its floors are ``untimed``.
+
+Stages
+~~~~~~
+
+A bus with a station has two stages on every bit, and a bus without one has
+a single stage. Flat timing names each stage by where it is captured:
+
+=========  ==========================================================================
+stage      paths
+=========  ==========================================================================
+station    from the top end or the partition's output register into a station
+partition  from a station or the top end into the partition's input register
+top        from a station or the partition's output register into the top end
+all        every stage of the strip, for the clock, whose arrival enters each of them
+=========  ==========================================================================
+
+A stage's slack is the worst slack at the pins that capture it, or at the
+partition's output driver that launches it. The scan chain has a
+``partition`` stage for ``scan_in`` and a ``top`` stage for ``scan_out``.
 
 Figures
 -------
 
-The table by strip is generated: ``make bus-plan-table`` writes it with
-``flow/scripts/bus_plan_table.py`` from the lines that ``make bus-plan-check``
-printed for one run, and the check holds every later run to it. It comes from
-the routed top database of the clean run closing_2 (release 1.0) and from
-``make flat-timing`` on it, which times both levels flat with extracted
-parasitics in four runs, modes ``func`` and ``shift`` at SS and FF, one mode
-and corner a run. Each run writes ``build/flat_timing/<mode>_<corner>.rpt``.
-The bus stages do not pass through an SRAM, so their slack does not rest on
-the abstract SRAM views. The whole-block figures below do, and are
-estimates.
+The measured figures of each bus and stage are generated and stand in *Bus
+plan measurements*: ``make bus-plan-table`` writes them with
+``flow/scripts/bus_plan_table.py`` from the lines of a passing ``make
+bus-plan-check``, and names the run. A release run renews them. They are not
+compared from one run to the next, since the check holds every run to the
+plan above instead.
+
+The check reads the routed top database and ``make flat-timing`` on it,
+which times both levels flat with extracted parasitics in four runs, modes
+``func`` and ``shift`` at SS and FF, one mode and corner a run. Each run
+writes ``build/flat_timing/<mode>_<corner>.rpt``. The bus stages do not pass
+through an SRAM, so their slack does not rest on the abstract SRAM views.
+The whole-block figures below do, and are estimates. They come from the
+clean run closing_2 (release 1.0).
 
 =====  ======  ==============  ==============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)
@@ -184,11 +215,9 @@ shift  SS      831.2           0.0             17.3
 shift  FF      913.9           0.0             3.1
 =====  ======  ==============  ==============  =============
 
-Across the boundary the worst setup path is the scan input of ``u_strip2``
-(189.8 ps at SS), and the worst hold path runs from the read data of
-``u_strip0`` to its return station (13.0 ps at FF). In closing_2 the check
-first failed on all 32 rows against the table of the run before, and passed
-once the table was rewritten from its own lines.
+Across the boundary the worst setup path in closing_2 is the scan input of
+``u_strip2`` (189.8 ps at SS), and the worst hold path runs from the read
+data of ``u_strip0`` to its return station (13.0 ps at FF).
 
 Flat timing also holds the port budgets of the partition's sign-off
 configuration to the time spent outside the partition. At an input this is
@@ -199,11 +228,28 @@ plus its setup or hold time, counted from the same mean. The scan ports take
 their capture 50 ps after the partition's mean clock arrival. Run top_route_2,
 with budgets of 40 % and 0, missed them by 74 to 220 ps and by up to 40 ps.
 
-``make bus-plan-check`` holds this table to the routed database and to the
-flat timing reports, and prints one line per row. It fails on a row that it
-cannot read or match, on a partition port that no bus names, and where the
-width, the layers, the stations and their areas, the repeaters, the
-feedthroughs or a slack differ from what it finds, or where a slack is
-negative. ``make flat-timing-cases`` and ``make bus-plan-cases`` run the bad
-inputs under ``tests/cases/flat_timing`` and ``tests/cases/bus_plan``, each
-of which must fail for its own reason.
+Check
+-----
+
+``make bus-plan-check`` holds the plan to the routed top database and to the
+four flat timing reports. It prints one line for each bus on each copy and
+one for each of its stages, and fails on any of these:
+
+* a row of either table that it cannot read, or a bus without a plan
+* a partition port that no bus names, or a bus with no pin on a copy
+* a width other than the table's
+* a wire on a layer outside the plan, in the top or over a partition, or a
+  net of the bus without wires
+* a station count or station area other than the plan's, bits with
+  different station counts, or a wrong top end
+* a feedthrough
+* a net longer than the span bound
+* a missing report, or a report without its verdict or bus stages
+* a line of the bus stages that it cannot read, or a planned stage missing
+  from a report
+* a stage slack at or below its floor in any report, a stage untimed in every
+  report that has a floor, or a timed stage of an ``untimed`` bus
+
+``make flat-timing-cases`` and ``make bus-plan-cases`` run the bad inputs
+under ``tests/cases/flat_timing`` and ``tests/cases/bus_plan``, each of which
+must fail for its own reason.

@@ -427,10 +427,10 @@ shift  FF      +913.9     +3.1
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
-partitions pass through no SRAM, and their slacks are in *Bus plan*. In run
-closing_2 the bus plan check, the scan shift simulation through all 21
-chains, the floorplan rules, the reset simulation and the latency test pass
-(2 cycles to every strip, 3 cycles for the map).
+partitions pass through no SRAM, and their slacks are in *Bus plan
+measurements*. In run closing_2 the bus plan check, the scan shift
+simulation through all 21 chains, the floorplan rules, the reset simulation
+and the latency test pass (2 cycles to every strip, 3 cycles for the map).
 
 Open items
 ----------

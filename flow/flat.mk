@@ -35,7 +35,7 @@ $(FLAT_RUNS): flat-timing-%:
 flat-timing-cases:
 	$(FLAT_ENV) bash $(FLAT_HOME)/tests/cases/flat_timing/run.sh
 
-# the bus plan table against the routed top and the flat timing reports
+# the bus plan against the routed top and the flat timing reports
 BUS_PLAN_DB ?= $(FLAT_HOME)/build/clackamas_lde/6_final.odb
 BUS_PLAN_DOC ?= $(FLAT_HOME)/doc/bus_plan.rst
 BUS_PLAN_ENV = BUS_PLAN_DB=$(BUS_PLAN_DB) BUS_PLAN_DOC=$(BUS_PLAN_DOC) BUS_PLAN_REPORTS=$(FLAT_BUILD)
@@ -45,10 +45,13 @@ bus-plan-check:
 	$(BUS_PLAN_ENV) openroad -no_init -no_splash -exit -threads 1 $(FLAT_SCRIPTS)/check_bus_plan.tcl \
 	  > $(FLAT_BUILD)/bus_plan_check.log 2>&1; status=$$?; cat $(FLAT_BUILD)/bus_plan_check.log; exit $$status
 
-# The table by strip in the document is generated: it is rewritten from the
-# lines of the last check, which then holds the next run to it.
+# The measured figures are generated from the lines of the last passing
+# check and name the run, which a release record gives as BUS_PLAN_RUN.
+BUS_PLAN_MEASURED ?= $(FLAT_HOME)/doc/bus_plan_measured.rst
+BUS_PLAN_RUN ?= the build of commit $(shell git -C $(FLAT_HOME) rev-parse --short HEAD)
+
 bus-plan-table:
-	python3 $(FLAT_SCRIPTS)/bus_plan_table.py $(FLAT_BUILD)/bus_plan_check.log $(BUS_PLAN_DOC)
+	python3 $(FLAT_SCRIPTS)/bus_plan_table.py $(FLAT_BUILD)/bus_plan_check.log "$(BUS_PLAN_RUN)" $(BUS_PLAN_MEASURED)
 
 bus-plan-cases:
 	$(BUS_PLAN_ENV) bash $(FLAT_HOME)/tests/cases/bus_plan/run.sh

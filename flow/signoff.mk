@@ -43,9 +43,11 @@ signoff-top-scan: top-final
 signoff-top-flat: top-final
 	$(MAKE) flat-timing
 
-# the bus plan reads the flat timing reports
+# the bus plan reads the flat timing reports, and its measured figures are
+# written anew once it passes
 signoff-top-bus: top-final | signoff-top-flat
 	$(MAKE) bus-plan-check
+	$(MAKE) bus-plan-table
 
 signoff-reset:
 	bash tests/reset/run.sh build/reset

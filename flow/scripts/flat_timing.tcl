@@ -443,52 +443,67 @@ proc pin_slack {pin side} {
 }
 
 # Each bus stage on its own: through the partition pins (at the first cell
-# pin inside), into every station and onward from it.
+# pin inside), into every station and onward from it. A stage is named by
+# where it is captured, at a station, in the partition or at the top end.
+# An output's driver inside the partition belongs to the stage that ends at
+# its station, or at the top end where the bit has none.
+proc worst_slacks {pins} {
+  set worst {max "" min ""}
+  foreach pin $pins {
+    foreach side {max min} {
+      set slack [pin_slack $pin $side]
+      if {$slack ne "" && ([dict get $worst $side] eq "" || $slack < [dict get $worst $side])} {
+        dict set worst $side $slack
+      }
+    }
+  }
+  return $worst
+}
+
 out ""
 out "bus stages (ps; none where no path is timed in this mode)"
 foreach strip $strips {
-  set strip_worst {max "" min ""}
+  set strip_timed {}
   foreach {bus ports end} $buses {
     if {$bus eq "clock"} continue
     set pins {}
     set stations {}
-    set timed {}
+    set stages {station {} partition {} top {}}
     foreach pin [get_pins $strip/*] {
       if {[port_name $pin] ni $ports} continue
       lappend pins $pin
       set pin_direction [get_property $pin direction]
       lassign [stations_from $pin $pin_direction $end] passed onward
       lappend stations {*}$passed
-      lappend timed {*}$onward
+      dict lappend stages top {*}$onward
+      set stage [expr {$pin_direction eq "input" ? "partition" : ([llength $passed] ? "station" : "top")}]
       foreach other [inside_pins $strip $pin] {
         if {[get_property $other direction] eq $pin_direction} {
-          lappend timed $other
+          dict lappend stages $stage $other
         }
       }
     }
     set stations [lsort -unique $stations]
     foreach station $stations {
-      lappend timed {*}[get_pins -of_objects $station -filter "name == D"]
+      dict lappend stages station {*}[get_pins -of_objects $station -filter "name == D"]
     }
-    set worst {max "" min ""}
-    foreach pin $timed {
-      foreach side {max min} {
-        set slack [pin_slack $pin $side]
-        if {$slack ne "" && ([dict get $worst $side] eq "" || $slack < [dict get $worst $side])} {
-          dict set worst $side $slack
-        }
-        if {$slack ne "" && ([dict get $strip_worst $side] eq "" || $slack < [dict get $strip_worst $side])} {
-          dict set strip_worst $side $slack
-        }
-      }
-    }
+    set timed [concat {*}[dict values $stages]]
+    lappend strip_timed {*}$timed
+    set worst [worst_slacks $timed]
     out [format "bus %s %-11s pins %3d stations %3d setup %s hold %s" $strip $bus \
       [llength $pins] [llength $stations] [figure [dict get $worst max]] [figure [dict get $worst min]]]
+    dict for {stage members} $stages {
+      if {![llength $members]} continue
+      set worst [worst_slacks $members]
+      out [format "stage %s %-11s %-9s pins %3d setup %s hold %s" $strip $bus $stage \
+        [llength $members] [figure [dict get $worst max]] [figure [dict get $worst min]]]
+    }
   }
   # the clock row carries the worst of the strip's buses, since the clock
   # arrival on both sides enters every boundary stage
+  set worst [worst_slacks $strip_timed]
   out [format "bus %s %-11s pins %3d stations %3d setup %s hold %s" $strip clock 1 0 \
-    [figure [dict get $strip_worst max]] [figure [dict get $strip_worst min]]]
+    [figure [dict get $worst max]] [figure [dict get $worst min]]]
 }
 
 # Time outside the partition at each port, against its budget. Inputs count

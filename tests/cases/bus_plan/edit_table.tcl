@@ -1,4 +1,4 @@
-lassign $argv source target bus strip column value
+lassign $argv source target table bus column value
 
 proc bus_key {name} {
   return [string map {" " _} [string tolower [string trim $name]]]
@@ -8,17 +8,24 @@ set file [open $source]
 set lines [split [read $file] "\n"]
 close $file
 
-# the table whose header starts with bus and the given first key column
-set key [expr {$strip eq "-" ? "partition ports" : "strip"}]
+# the table of buses or the plan, by the second column of its header
+set key [dict get {buses {partition ports} plan layers} $table]
 set rule ""
 set header ""
+set rules 0
 set edited 0
 set output {}
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
-  if {[regexp {^=+( +=+)+\s*$} $line] && [regexp "^bus +$key" [lindex $lines [expr {$index + 1}]]]} {
-    set rule $line
-    set header [lindex $lines [expr {$index + 1}]]
+  if {[regexp {^=+( +=+)+\s*$} $line]} {
+    if {[regexp "^bus +$key" [lindex $lines [expr {$index + 1}]]]} {
+      set rule $line
+      set header [lindex $lines [expr {$index + 1}]]
+      set rules 0
+    }
+    if {$rule ne "" && [incr rules] > 3} {
+      set rule ""
+    }
   }
   if {$rule ne "" && !$edited && ![regexp {^=} $line] && $line ne $header && [string trim $line] ne ""} {
     set spans {}
@@ -28,16 +35,13 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
       set start [expr {[lindex $span 1] + 1}]
     }
     set cells {}
-    foreach span $spans next [lrange $spans 1 end] {
-      set last [expr {$next eq "" ? "end" : [lindex $next 0] - 1}]
-      lappend cells [string range $line [lindex $span 0] $last]
-    }
     set names {}
     foreach span $spans next [lrange $spans 1 end] {
       set last [expr {$next eq "" ? "end" : [lindex $next 0] - 1}]
+      lappend cells [string range $line [lindex $span 0] $last]
       lappend names [string trim [string range $header [lindex $span 0] $last]]
     }
-    if {[bus_key [lindex $cells 0]] eq $bus && ($strip eq "-" || [string trim [lindex $cells 1]] eq $strip)} {
+    if {[bus_key [lindex $cells 0]] eq $bus} {
       set edited 1
       if {$value eq "DELETE"} continue
       set position [lsearch -exact $names $column]
@@ -46,6 +50,10 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
         exit 1
       }
       set width [string length [lindex $cells $position]]
+      if {$position < [llength $cells] - 1 && [string length $value] >= $width} {
+        puts stderr "'$value' is wider than the column $column"
+        exit 1
+      }
       lset cells $position [format "%-*s" $width $value]
       set line [string trimright [join $cells ""]]
     }
@@ -53,7 +61,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   lappend output $line
 }
 if {!$edited} {
-  puts stderr "no row for $bus $strip"
+  puts stderr "no row for $bus in the $table table"
   exit 1
 }
 set file [open $target w]
