@@ -25,10 +25,11 @@ include $(sort $(wildcard $(CURDIR)/flow/*.mk))
 help:
 	@echo "partition lde_strip:   strip-synth strip-count strip-floorplan strip-pdn strip-scan strip-place strip-report"
 	@echo "                       strip-ir strip-early strip-cts strip-grt strip-route strip-final strip-gds strip-views"
-	@echo "                       strip-image strip-clean"
+	@echo "                       strip-sdc strip-image strip-clean"
 	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-check-cases top-cts top-grt top-route"
-	@echo "                       top-final top-gds top-views top-image top-clean"
+	@echo "                       top-final top-gds top-views top-sdc top-image top-clean"
 	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff handoff-cases"
+	@echo "release run:           renew-views, then signoff RECORD=1 (renews runs/signoff.csv), and commit both"
 	@echo "checks on a landing:   ci"
 
 # checks on every landing: sign-off's function groups with coverage at both

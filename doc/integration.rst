@@ -247,7 +247,8 @@ The ports without a budget are untimed at the boundary. ``rst_n`` and
 ``cfg_rst_n`` reach only the first stage of their synchronizers, and the wire
 inside the block is bounded to 1.0 ns with no hold check. ``scan_en`` is held
 low in ``func`` and high in ``shift`` by case analysis, so it has no timed
-path. Crossings between ``clk`` and ``cfg_clk`` are bounded to 1.0 ns inside
+path (in ``shift`` it is held at the scan flip-flops, see Timing views).
+Crossings between ``clk`` and ``cfg_clk`` are bounded to 1.0 ns inside
 the block and not hold-checked. How much of each budget the block itself
 uses is derived in *Top floorplan*, Boundary budgets.
 
@@ -265,19 +266,46 @@ The tree's insertion delay is in the arcs and the source latency is 0. The
 views hold no derate and no uncertainty, so the SoC applies its own. The
 SRAMs inside are timed with their typical view at every corner.
 
+The timing model itself has no pin limits, so they are written into each
+view after it. Every input pin carries ``max_transition`` of 320 ps, the
+slew limit that both levels were closed with (the library's limit and the
+top's ``set_max_transition``). Every output carries ``max_capacitance``, the
+Liberty ``max_capacitance`` of the pin's driver at that corner less the load
+that the block's own wire and pins put on it in the extracted parasitics.
+From the routed databases of run closing_2 this is 85.0 to 92.1 fF at the
+top's outputs and 83.7 to 92.1 fF at the partition's, the same at every
+corner because the kit's limits do not change with the corner. The kit's tie
+cells have no limit, so the partition's constant outputs ``reg_rdata[31:26]``
+take the smallest limit of its other outputs.
+
 The block's own constraint files find the mean clock arrival with procedures
 of the sign-off command. The hand-off SDC of each mode is therefore written
 by the timer from those files on the routed database, and holds the
 propagated clocks and the reference register that the budgets count from,
 with no such procedure and no variable. The top's modes include the case analysis
-that holds the partitions' ``reg_rdata[31:26]`` at 0. In OpenSTA a clock
-gate whose test enable is held at 1 passes no clock edge, so mode ``shift``
-leaves the registers behind clock gates untimed there. Sign-off and flat
-timing time them.
+that holds the partitions' ``reg_rdata[31:26]`` at 0.
 
-The inputs were closed with a ``BUFx4_ASAP7_75t_L`` driver. The Liberty
-views carry no slew limit on their pins, so the SoC must keep the slew at
-each input under the library's 320 ps at SS.
+In OpenSTA a clock gate whose test enable is held at 1 passes no clock edge,
+which would leave every register behind a clock gate untimed while
+shifting. The SDC of mode ``shift`` therefore holds ``scan_en`` at 1 on the
+SE pins of the scan flip-flops instead of on its port, and the top's also on
+the partitions' ``scan_en`` pins, as flat timing does. Only the clock gates'
+own SE pins are then unconstrained, 71 in each partition and 40 in the top's
+own logic. On the databases of run closing_2 the read-back of the top's
+mode ``shift`` gives the same figures as flat timing:
+
+==================================  ==============  ============  ============
+figure, ``clackamas_lde``           port held       SE pins held  flat timing
+==================================  ==============  ============  ============
+setup at SS                         +867.2 ps       +831.2 ps     +831.2 ps
+hold at SS                          +21.2 ps        +17.3 ps      +17.3 ps
+hold at FF                          +19.0 ps        +3.1 ps       +3.1 ps
+unconstrained endpoints             4,167           42            42
+of which clock gate SE pins                         40            40
+==================================  ==============  ============  ============
+
+The inputs were closed with a ``BUFx4_ASAP7_75t_L`` driver, and the views'
+``max_transition`` holds the SoC to the slew that the block was closed with.
 
 Scan
 ----
@@ -384,8 +412,11 @@ Sign-off record
 
 The partition signs off in run closing_2 (SIGNOFF PASS, 28 checks). Checks
 that do not apply to it are frozen views, antenna (the kit has no antenna
-rules), rebuilt views, levels, faults and the record. Its figures are in the
-first column under Results.
+rules), rebuilt views, levels, faults and the record. In that run no view
+was committed, and the run wrote the record instead of comparing it. Both
+levels now list their committed views for the rebuilt check, and
+``make signoff`` compares the record unless it is given ``RECORD=1``. The
+partition's figures are in the first column under Results.
 
 Results
 -------
@@ -445,10 +476,6 @@ DRC on the top                       896 markers of M4.W.3 in run closing_2, all
                                      no marker, stands in for them.
 hold margin                          +3.1 ps at FF on the top, with 2,271 hold buffers from
                                      the 20 ps margin of the routed-database stage.
-slew limits in the views             the Liberty views carry no slew limit on their pins. The
-                                     top's constraints hold 320 ps on every pin, partition
-                                     pins and ports included, and the SoC must do the same at
-                                     the block's inputs.
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
@@ -470,12 +497,21 @@ Hand-off views
 ``build/handoff`` and reads each one back: the LEF and Liberty files into
 OpenROAD, each level's netlist, SPEF and SDC with its views into OpenSTA at
 every corner and mode, and the GDS into KLayout. It fails on a missing or
-empty view and on any error in those tools, and writes its summary to
-``build/handoff/readback.txt``. It does not run sign-off, so the views
-belong to a signed run only when it follows ``make -k signoff`` on the same
-build. ``make handoff-cases`` feeds it 16 bad views, each of which must
-fail. In release 1.0 the views come from run closing_2, where the read-back
-passed on all 18 and all 16 bad cases failed.
+empty view, on any error in those tools, on a pin of a Liberty view without
+its limit, and where a level and mode has other unconstrained endpoints
+than flat timing finds in it. It writes its summary to
+``build/handoff/readback.txt``. It does not run sign-off and reads flat
+timing's reports, so the views belong to a signed run only when it follows
+``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
+views, each of which must fail. In release 1.0 the views come from run
+closing_2, where the read-back passed on all 18 and all 16 bad cases of
+that time failed.
+
+The abstracts, Liberty views and SDC files of both levels are also
+committed under ``views/``. Sign-off compares the views that a run rebuilds
+with them (its rebuilt check), so a change in what the block hands off fails
+until a release renews them. A release run renews them with
+``make renew-views`` together with the sign-off record, and commits both.
 
 ==================================  ==============================================================
 file                                content

@@ -67,7 +67,7 @@ $(TOP_STAMPS)/gds: top-force $(TOP_HOME)/build/lde_strip/6_final.gds $(STRIP_LEF
 	@bash $(TOP_HOME)/flow/stamp.sh $@ $(TOP_HOME)/build/lde_strip/6_final.gds $(STRIP_LEF)
 
 .PHONY: top-force top-synth top-count top-floorplan top-place top-check top-check-strip top-check-cases top-clean \
-        top-cts top-grt top-route top-eco top-final top-gds top-views top-image
+        top-cts top-grt top-route top-eco top-final top-gds top-views top-sdc top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
@@ -97,7 +97,7 @@ define top_stage
 	mkdir -p $(TOP_BUILD)/logs
 	$(3) $(TOP_OPENROAD) $(TOP_SCRIPTS)/$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
-	grep -E '^(die|macro|gathered|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|centred|clock groups|clock pins|leaf buffers|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
+	grep -E '^(die|macro|gathered|limits|scan_en held|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|centred|clock groups|clock pins|leaf buffers|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
 top-floorplan: $(TOP_BUILD)/2_4_scan_swap.odb
@@ -173,16 +173,30 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_STAMPS)/gds
 	grep -E 'ERROR|WARNING' $(TOP_BUILD)/logs/6_gds.log || true
 
 # hand-off views of the top: abstract, and one timing view a corner, each in
-# a session of its own
+# a session of its own with the partition's view of that corner
 TOP_VIEW_CORNERS = ss ff tt
+TOP_VIEW_MODES = func shift
 top-views: $(TOP_BUILD)/clackamas_lde.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/clackamas_lde_$(corner).lib)
 
 $(TOP_BUILD)/clackamas_lde.lef: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SCRIPTS)/top_abstract.tcl)
 	$(call top_stage,top_abstract.tcl,7_abstract)
 
 $(TOP_BUILD)/clackamas_lde_%.lib: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SCRIPTS)/top_views.tcl) \
-                                  $(call content,$(TOP_HOME)/constraints/clackamas_lde/views.sdc)
-	$(call top_stage,top_views.tcl,7_views_$*,TOP_VIEW_CORNER=$*)
+                                  $(call content,$(TOP_HOME)/constraints/clackamas_lde/views.sdc) \
+                                  $(call content,$(TOP_SCRIPTS)/view_limits.tcl) $(call content,$(TOP_SDC)) \
+                                  $(TOP_HOME)/build/lde_strip/lde_strip_%.lib
+	$(call top_stage,top_views.tcl,7_views_$*,TOP_VIEW_CORNER=$* VIEW_LIMITS_SDC=$(TOP_SDC))
+
+# the SDC of each mode, written by the timer as the partition's is
+TOP_MODE_SDCS = $(foreach mode,$(TOP_VIEW_MODES),$(TOP_BUILD)/clackamas_lde_$(mode).sdc)
+top-sdc: $(TOP_MODE_SDCS)
+
+TOP_SDC_FILES = $(TOP_HOME)/constraints/clackamas_lde/$*.sdc $(TOP_HOME)/constraints/clackamas_lde/partition_outputs.sdc
+$(TOP_MODE_SDCS): $(TOP_BUILD)/clackamas_lde_%.sdc: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SCRIPTS)/handoff_sdc.tcl) \
+                  $(call content,$(TOP_HOME)/constraints/clackamas_lde/%.sdc) \
+                  $(call content,$(TOP_HOME)/constraints/clackamas_lde/partition_outputs.sdc) \
+                  $(STRIP_LIB_SS) $(STRIP_LIB_FF)
+	$(call top_stage,handoff_sdc.tcl,7_sdc_$*,HANDOFF_LEVEL=clackamas_lde HANDOFF_SDC=$@ HANDOFF_CONSTRAINTS="$(TOP_SDC_FILES)")
 
 # picture of the routed top for the run records, top routing layers and the
 # partitions' M5

@@ -58,6 +58,10 @@ STRIP_LEFS = $(STRIP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 STRIP_CELL_GDS = $(foreach vt,L R SL,$(STRIP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STRIP_VIEW_SDC := $(STRIP_HOME)/constraints/lde_strip/views.sdc
 STRIP_VIEW_CORNERS = ss ff tt
+STRIP_VIEW_MODES = func shift
+# the inputs' slew limit in the views is the one that the top closes the
+# partition's pins with
+STRIP_VIEW_LIMITS := $(STRIP_HOME)/constraints/clackamas_lde/func.sdc
 
 STRIP_ENV = FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(STRIP_BUILD) STRIP_SDC=$(STRIP_SDC) \
             STRIP_DIE_SIZE="$(STRIP_DIE_SIZE)" STRIP_MACROS_LEFT='$(STRIP_MACROS_LEFT)' \
@@ -98,12 +102,12 @@ define strip_stage
 	@echo "$(2): openroad $(1), log in $(STRIP_BUILD)/logs/$(2).log"
 	@$(3) $(STRIP_OPENROAD) $(STRIP_SCRIPTS)/$(1) > $(STRIP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(STRIP_BUILD)/logs/$(2).log; exit 1; }
-	@grep -E '^(outline|macro|wrote|chain|swapped|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
+	@grep -E '^(outline|macro|wrote|limits|scan_en held|chain|swapped|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
 	  $(STRIP_BUILD)/logs/$(2).log || true
 endef
 
 .PHONY: strip-force strip-synth strip-count strip-floorplan strip-pdn strip-scan strip-place strip-report strip-ir strip-early strip-clean \
-        strip-cts strip-grt strip-route strip-final strip-gds strip-views strip-image
+        strip-cts strip-grt strip-route strip-final strip-gds strip-views strip-sdc strip-image
 
 strip-synth: $(STRIP_BUILD)/1_synth.v
 
@@ -203,8 +207,19 @@ strip-views: $(STRIP_BUILD)/lde_strip.lef $(foreach corner,$(STRIP_VIEW_CORNERS)
 $(STRIP_BUILD)/lde_strip.lef: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/strip_abstract.tcl)
 	$(call strip_stage,strip_abstract.tcl,7_abstract)
 
-$(STRIP_BUILD)/lde_strip_%.lib: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/strip_views.tcl) $(call content,$(STRIP_VIEW_SDC))
-	$(call strip_stage,strip_views.tcl,7_views_$*,STRIP_VIEW_CORNER=$*)
+$(STRIP_BUILD)/lde_strip_%.lib: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/strip_views.tcl) $(call content,$(STRIP_VIEW_SDC)) \
+                                $(call content,$(STRIP_SCRIPTS)/view_limits.tcl) $(call content,$(STRIP_VIEW_LIMITS))
+	$(call strip_stage,strip_views.tcl,7_views_$*,STRIP_VIEW_CORNER=$* VIEW_LIMITS_SDC=$(STRIP_VIEW_LIMITS))
+
+# The SDC of each mode is written by the timer from the mode's constraint
+# file on the routed database, because that file calls the signoff
+# procedures for its port budgets.
+STRIP_MODE_SDCS = $(foreach mode,$(STRIP_VIEW_MODES),$(STRIP_BUILD)/lde_strip_$(mode).sdc)
+strip-sdc: $(STRIP_MODE_SDCS)
+
+$(STRIP_MODE_SDCS): $(STRIP_BUILD)/lde_strip_%.sdc: $(STRIP_BUILD)/6_final.odb $(call content,$(STRIP_SCRIPTS)/handoff_sdc.tcl) \
+                                                    $(call content,$(STRIP_HOME)/constraints/lde_strip/%.sdc)
+	$(call strip_stage,handoff_sdc.tcl,7_sdc_$*,HANDOFF_LEVEL=lde_strip HANDOFF_CONSTRAINTS=$(STRIP_HOME)/constraints/lde_strip/$*.sdc HANDOFF_SDC=$@)
 
 # picture of the routed partition for the run records
 strip-image: $(STRIP_BUILD)/6_final.gds $(STRIP_SCRIPTS)/layout_image.py

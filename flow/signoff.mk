@@ -4,25 +4,30 @@ HANDOFF := $(SIGNOFF_BUILD)/handoff
 
 .PHONY: signoff signoff-strip signoff-top signoff-own signoff-strip-own signoff-top-own handoff handoff-cases cell-count \
         signoff-top-scan signoff-top-flat signoff-top-bus signoff-reset signoff-latency signoff-cells \
-        strip-check-final top-check-final top-views
+        strip-check-final top-check-final renew-views
 
-# Both levels from the checkout to GDS, the sign-off command at each level
-# (its figures recorded in runs/signoff.csv),
+# Both levels from the checkout to GDS, the sign-off command at each level,
 # and the project's own checks. Run it with make -k, so that every check runs
 # and the failures are listed together. Only SIGNOFF PASS at both levels and
-# every own check passing sign the design off.
+# every own check passing sign the design off. Sign-off compares its figures
+# with runs/signoff.csv and the views it is given with those under views/.
+# RECORD=1 rewrites runs/signoff.csv from the run instead, which only a
+# release run does, and its record is then committed.
 signoff: signoff-strip signoff-top signoff-own
 
+RECORD ?=
 define signoff_level
-	signoff run signoff/$(1).toml --record | tee $(SIGNOFF_BUILD)/signoff_$(1).log
+	signoff run signoff/$(1).toml $(if $(filter 1,$(RECORD)),--record) | tee $(SIGNOFF_BUILD)/signoff_$(1).log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/signoff_$(1).log
 endef
 
-signoff-strip: strip-views strip-gds
+# each level with the views that it hands off, which the rebuilt check
+# compares with the committed ones
+signoff-strip: strip-views strip-sdc strip-gds
 	$(call signoff_level,lde_strip)
 
 # the top's levels check needs the partition's whole run first
-signoff-top: top-final top-gds | signoff-strip
+signoff-top: top-final top-gds top-views top-sdc | signoff-strip
 	$(call signoff_level,clackamas_lde)
 
 signoff-own: signoff-strip-own signoff-top-own
@@ -65,44 +70,39 @@ top-check-final: $(SIGNOFF_BUILD)/clackamas_lde/6_final.odb
 	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
 
 # Hand-off views of both levels: GDS, abstract, one Liberty view a corner,
-# netlist, SPEF and the SDC of each mode, then every view read back into the
-# tools. The summary for the release record is build/handoff/readback.txt.
-# The SDC is written by the timer from each mode's constraint files, the same
-# files that signoff/*.toml name, because the committed ones call the signoff
-# procedures for their port budgets.
+# netlist, SPEF and the SDC of each mode, copied from the levels' builds, then
+# every view read back into the tools. The read-back compares its
+# unconstrained endpoints with the flat timing reports of the same build, so
+# it follows make signoff. The summary for the release record is
+# build/handoff/readback.txt.
+HANDOFF_LEVELS = lde_strip clackamas_lde
 HANDOFF_MODES = func shift
-HANDOFF_SDC_RUN = openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/handoff_sdc.tcl
+HANDOFF_CORNERS = ss ff tt
+# the small views, committed under views/ and compared by sign-off
+HANDOFF_SMALL = $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_BUILD)/$(level)/$(level).lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_BUILD)/$(level)/$(level)_$(corner).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(SIGNOFF_BUILD)/$(level)/$(level)_$(mode).sdc))
 
-handoff: strip-views strip-gds top-views top-gds
+handoff: strip-views strip-sdc strip-gds top-views top-sdc top-gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	cp $(SIGNOFF_BUILD)/lde_strip/6_final.gds $(HANDOFF)/lde_strip.gds
-	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip.lef $(HANDOFF)/lde_strip.lef
-	cp $(SIGNOFF_BUILD)/lde_strip/lde_strip_ss.lib $(SIGNOFF_BUILD)/lde_strip/lde_strip_ff.lib \
-	   $(SIGNOFF_BUILD)/lde_strip/lde_strip_tt.lib $(HANDOFF)/
-	cp $(SIGNOFF_BUILD)/lde_strip/6_final.v $(HANDOFF)/lde_strip.v
-	cp $(SIGNOFF_BUILD)/lde_strip/6_final.spef $(HANDOFF)/lde_strip.spef
-	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.gds $(HANDOFF)/clackamas_lde.gds
-	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde.lef $(HANDOFF)/clackamas_lde.lef
-	cp $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ss.lib $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_ff.lib \
-	   $(SIGNOFF_BUILD)/clackamas_lde/clackamas_lde_tt.lib $(HANDOFF)/
-	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.v $(HANDOFF)/clackamas_lde.v
-	cp $(SIGNOFF_BUILD)/clackamas_lde/6_final.spef $(HANDOFF)/clackamas_lde.spef
-	for mode in $(HANDOFF_MODES); do \
-	  FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(SIGNOFF_BUILD)/lde_strip HANDOFF_LEVEL=lde_strip \
-	    HANDOFF_CONSTRAINTS=$(SIGNOFF_HOME)/constraints/lde_strip/$$mode.sdc \
-	    HANDOFF_SDC=$(HANDOFF)/lde_strip_$$mode.sdc $(HANDOFF_SDC_RUN) > $(HANDOFF)/logs/sdc_lde_strip_$$mode.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/logs/sdc_lde_strip_$$mode.log; exit 1; }; \
-	  $(TOP_ENV) HANDOFF_LEVEL=clackamas_lde \
-	    HANDOFF_CONSTRAINTS="$(SIGNOFF_HOME)/constraints/clackamas_lde/$$mode.sdc $(SIGNOFF_HOME)/constraints/clackamas_lde/partition_outputs.sdc" \
-	    HANDOFF_SDC=$(HANDOFF)/clackamas_lde_$$mode.sdc $(HANDOFF_SDC_RUN) > $(HANDOFF)/logs/sdc_clackamas_lde_$$mode.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/logs/sdc_clackamas_lde_$$mode.log; exit 1; }; \
+	cp $(HANDOFF_SMALL) $(HANDOFF)/
+	for level in $(HANDOFF_LEVELS); do \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
-	FLOW_HOME=$(FLOW_HOME) bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(FLAT_BUILD) bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
+
+# The committed views renewed from the build, in a release run together with
+# the record (make renew-views, then make -k signoff RECORD=1), and then
+# committed. GDS, netlists and SPEF stay in the build.
+renew-views: strip-views strip-sdc top-views top-sdc
+	cp $(HANDOFF_SMALL) $(SIGNOFF_HOME)/views/
 
 # every bad view must make the readback fail for its own reason
 handoff-cases: handoff
-	FLOW_HOME=$(FLOW_HOME) bash $(SIGNOFF_HOME)/tests/handoff/run.sh $(HANDOFF) $(SIGNOFF_BUILD)/handoff_cases
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(FLAT_BUILD) bash $(SIGNOFF_HOME)/tests/handoff/run.sh $(HANDOFF) $(SIGNOFF_BUILD)/handoff_cases
 
 # placed instances of both routed levels by kind
 cell-count:

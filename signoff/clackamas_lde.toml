@@ -59,3 +59,16 @@ reason = "core read data held while the acknowledge is high; cfg_rdata loads it 
 what = "unread_input"
 names = ["pix_data[62]", "pix_data[63]", "pix_data[126]", "pix_data[127]", "pix_data[190]", "pix_data[191]", "pix_data[254]", "pix_data[255]"]
 reason = "bits 63:62 of each strip's pixel word are reserved and not read, as the interface specifies"
+
+# the hand-off views as committed under views/ by the last release
+[[rebuilt]]
+committed = "views/clackamas_lde.lef"
+built = "build/clackamas_lde/clackamas_lde.lef"
+
+[[rebuilt]]
+committed = "views/clackamas_lde_*.lib"
+built = "build/clackamas_lde/clackamas_lde_*.lib"
+
+[[rebuilt]]
+committed = "views/clackamas_lde_*.sdc"
+built = "build/clackamas_lde/clackamas_lde_*.sdc"

@@ -67,3 +67,16 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties 
 what = "constant_output"
 names = ["reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
 reason = "no strip register is wider than 26 bits, and unused bits read as zero"
+
+# the hand-off views as committed under views/ by the last release
+[[rebuilt]]
+committed = "views/lde_strip.lef"
+built = "build/lde_strip/lde_strip.lef"
+
+[[rebuilt]]
+committed = "views/lde_strip_*.lib"
+built = "build/lde_strip/lde_strip_*.lib"
+
+[[rebuilt]]
+committed = "views/lde_strip_*.sdc"
+built = "build/lde_strip/lde_strip_*.sdc"

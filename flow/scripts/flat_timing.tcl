@@ -593,18 +593,34 @@ foreach strip $strips {
   }
 }
 
-# unconstrained endpoints
+# unconstrained endpoints, in all and by level, which the hand-off read-back
+# compares with its own
+set levels [concat clackamas_lde $strips]
+set endpoint_counts {}
+set gate_counts {}
+foreach level $levels {
+  dict set endpoint_counts $level 0
+  dict set gate_counts $level 0
+}
 set unconstrained [captured {check_setup -verbose -unconstrained_endpoints}]
 set endpoints {}
 set gate_enables 0
 foreach line [split $unconstrained "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set level clackamas_lde
+  foreach strip $strips {
+    if {[string match "$strip/*" $name]} {
+      set level $strip
+    }
+  }
   set pin [get_pins -quiet $name]
   if {$mode eq "shift" && $pin ne "" && [get_property $pin name] eq "SE"
       && [regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
     incr gate_enables
+    dict incr gate_counts $level
   } else {
     lappend endpoints $name
+    dict incr endpoint_counts $level
   }
 }
 out ""
@@ -614,6 +630,13 @@ if {$gate_enables} {
 out "unconstrained endpoints: [llength $endpoints]"
 foreach name $endpoints {
   out "  $name"
+}
+foreach {counts label} {endpoint_counts "unconstrained endpoints" gate_counts "clock gate SE pins left free"} {
+  set figures {}
+  dict for {level count} [set $counts] {
+    lappend figures "$level $count"
+  }
+  out "$label by level: [join $figures ", "]"
 }
 
 # worst paths, across the boundary first

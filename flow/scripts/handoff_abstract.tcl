@@ -89,6 +89,46 @@ result [expr {[dict size $blocked] > 0}] "$level.lef obstructions" [join [lsort 
 puts [format "size %s %.3f %.3f" $level $width $height]
 result [expr {$width > 0 && $height > 0}] "$level.lef size" [format "%.3f x %.3f um" $width $height]
 
+# Direction and pin limits of every pin group in a Liberty view, and its
+# time and capacitance units in seconds and farads. Only attributes directly
+# in the pin group count, not those of its timing groups.
+proc pin_limits {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set units {}
+  foreach {name pattern} {time {time_unit\s*:\s*"([0-9.]+)\s*([a-z]*)s"\s*;} \
+                          capacitance {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*([a-z]*)f\s*\)}} {
+    if {![regexp -nocase $pattern $text -> scale prefix]} {
+      error "no $name unit in $path"
+    }
+    set prefix [string tolower $prefix]
+    set prefixes {"" 1.0 m 1e-3 u 1e-6 n 1e-9 p 1e-12 f 1e-15}
+    if {![dict exists $prefixes $prefix]} {
+      error "$name unit $scale$prefix of $path is not understood"
+    }
+    dict set units $name [expr {$scale * [dict get $prefixes $prefix]}]
+  }
+  set pins {}
+  set depth 0
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set pin $name
+      set pin_depth $depth
+      dict set pins $pin {}
+    } elseif {$pin ne "" && $depth == $pin_depth + 1
+              && [regexp {^\s*(direction|max_transition|max_capacitance)\s*:\s*([^;]+?)\s*;} $line -> key value]} {
+      dict set pins $pin $key $value
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$pin ne "" && $depth <= $pin_depth} {
+      set pin ""
+    }
+  }
+  return [list $units $pins]
+}
+
 # timing views of every corner against the abstract and the kit's own corner
 define_corners {*}$corners
 foreach corner $corners {
@@ -127,6 +167,44 @@ foreach corner $corners {
       [dict size $lib_pins] [llength $missing] [expr {[llength $missing] ? " ([lrange $missing 0 4])" : ""}] \
       [llength $extra] [expr {[llength $extra] ? " ([lrange $extra 0 4])" : ""}] \
       [llength $turned] [expr {[llength $turned] ? " ([lrange $turned 0 4])" : ""}]]
+
+  # limits at the level above: max_transition on every input, max_capacitance
+  # on every output, each a positive number
+  if {[catch {pin_limits $view} parsed]} {
+    result 0 "${level}_$corner.lib limits" $parsed
+  } else {
+    lassign $parsed units pins
+    set figures {max_transition {} max_capacitance {}}
+    set lacking {max_transition {} max_capacitance {}}
+    dict for {name attributes} $pins {
+      if {$name in $supplies} continue
+      set key max_capacitance
+      if {[dict exists $attributes direction] && [dict get $attributes direction] eq "input"} {
+        set key max_transition
+      }
+      set value [expr {[dict exists $attributes $key] ? [dict get $attributes $key] : ""}]
+      if {[string is double -strict $value] && $value > 0} {
+        dict lappend figures $key $value
+      } else {
+        dict lappend lacking $key $name
+      }
+    }
+    set parts {}
+    foreach {key unit scale label} {max_transition time 1e12 ps max_capacitance capacitance 1e15 fF} {
+      set values [dict get $figures $key]
+      set missing [dict get $lacking $key]
+      set factor [expr {[dict get $units $unit] * $scale}]
+      if {[llength $values]} {
+        lappend parts [format "%s %.1f to %.1f %s on %d pins" $key [expr {[tcl::mathfunc::min {*}$values] * $factor}] \
+          [expr {[tcl::mathfunc::max {*}$values] * $factor}] $label [llength $values]]
+      }
+      if {[llength $missing]} {
+        lappend parts [format "%d pins without %s (%s)" [llength $missing] $key [lrange $missing 0 4]]
+      }
+    }
+    set complete [expr {![llength [concat {*}[dict values $lacking]]] && [llength [concat {*}[dict values $figures]]]}]
+    result $complete "${level}_$corner.lib limits" [join $parts ", "]
+  }
 
   set kit $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_[string toupper $corner]_nldm_220123.lib
   set condition {}

@@ -3,6 +3,9 @@ set -u
 dir=$(cd "${1:?usage: handoff_readback.sh HANDOFF_FOLDER [SUMMARY]}" && pwd) || exit 1
 summary=${2:-$dir/readback.txt}
 scripts=$(cd "$(dirname "$0")" && pwd)
+# flat timing's reports of the same build, whose unconstrained endpoints the
+# timing read-back compares with its own
+flat=${HANDOFF_FLAT:-$(cd "$scripts/../.." && pwd)/build/flat_timing}
 : "${FLOW_HOME:?FLOW_HOME must name the flow with the ASAP7 platform}"
 python=${PYTHON_EXE:-python3}
 logs=$dir/logs
@@ -65,7 +68,7 @@ judge() {
   fi
 }
 
-say "hand-off views of clackamas_lde and lde_strip in $dir"
+say "hand-off views of clackamas_lde and lde_strip in $dir, flat timing reports in $flat"
 say "tools: OpenROAD $(openroad -version 2>&1 | head -n 1 | xargs), OpenSTA $(sta -version 2>&1 | head -n 1 | xargs), KLayout $("$python" -c 'import klayout.db; print(klayout.__version__)' 2>&1 | tail -n 1)"
 
 # every view present and not empty
@@ -127,7 +130,7 @@ done
 # each level's netlist, parasitics and constraints in OpenSTA, one mode a run
 for level in $levels; do
   for mode in $modes; do
-    HANDOFF_DIR=$dir HANDOFF_LEVEL=$level HANDOFF_MODE=$mode sta -no_init -no_splash -threads 1 -exit \
+    HANDOFF_DIR=$dir HANDOFF_FLAT=$flat HANDOFF_LEVEL=$level HANDOFF_MODE=$mode sta -no_init -no_splash -threads 1 -exit \
       "$scripts/handoff_timing.tcl" > "$logs/timing_${level}_$mode.log" 2>&1 &
     status[$level.$mode]=$!
   done

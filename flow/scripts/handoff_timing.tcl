@@ -210,6 +210,50 @@ if {[llength $findings]} {
   puts "note timing $item: check_setup finds [join $findings ", "]"
 }
 
+# Unconstrained endpoints, counted as flat timing counts them: a clock gate's
+# SE pin left free while shifting is counted apart. Both counts must equal
+# those of flat timing in the same mode for this level, at both corners.
+set endpoints 0
+set gate_enables 0
+foreach line [split [captured {check_setup -verbose -unconstrained_endpoints}] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$mode eq "shift" && $pin ne "" && [get_property $pin name] eq "SE"
+      && [regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr gate_enables
+  } else {
+    incr endpoints
+  }
+}
+set flat_levels [expr {$level eq "lde_strip" ? {u_strip0 u_strip1 u_strip2 u_strip3} : {clackamas_lde}}]
+set differ {}
+foreach corner {SS FF} {
+  set path $::env(HANDOFF_FLAT)/${mode}_$corner.rpt
+  if {![file isfile $path]} {
+    lappend differ "no flat timing report $path"
+    continue
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach {label count} [list "unconstrained endpoints" $endpoints "clock gate SE pins left free" $gate_enables] {
+    if {![regexp -line "^$label by level: (.*)$" $text -> figures]} {
+      lappend differ "no line '$label by level' in $path"
+      continue
+    }
+    set flat [dict create {*}[string map {, ""} $figures]]
+    foreach flat_level $flat_levels {
+      if {![dict exists $flat $flat_level]} {
+        lappend differ "no $flat_level in '$label by level' of $path"
+      } elseif {[dict get $flat $flat_level] != $count} {
+        lappend differ "$label $count here, [dict get $flat $flat_level] in flat timing $mode $corner at $flat_level"
+      }
+    }
+  }
+}
+result [expr {![llength $differ]}] [format "unconstrained endpoints %d, clock gate SE pins left free %d, %s" \
+  $endpoints $gate_enables [expr {[llength $differ] ? [join [lrange $differ 0 2] "; "] : "as in flat timing at SS and FF"}]]
+
 # the level's own timing views against its netlist ports
 set ports {}
 foreach port [get_ports *] {

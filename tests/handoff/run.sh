@@ -71,6 +71,9 @@ sdc_port           lde_strip_shift.sdc     sed     sdc_port.sed           ^FAIL 
 spef_net           lde_strip.spef          sed     spef_net.sed           ^FAIL timing lde_strip func: parasitics
 netlist_partition  clackamas_lde.v         sed     netlist_partition.sed  ^FAIL timing clackamas_lde func: (link|partitions)
 port_renamed       clackamas_lde.lef,clackamas_lde_ss.lib,clackamas_lde_ff.lib,clackamas_lde_tt.lib sed port_renamed.sed ^FAIL timing clackamas_lde func: clackamas_lde_ss.lib: 421 ports against 421 of the netlist, differing map_end
+liberty_transition lde_strip_ff.lib        sed     liberty_transition.sed ^FAIL lde_strip_ff.lib limits: .*1 pins without max_transition \(pix_valid\)
+liberty_capacitance clackamas_lde_tt.lib   sed     liberty_capacitance.sed ^FAIL clackamas_lde_tt.lib limits: .*1 pins without max_capacitance \(map_last\)
+sdc_shift_port     lde_strip_shift.sdc     sed     sdc_shift_port.sed     ^FAIL timing lde_strip shift: unconstrained endpoints [1-9][0-9]*, .*in flat timing shift
 CASES
 
 echo "$passed cases failed as they must, $failed missed"

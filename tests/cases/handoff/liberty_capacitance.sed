@@ -1,0 +1,1 @@
+/^    pin("map_last") {$/,/^    }$/ { /max_capacitance/d }

@@ -1,0 +1,1 @@
+/^    pin("pix_valid") {$/,/^    }$/ { /max_transition/d }

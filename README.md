@@ -47,8 +47,9 @@ ran on it once in a fresh clone with an empty `build/` (run closing_2,
 193 minutes to the end of the project's checks at 8 threads), and every
 figure in this file comes from that run. Later commits change only
 documents, run records, the generated bus plan table with its generator
-(`make bus-plan-table`) and the make recipe that keeps the bus plan check's
-lines.
+(`make bus-plan-table`), the make recipe that keeps the bus plan check's
+lines, and the hand-off as described under Hand-off views. The hand-off
+changes were checked on the databases of closing_2, not in a whole run.
 
 Closed in that run: the partition's sign-off (SIGNOFF PASS), every check of
 the top's sign-off but `drc`, flat timing across both levels in both modes
@@ -70,9 +71,8 @@ Open, each with its row in `signoff/pending`:
 Weaknesses that no check fails: the top's hold margin at FF is 3.1 ps, with
 2,271 of its 7,013 hold buffers from the 20 ps margin of the
 routed-database stage; scan chains run between clock leaf groups, which
-costs hold buffers; the partition's timing views carry no slew limit on
-their pins (the top's constraints hold 320 ps on every pin instead); two
-surviving mutants are listed in *Verification*, Known weaknesses.
+costs hold buffers; two surviving mutants are listed in *Verification*,
+Known weaknesses.
 
 The release was built with OpenROAD 26Q2 and the ORFS flow installed with
 it, Yosys 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus
@@ -96,7 +96,21 @@ exactly.
 | SDC, per mode | `lde_strip_func.sdc`, `_shift.sdc` | `clackamas_lde_func.sdc`, `_shift.sdc` |
 
 The SDC files are written by the timer from the constraint files, so they
-stand alone. `doc/integration.rst` tells the SoC what the block needs.
+stand alone. In mode `shift` they hold `scan_en` at the scan flip-flops'
+SE pins, as flat timing does, so that OpenSTA times the registers behind
+clock gates. Every Liberty view carries `max_transition` on its inputs (the
+320 ps that the block was closed with) and `max_capacitance` on its
+outputs (the driver's limit less the block's own load). The read-back fails
+on a view without these limits and on a level and mode whose unconstrained
+endpoints differ from flat timing's. On the databases of closing_2 it passes,
+and the top's mode `shift` reads +3.1 ps of hold at FF, as flat timing does.
+`doc/integration.rst` tells the SoC what the block needs.
+
+The abstracts, Liberty views and SDC files are also committed in `views/`,
+as these scripts wrote them from the databases of closing_2. Sign-off's
+rebuilt check compares every rebuild with them, and only a release run
+renews them (`make renew-views`), together with the sign-off record in
+`runs/signoff.csv`.
 
 ## Size
 
@@ -158,8 +172,10 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 |---|---|
 | `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
-| `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level, and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies |
-| `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout; the bad views that the read-back must fail |
+| `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level, and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
+| `make renew-views`, then `make -k signoff RECORD=1` | the release run: the committed views renewed from the build, and sign-off's record rewritten (`--record`) instead of compared, both then committed |
+| `make strip-views strip-sdc`, `make top-views top-sdc` | a level's abstract, its Liberty view of each corner and its SDC of each mode, under `build/lde_strip/` and `build/clackamas_lde/` |
+| `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout after flat timing of the same build; the bad views that the read-back must fail |
 | `make cell-count`, `make top-count` | placed instances of both routed levels by kind, and the top's cells by unit |
 | `make flat-timing`, `make bus-plan-check`, `make bus-plan-table` | flat timing across both levels (both modes, SS and FF), the bus plan against the routed top, and the plan's table rewritten from the last check |
 | `tests/latency/run.sh`, `tests/reset/run.sh`, `tests/scan/run.sh` | the fixed latencies, the four-state reset simulation and the scan shift simulation |
