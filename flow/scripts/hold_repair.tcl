@@ -92,3 +92,63 @@ proc report_hold_cells {label hold_cells} {
   puts [format "hold cells %s: %d, delay at SS mean %.1f ps, worst %.1f ps; least setup slack through them %.1f ps; worst output slew %.1f ps at %s" \
     $label $count [expr {$delay_sum / $count}] $delay_worst $slack_worst $slew_worst $where]
 }
+
+# Hold repair with a margin by class. The repair takes one margin, the least
+# of them, and every endpoint of a class with a larger one gets the
+# difference as hold uncertainty on its capture clock pin for the repair
+# alone. A pin's uncertainty replaces the clock's, so the clock's own value
+# (uncertainty_ps, the constraints' hold uncertainty) is added, and checked
+# on the first such pin.
+proc repair_hold_by_class {label margins default_ps uncertainty_ps regions hold_cells buffer max_slew_ps args} {
+  set base $default_ps
+  set widest $default_ps
+  dict for {class margin} $margins {
+    set base [expr {min($base, $margin)}]
+    set widest [expr {max($widest, $margin)}]
+  }
+
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $widest] {
+    set class [hold_class $path $regions region regions]
+    set margin [expr {[dict exists $margins $class] ? [dict get $margins $class] : $default_ps}]
+    if {$margin <= $base} continue
+    set end [get_full_name [get_property $path endpoint]]
+    set clock_pin ""
+    foreach name {CLK clk} {
+      set found [get_pins -quiet [string range $end 0 [string last / $end]]$name]
+      if {$found ne ""} {
+        set clock_pin $found
+        break
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set key [get_full_name $clock_pin]
+    if {![dict exists $pins $key] || [lindex [dict get $pins $key] 0] < $margin} {
+      dict set pins $key [list $margin $end]
+    }
+  }
+
+  set checked 0
+  dict for {key entry} $pins {
+    lassign $entry margin end
+    set pin [get_pins $key]
+    if {!$checked} {
+      set before [get_property [get_pins $end] slack_min]
+      set_clock_uncertainty -hold $uncertainty_ps $pin
+      set after [get_property [get_pins $end] slack_min]
+      if {abs($after - $before) > 0.01} {
+        error "hold uncertainty at $key: slack of $end moved from $before to $after ps, so the constraints' hold uncertainty is not $uncertainty_ps ps"
+      }
+      set checked 1
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty_ps + $margin - $base}] $pin
+  }
+  puts [format "hold margins %s: %g ps, wider on %d capture clock pins" $label $base [dict size $pins]]
+
+  repair_hold_with_cells $label $hold_cells $buffer $max_slew_ps $base {*}$args
+
+  dict for {key entry} $pins {
+    unset_clock_uncertainty -hold [get_pins $key]
+  }
+}

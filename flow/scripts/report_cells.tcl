@@ -26,6 +26,11 @@ proc cell_kind {inst} {
     if {[string match hold* $inst_name]} {
       return "hold buffer"
     }
+    # Synthesis names its cells _N_. Its inverters mostly follow the scan
+    # flip-flops, whose only output is QN.
+    if {[string match INV* $name] && [regexp {^_[0-9]+_$} $inst_name]} {
+      return "netlist inverter"
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         return "clock buffer"
@@ -48,9 +53,9 @@ foreach inst [$block getInsts] {
 }
 set total 0
 set without 0
-foreach kind {register "clock gate" logic tie "other buffer" "clock buffer" "hold buffer" tap fill macro} {
+foreach kind {register "clock gate" logic "netlist inverter" tie "other buffer" "clock buffer" "hold buffer" tap fill macro} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-  puts [format "cells %-14s %7d" $kind $count]
+  puts [format "cells %-16s %7d" $kind $count]
   incr total $count
   if {$kind ni {fill tap macro}} {
     incr without $count
@@ -60,5 +65,5 @@ if {$total != [llength [$block getInsts]]} {
   puts "cells: counted $total of [llength [$block getInsts]] instances"
   exit 1
 }
-puts [format "cells %-14s %7d" "placed cells" $without]
-puts [format "cells %-14s %7d" "all instances" $total]
+puts [format "cells %-16s %7d" "placed cells" $without]
+puts [format "cells %-16s %7d" "all instances" $total]

@@ -45,7 +45,7 @@ slack on paths through an SRAM) are estimates.
 Release 1.0 is commit 96df3bb. `make -k signoff handoff-cases NUM_CORES=8`
 ran on it once in a fresh clone with an empty `build/` (run closing_2,
 193 minutes to the end of the project's checks at 8 threads), and every
-figure in this file comes from that run. Later commits change only
+figure in this file comes from that run. Later commits hold
 the work of release 1.1, which is not yet built in a whole run: hold repair
 with the kit's hold cells, the bus plan held to designed bounds with its
 measurements generated, and the hand-off as described under Hand-off views.
