@@ -193,6 +193,18 @@ strips of eight rows. ``scan_in[i]`` enters through a buffer at its pin and
 chain ``i`` ends on ``scan_out[i]`` through a buffer of its own. No chain may
 end on a synchronizer's first stage, and the partition has none.
 
+Once the clock tree exists, each chain is ordered again at the end of stage
+``4_1_cts`` (``flow/scripts/scan_reorder.tcl``, which the top runs on its own
+chains as well). A chain keeps its flip-flops and ports, so the table below
+holds before and after. Its members are grouped by the leaf net on their clock
+pins, and registers behind a clock gate form groups of their own. The groups
+follow one another on a short path from the group nearest the scan input
+buffer to the scan output buffer, and each group is walked from one neighbour
+to the nearest. Most shift links then launch and capture on one leaf net,
+where the skew is small, so far fewer of them need a hold buffer. Every link
+runs straight from QN to SI, and a buffer that served only an old link is
+removed.
+
 =========  ===========  ==============
 chain      flip-flops   band
 =========  ===========  ==============

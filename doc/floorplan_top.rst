@@ -376,7 +376,8 @@ database               script                      stage
 ``3_2_scan_stitch``    ``top_scan_stitch.tcl``     four ``clk`` chains and one ``cfg_clk`` chain
 ``3_3_place``          ``top_place.tcl``           repair, detailed placement, results
 ``4_1_cts``            ``top_cts.tcl``             clock tree, group balancing, SRAM and
-                                                   partition clock pins
+                                                   partition clock pins, chains ordered by
+                                                   leaf group
 ``4_cts``              ``top_repair.tcl``          setup and hold repair at SS and FF
 ``5_1_grt``            ``top_groute.tcl``          global routing and repair
 ``5_2_route``          ``top_route.tcl``           detailed routing

@@ -52,7 +52,8 @@ $(TOP_STAMPS)/scan_stitch: top-force
 $(TOP_STAMPS)/place: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/cts: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl \
+	  $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/repair: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/grt: top-force $(TOP_TIMING_VIEWS)
@@ -125,7 +126,8 @@ $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_STAMPS
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_STAMPS)/place
 	$(call top_stage,top_place.tcl,3_3_place)
 
-# clock tree with the slow corner, then repair at both corners
+# clock tree with the slow corner and the chains ordered by leaf group, then
+# repair at both corners
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(TOP_STAMPS)/cts

@@ -153,11 +153,13 @@ strip-place: $(STRIP_BUILD)/3_place.odb
 $(STRIP_BUILD)/3_place.odb: $(STRIP_BUILD)/3_2_scan_stitch.odb $(STRIP_BUILD)/settings/place $(call content,$(STRIP_SCRIPTS)/strip_place.tcl)
 	$(call strip_stage,strip_place.tcl,3_3_place)
 
-# clock tree with the slow corner, then repair at both corners
+# clock tree with the slow corner and the chains ordered by leaf group, then
+# repair at both corners
 strip-cts: $(STRIP_BUILD)/4_cts.odb
 
-$(STRIP_BUILD)/4_1_cts.odb: $(STRIP_BUILD)/3_place.odb $(STRIP_BUILD)/settings/cts \
-                            $(call content,$(STRIP_SCRIPTS)/strip_cts.tcl) $(call content,$(STRIP_SCRIPTS)/strip_corners.tcl) $(call content,$(STRIP_SCRIPTS)/clock_macros.tcl)
+$(STRIP_BUILD)/4_1_cts.odb: $(STRIP_BUILD)/3_place.odb $(STRIP_BUILD)/settings/cts $(STRIP_BUILD)/settings/scan \
+                            $(call content,$(STRIP_SCRIPTS)/strip_cts.tcl) $(call content,$(STRIP_SCRIPTS)/strip_corners.tcl) $(call content,$(STRIP_SCRIPTS)/clock_macros.tcl) \
+                            $(call content,$(STRIP_SCRIPTS)/scan_reorder.tcl)
 	$(call strip_stage,strip_cts.tcl,4_1_cts)
 
 $(STRIP_BUILD)/4_cts.odb: $(STRIP_BUILD)/4_1_cts.odb $(STRIP_BUILD)/settings/repair $(call content,$(STRIP_SCRIPTS)/strip_repair.tcl)

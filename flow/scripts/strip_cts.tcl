@@ -1,6 +1,7 @@
 source [file dirname [info script]]/strip_setup.tcl
 source [file dirname [info script]]/strip_corners.tcl
 source [file dirname [info script]]/clock_macros.tcl
+source [file dirname [info script]]/scan_reorder.tcl
 
 # The tree is built with the slow corner alone. With SS and FF loaded, the
 # builder stops on its dummy loads (CTS-0118).
@@ -41,5 +42,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
+
+# The chains were stitched by location before the tree, so that neighbours
+# often hung from different leaf nets and most shift links took a hold
+# buffer. Each chain is now ordered leaf group by leaf group.
+scan_reorder $::env(SCAN_SYNC_FIRST)
 
 save_strip_stage 4_1_cts

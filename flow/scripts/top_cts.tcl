@@ -1,6 +1,7 @@
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/clock_macros.tcl
 source [file dirname [info script]]/top_clock.tcl
+source [file dirname [info script]]/scan_reorder.tcl
 
 # The tree is built with the slow corner alone, whose partition view gives
 # the insertion delay that the partitions' clock pins are balanced against.
@@ -123,5 +124,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 report_partition_clocks
+
+# The chains were stitched by location before the tree, so that neighbours
+# often hung from different leaf nets and most shift links took a hold
+# buffer. Each chain is now ordered leaf group by leaf group.
+scan_reorder [setting TOP_SCAN_SYNC_FIRST]
 
 write_stage 4_1_cts
