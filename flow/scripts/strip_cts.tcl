@@ -28,8 +28,10 @@ foreach iterm $macro_pins {
 }
 puts "macro clock pins held back: [llength $macro_pins]"
 
+# The builder's dummy loads (about 210 inverters a level) only even out leaf
+# loads, and cost hold cells as well (trial strip_nodummy: 196 fewer).
 clock_tree_synthesis -root_buf $::env(STRIP_CTS_ROOT) -buf_list $::env(STRIP_CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 hang_macro_clocks $macro_pins clk
 

@@ -57,8 +57,9 @@ foreach clock [all_clocks] {
   }
 }
 estimate_parasitics -placement
+# no dummy loads, as in the partition
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf [setting TOP_CTS_ROOT] -buf_list [setting TOP_CTS_BUFFERS] \
-  -sink_clustering_enable -repair_clock_nets {*}[setting TOP_CTS_ARGS]
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}[setting TOP_CTS_ARGS]
 
 hang_macro_clocks $sram_pins clk
 mark_clock_nets clk
