@@ -151,8 +151,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_STAMPS)/route
 # fill, the final database with its DEF, netlist, SDC and SPEF, and the GDS
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
-# hold repair on the routed database with extracted parasitics, routing
-# only the nets that it changes
+# slew, setup and hold repair on the routed database with extracted
+# parasitics, after which every signal net is routed again along its guides
+# (a route of the changed nets alone failed in trial top_incr)
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/eco

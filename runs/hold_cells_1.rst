@@ -13,7 +13,7 @@ The repair keeps one cell for a whole run, chosen by delay over area. With
 the hold cells allowed it takes HB4xp67 (0.102 um2, 1.4 times a BUFx2), in
 RVT at the partition and LVT at the top. HB4xp67 drives weakly, 208 ps of
 slew at SS into 11.5 fF, and the top's full reroute grew slew by up to 1.56
-times (``runs/top_slew_2.rst``). A hold cell whose output slew at SS passes
+times (run record *Top: slew after the reroute, at partition pins and at ports*). A hold cell whose output slew at SS passes
 200 ps (320 ps over 1.6) is therefore turned into a BUFx2 of the same Vt
 after the repair, and a second pass with buffers alone mends what that
 leaves and the endpoints where a hold cell would cost the setup margin. The
@@ -56,7 +56,7 @@ top_incr          2,214  81.4 ps          111.2 ps         +37.5 ps          73.
 
 Two hold cells of the partition passed 200 ps and became buffers. Trial
 top_hb ran before the repair kept the setup margin, trial top_incr's
-routed-database stage stopped in detailed routing (``runs/top_eco_1.rst``),
+routed-database stage stopped in detailed routing (run record *Routed-database stage: hold margin and the reroute*),
 so the slew of the hold cells after the reroute is not measured yet.
 
 Where the cells go

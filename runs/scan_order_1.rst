@@ -29,7 +29,7 @@ The stage was applied to release 1.0's saved tree databases (run closing_2)
 and the repair stages were run after it at 4 threads. The same stages on the
 unchanged databases reproduced the build's own logs exactly. These trials
 repaired with buffers alone, before the hold cells of
-``runs/hold_cells_1.rst``.
+the run record *Hold repair with the kit's hold cells*.
 
 =======  ==========  ============  =====================  =====================
 chain    flip-flops  leaf groups   links between groups   link wire (um)

@@ -48,7 +48,7 @@ margin at global routing would have to be about 11 ps for input ports,
 inputs and 23 ps for the output ports of ``u_strip0`` (set on the top's
 side). The margin stays at 15 ps for every class: the regfile inputs and
 the outputs need more, the scan shift class is now mostly taken out of the
-repair by the chain order (``runs/scan_order_1.rst``), and a margin by class
+repair by the chain order (run record *Scan chains ordered by clock leaf group*), and a margin by class
 at the partition would save a few hundred cells at most. The regfile inputs
 are listed as a weakness with this figure; the release run's partition hold
 shows how much of it is used.

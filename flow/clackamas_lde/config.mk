@@ -116,7 +116,14 @@ export TOP_REPAIR_DONT_USE = BUFx2_* BUFx3_*
 # setup and hold margin (ps) and slew margin (%) of the repair on the routed
 # database
 export TOP_ECO_SETUP_MARGIN = 10
-export TOP_ECO_HOLD_MARGIN = 20
+# Hold margin (ps) of the routed-database stage for classes not listed, and
+# by class of the hold record: the target of 5 ps and the largest loss that
+# the stage's reroute gave an endpoint of the class that it did not repair
+# (run closing_2, endpoints from 0 to 30 ps before the stage).
+export TOP_ECO_HOLD_MARGIN = 12
+export TOP_ECO_HOLD_MARGINS = {scan shift, within a region} 11 {functional, within a region} 14 {from input ports} 8 {into srams} 8 {functional, between regions} 8 {scan shift, off the trunk} 7 {into partitions} 7 {from partitions} 6 {functional, off the trunk} 6
+# the constraints' hold uncertainty, which the margins by class are added to
+export TOP_HOLD_UNCERTAINTY_PS = 8
 export TOP_ECO_SLEW_MARGIN = 20
 # hold slack (ps at FF) within which endpoints are compared before and after
 # the stage

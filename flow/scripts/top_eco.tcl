@@ -8,6 +8,7 @@ source [file dirname [info script]]/hold_repair.tcl
 # new and resized cells are placed, and the top is routed again along its
 # global routes.
 load_top_tree_stage 5_2_route
+file mkdir $top_build/reports
 set block [ord::get_db_block]
 set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
 
@@ -127,10 +128,59 @@ unset_dont_use [setting TOP_REPAIR_DONT_USE]
 # top (run top_route_4: -168 ps repaired at global routing, -32 ps routed),
 # so the last setup misses are repaired here, on extracted parasitics.
 repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN] -verbose
+# Nets that the repairs above changed keep the extraction of their old wire.
+# A flip-flop whose far loads went behind a new buffer kept 8.4 fF on its QN
+# for the hold repair and had 1.3 fF once routed again (run closing_2,
+# u_process.held_level[10], hold at u_process.out_data[10] from 21.5 to
+# 3.1 ps). Every net of a changed cell is therefore estimated from placement
+# for the hold repair, and every other net keeps its extraction.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [string map {\\ {}} [$net getName]] 1
+    }
+  }
+}
+set spef_in [open $top_build/5_3_eco.spef]
+set spef_out [open $top_build/5_3_eco_kept.spef w]
+set names {}
+set skip 0
+set dropped 0
+while {[gets $spef_in line] >= 0} {
+  if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
+    dict set names "*$id" [string map {\\ {}} $name]
+  } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+    set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+    set skip [dict exists $touched $name]
+    incr dropped $skip
+  }
+  if {!$skip} {
+    puts $spef_out $line
+  }
+  if {$skip && [string match {\*END*} $line]} {
+    set skip 0
+  }
+}
+close $spef_in
+close $spef_out
+if {$dropped == 0 && [dict size $touched] > 0} {
+  error "none of the [dict size $touched] nets of changed cells was found in the extraction"
+}
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $top_build/5_3_eco_kept.spef
+}
+puts "eco parasitics: $dropped of [dict size $touched] nets of changed cells estimated from placement"
+
 unset_case_analysis [get_ports scan_en]
 report_hold_classes routed [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
-repair_hold_with_cells eco [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
-  [setting TOP_ECO_HOLD_MARGIN] -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+repair_hold_by_class eco [setting TOP_ECO_HOLD_MARGINS] [setting TOP_ECO_HOLD_MARGIN] [setting TOP_HOLD_UNCERTAINTY_PS] \
+  [clock_regions] [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
+  -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # new and resized cells
