@@ -249,7 +249,11 @@ from the net that feeds the leaf buffer of the nearest ungated flip-flop.
 Setup and hold are repaired after the tree and again after global routing,
 at SS and FF, with the scan enable freed so that shift paths get their hold
 buffers too. The hold margin is 15 ps, because hold inside a block reads a
-few ps worse in flat timing than in the block's own run. Signals route on M2
+few ps worse in flat timing than in the block's own run. Hold repair alone
+may use the kit's hold cells, which the platform's dont-use list bars from
+every other repair, and takes HB4xp67, about twice the delay of a BUFx2 at
+FF for 1.4 times its area. A hold cell whose output slew at SS passes
+200 ps is made a BUFx2. The tree is built without the builder's dummy loads. Signals route on M2
 to M5 and the tree on M4 and M5. M1 carries only the cells' pins and rails.
 
 The partition's views are written from the final database, each corner in a

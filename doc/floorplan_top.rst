@@ -381,8 +381,9 @@ database               script                      stage
 ``4_cts``              ``top_repair.tcl``          setup and hold repair at SS and FF
 ``5_1_grt``            ``top_groute.tcl``          global routing and repair
 ``5_2_route``          ``top_route.tcl``           detailed routing
-``5_3_eco``            ``top_eco.tcl``             slew and hold repair with extracted
-                                                   parasitics, routing again
+``5_3_eco``            ``top_eco.tcl``             slew, setup and hold repair with extracted
+                                                   parasitics, hold margin by class,
+                                                   every signal net routed again
 ``6_final``            ``top_final.tcl``           fill, DEF, netlist, SDC, SPEF
 =====================  ==========================  ==============================================
 

@@ -1,5 +1,5 @@
 Scan chains ordered by clock leaf group
-======================================
+=======================================
 
 The chains are stitched by location after global placement, before the
 clock tree exists, so neighbours on a chain often hang from different leaf

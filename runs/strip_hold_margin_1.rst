@@ -1,5 +1,5 @@
 Partition hold margin: own run and flat timing per endpoint
-==========================================================
+===========================================================
 
 The partition repairs hold with a 15 ps margin at the tree and at global
 routing, and has no hold repair after detailed routing. The margin has to

@@ -92,17 +92,17 @@ functional classes within a region then; 11 and 14 ps were set from the
 table above after it). The hold repair took a margin of 6 ps and widened
 it on 81 capture clock pins.
 
-=================================  ==============  ==============
-figure                             closing_2       trial top_eco2
-=================================  ==============  ==============
-hold cells of the stage            2,271 BUFx2     43 HB4xp67
-nets of changed cells re-estimated                 332 of 356
-setup at SS after the stage        +11.9 ps        +34.9 ps
-hold at FF after the stage         +3.1 ps         +6.7 ps
-hold at SS after the stage         +17.3 ps        +9.5 ps
-endpoints under 12 ps at FF after                  13
-router violations at the end       0               0
-=================================  ==============  ==============
+===================================  ==============  ==============
+figure                               closing_2       trial top_eco2
+===================================  ==============  ==============
+hold cells of the stage              2,271 BUFx2     43 HB4xp67
+nets of changed cells re-estimated   none            332 of 356
+setup at SS after the stage          +11.9 ps        +34.9 ps
+hold at FF after the stage           +3.1 ps         +6.7 ps
+hold at SS after the stage           +17.3 ps        +9.5 ps
+endpoints under 12 ps at FF after    not counted     13
+router violations at the end         0               0
+===================================  ==============  ==============
 
 The worst hold after the stage is a path from a partition (margin 6 ps),
 at +7.7 ps before the stage and +6.7 ps after it. The hold cells' worst
