@@ -66,16 +66,25 @@ proc report_hold_cells {label hold_cells} {
   set slack_worst 1e9
   set slew_worst 0.0
   set where ""
+  set untimed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![llength [lmap pattern $hold_cells {expr {[string match $pattern $master] ? 1 : [continue]}}]]} continue
     set name [$inst getName]
     set output [get_pins $name/Y]
     set input [get_pins $name/A]
-    set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
-      [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    set arrivals [lmap pin [list $output $input] edge {rise rise} {get_property $pin arrival_max_$edge}]
+    lappend arrivals {*}[lmap pin [list $output $input] edge {fall fall} {get_property $pin arrival_max_$edge}]
     set slack [get_property $output slack_max]
     set slew [get_property $output slew_max]
+
+    # a cell on a path that the case analysis leaves untimed
+    if {[llength [lmap value [list {*}$arrivals $slack] {expr {abs($value) < 1e6 ? [continue] : $value}}]]} {
+      incr untimed
+      continue
+    }
+    lassign $arrivals output_rise input_rise output_fall input_fall
+    set delay [expr {max($output_rise - $input_rise, $output_fall - $input_fall)}]
     incr count
     set delay_sum [expr {$delay_sum + $delay}]
     set delay_worst [expr {max($delay_worst, $delay)}]
@@ -86,11 +95,11 @@ proc report_hold_cells {label hold_cells} {
     }
   }
   if {$count == 0} {
-    puts "hold cells $label: none placed"
+    puts "hold cells $label: none timed, $untimed untimed"
     return
   }
-  puts [format "hold cells %s: %d, delay at SS mean %.1f ps, worst %.1f ps; least setup slack through them %.1f ps; worst output slew %.1f ps at %s" \
-    $label $count [expr {$delay_sum / $count}] $delay_worst $slack_worst $slew_worst $where]
+  puts [format "hold cells %s: %d timed, delay at SS mean %.1f ps, worst %.1f ps; least setup slack through them %.1f ps; worst output slew %.1f ps at %s; %d untimed" \
+    $label $count [expr {$delay_sum / $count}] $delay_worst $slack_worst $slew_worst $where $untimed]
 }
 
 # Hold repair with a margin by class. The repair takes one margin, the least
