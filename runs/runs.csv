@@ -43,3 +43,6 @@ lde_strip,closing_2 (release 1.0),signoff,0.0426,0,0.0097,0,0,4214.6
 clackamas_lde,closing_2 (release 1.0),route,0.0344,0,0.0044,0,0,
 clackamas_lde,closing_2 (release 1.0),eco,0.0119,0,0.0031,0,0,
 clackamas_lde,closing_2 (release 1.0),signoff,0.0119,0,0.0031,0,896,3395.5
+lde_strip,validation_1 (release 1.1 changes; working build),signoff,0.0363,0,0.0094,0,0,4037.8
+clackamas_lde,validation_1 (release 1.1 changes; working build),route,0.0394,0,0.0031,0,0,
+clackamas_lde,validation_1 (release 1.1 changes; working build),eco,0.0371,0,0.0052,0,0,

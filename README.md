@@ -113,6 +113,40 @@ rebuilt check compares every rebuild with them, and only a release run
 renews them (`make renew-views`), together with the sign-off record in
 `runs/signoff.csv`.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the area and power of the hold and repair buffers and
+corrects the hand-off; its release run has not been made yet. The changes
+since 1.0, each with its run record:
+
+* hold repair may use the kit's hold cells (HB4xp67), bounded at 200 ps of
+  output slew at SS and kept to the stage's setup margin (`runs/hold_cells_1.rst`);
+* scan chains are ordered by clock leaf group once the tree exists
+  (`runs/scan_order_1.rst`), and both trees are built without dummy loads
+  (`runs/other_buffers_1.rst`);
+* the routed-database stage estimates the nets of the cells that it changed
+  from placement for its hold repair, and takes its hold margin by class
+  from the measured shift of its reroute, 6 to 14 ps in place of 20 ps
+  (`runs/top_eco_1.rst`); the partition keeps its 15 ps
+  (`runs/strip_hold_margin_1.rst`);
+* the hand-off corrections above and the bus plan held to designed bounds.
+
+Run validation_1 (`runs/validation_1.rst`) built these changes once in a
+working build, not from a clean checkout:
+
+| figure | release 1.0 | validation_1 | release 1.1 target |
+|---|---|---|---|
+| hold cells in the block | 20,837 | 5,476 (4 x 1,014 + 1,420) | at most 10,000 |
+| placed cells in the block | 142,666 | 125,952 (4 x 26,683 + 19,220) | at most 130,000 |
+| hold at FF, partition / top and flat | +9.7 / +3.1 ps | +9.4 / +5.2 ps | at least +5 ps |
+| setup at SS, partition / top and flat | +42.6 / +11.9 ps | +36.3 / +37.1 ps | at least +10 ps |
+| port skew, top | 44.3 ps | 50.9 ps | at most 50 ps |
+
+The top's port skew missed by 0.9 ps and stands in `signoff/pending`. So
+do sign-off's `rebuilt` and `record` checks, because `views/` and
+`runs/signoff.csv` still hold release 1.0's views and figures until the
+release run renews them.
+
 ## Size
 
 The placed figures count every instance except fill, taps and macros, as
