@@ -21,14 +21,20 @@ Sign-off
 
   SIGNOFF FAIL lde_strip: 28 passed; failed: rebuilt, record
     fail cell_area_um2: 4037.8, recorded as 4214.6 (within 84.3)
-  clackamas_lde: FAIL clocks, rebuilt (run ended after the figures below)
+  SIGNOFF FAIL clackamas_lde: 26 passed; failed: clocks, rebuilt, levels,
+    record; open: drc
     fail port_skew/func/SS/clk: 0.050913 ns (at most 0.05),
       u_pix_input.beat_data[167]$_DFF_P_/CLK at 0.4406, mean 0.4916;
       18 of 305 port registers over
+    fail rule/M4.W.3: 980 of 'M4 vertical width may not be an even integer
+      multiple of its minimum width' [open: tool: ...]
 
 ``rebuilt`` fails at both levels because ``views/`` still holds release
 1.0's views, and ``record`` because the partition's cell area fell by 4 %.
-Both are renewed only in a release run. The top's port skew is a new miss:
+Both are renewed only in a release run, and the top's ``levels`` fails
+because the partition's run did. The ``drc`` row stands on its ``tool:``
+row, with 980 markers of the same rule inside the partitions, tried again
+with signoff 1.6d. The top's port skew is a new miss:
 50.9 ps against 50 ps (44.3 ps in closing_2). The registers' mean arrival
 fell by 7 ps, to 491.6 ps, and the earliest pixel input register by 14 ps.
 Trial top_lead56 rebuilds the top from its tree with the port registers'
@@ -40,12 +46,13 @@ figure                     lde_strip 1.0    lde_strip        clackamas_lde    cl
 =========================  ===============  ===============  ===============  ===============
 setup at SS                +42.6 ps         +36.3 ps         +11.9 ps         +37.1 ps
 hold at FF                 +9.7 ps          +9.4 ps          +3.1 ps          +5.2 ps
-power (estimate)           51.5 mW          50.9 mW          240.5 mW         not read
+power (estimate)           51.5 mW          50.9 mW          240.5 mW         237.2 mW
 placed cells               29,370           26,683           25,186           19,220
 hold cells                 3,456            1,014            7,013            1,420
 other buffers              4,721            1,024            4,497            1,540
 netlist inverters          counted above    3,453            counted above    2,602
-cell area                  4,214.6 um2      4,037.8 um2
+cell area                  4,214.6 um2      4,037.8 um2      3,395.5 um2      2,977.2 um2
+wire length                132.1 mm         130.7 mm         210.5 mm         188.2 mm
 =========================  ===============  ===============  ===============  ===============
 
 The partition's setup at SS is set by the same path as in closing_2, from a
@@ -101,9 +108,12 @@ Project checks
 The block holds 4 x 26,683 + 19,220 = 125,952 placed cells (142,666 in
 closing_2) and 4 x 1,014 + 1,420 = 5,476 hold cells (20,837).
 
+The block's power at TT fell from 240.5 to 237.2 mW (estimates, each
+partition counted at its own figure), so the removed buffers and hold
+cells took about 3.3 mW, 1.4 % of the block's power. The top's cell area
+fell by 12 % and each partition's by 4 %.
+
 Not run
 -------
 
-The hand-off read-back and its bad cases, and the top's sign-off checks
-after ``coverage`` (its run was still going when this record was written).
-The top's power at TT is therefore not read yet.
+The hand-off read-back and its bad cases.

@@ -141,6 +141,8 @@ working build, not from a clean checkout:
 | hold at FF, partition / top and flat | +9.7 / +3.1 ps | +9.4 / +5.2 ps | at least +5 ps |
 | setup at SS, partition / top and flat | +42.6 / +11.9 ps | +36.3 / +37.1 ps | at least +10 ps |
 | port skew, top | 44.3 ps | 50.9 ps | at most 50 ps |
+| power at TT (estimate) | 240.5 mW | 237.2 mW, 3.3 mW less | reported |
+| top sign-off | 28 pass, `drc` on its `tool:` row | 26 pass; `clocks` (port skew), `rebuilt`, `levels`, `record` fail; `drc` on its `tool:` row (980 markers) | as 1.0 |
 
 The top's port skew missed by 0.9 ps and stands in `signoff/pending`. So
 do sign-off's `rebuilt` and `record` checks, because `views/` and
