@@ -14,6 +14,9 @@ report then stopped on hold cells left untimed by the case analysis, after
 it had written its database, and was fixed in the next commit; the run went
 on from that database.
 
+.. image:: validation_1_top.png
+   :alt: routed top of run validation_1, M5 to M7
+
 Sign-off
 --------
 
