@@ -239,8 +239,10 @@ the scan enable, so the shift paths get their hold buffers too.
 
 The SRAM clock groups are balanced 64 ps ahead of the latest register group,
 because the SRAM model holds its inputs for 50 ps after the edge, and leaf
-groups that hold only input registers get the same lead (two groups on the
-placement of run closing_1). The latest group without a lead sets the target.
+groups that hold only input registers get a lead of 48 ps (two groups on
+the placement of run closing_1), which keeps them within sign-off's port
+skew limit of 50 ps of the registers' mean. The latest group without a lead
+sets the target.
 With the 64 ps lead, no SRAM input is left under the 15 ps hold margin after the
 tree, against 276 without it, and sign-off read 44.3 ps of port skew and
 29.9 ps of clock-pin slew at TT in run closing_2.

@@ -40,8 +40,29 @@ row, with 980 markers of the same rule inside the partitions, tried again
 with signoff 1.6d. The top's port skew is a new miss:
 50.9 ps against 50 ps (44.3 ps in closing_2). The registers' mean arrival
 fell by 7 ps, to 491.6 ps, and the earliest pixel input register by 14 ps.
-Trial top_lead56 rebuilds the top from its tree with the port registers'
-lead at 56 ps in place of 64 ps.
+The lead of the input port registers' clock groups (64 ps) was therefore
+tried lower, in two trials that rebuilt the top from its tree on the same
+placement (6 threads). A probe in OpenSTA took every top register's clock
+arrival at SS, as the flow's timer gives it with derates, and the largest
+distance of an input port register from their mean. It read 48.4 ps on
+closing_2's routed top (sign-off 44.3 ps) and 55.6 ps on validation_1's
+(sign-off 50.9 ps), so it reads about 9 % over sign-off.
+
+===============  ==============  ==============  ==============
+figure           lead 64 ps      trial           trial
+                 validation_1    top_lead56      top_lead48
+===============  ==============  ==============  ==============
+probe at global  60.7 ps         58.3 ps         42.8 ps
+routing
+hold cells at    1,187           1,179           1,201
+the tree
+hold cells at    129             86              134
+global routing
+===============  ==============  ==============  ==============
+
+The groups are delayed in steps of one delay cell (16 ps), so a lead of
+56 ps moved few of them. The lead is now 48 ps (``TOP_PORT_CLOCK_LEAD_PS``),
+which the release run has to confirm at sign-off.
 
 =========================  ===============  ===============  ===============  ===============
 figure                     lde_strip 1.0    lde_strip        clackamas_lde    clackamas_lde

@@ -98,8 +98,11 @@ export TOP_CLOCK_SLEW_PS = 60
 export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_STEP_PS = 16
 # lead (ps at SS) of the input port registers and of the SRAMs over the
-# other register groups
-export TOP_PORT_CLOCK_LEAD_PS = 64
+# other register groups. With 64 ps for the port registers, their earliest
+# one stood 50.9 ps before the registers' mean at sign-off (run
+# validation_1), over the 50 ps port skew limit; 48 ps put it 18 ps nearer
+# at global routing (trial top_lead48) for 14 more hold cells.
+export TOP_PORT_CLOCK_LEAD_PS = 48
 export TOP_SRAM_CLOCK_LEAD_PS = 64
 export TOP_HOLD_MARGIN = 15
 # The I/O and scan paths see the derate on about 500 ps of clock latency, so
