@@ -58,10 +58,17 @@ hold cells at    1,187           1,179           1,201
 the tree
 hold cells at    129             86              134
 global routing
+probe on the     55.9 ps         not run         38.4 ps
+routed top
 ===============  ==============  ==============  ==============
 
 The groups are delayed in steps of one delay cell (16 ps), so a lead of
-56 ps moved few of them. The lead is now 48 ps (``TOP_PORT_CLOCK_LEAD_PS``),
+56 ps moved few of them; that trial was stopped during detailed routing.
+On the routed top (extracted, before the routed-database stage) the probe
+read 55.9 ps for validation_1, where its final database read 55.6 ps, and
+38.4 ps for top_lead48, about 35 ps of sign-off's measure; that trial's
+routed top had +37.3 ps of setup at SS and +4.6 ps of hold at FF before
+the stage's repair. The lead is now 48 ps (``TOP_PORT_CLOCK_LEAD_PS``),
 which the release run has to confirm at sign-off.
 
 =========================  ===============  ===============  ===============  ===============

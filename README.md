@@ -146,8 +146,8 @@ working build, not from a clean checkout:
 
 The top's port skew missed by 0.9 ps and stands in `signoff/pending`; the
 port registers' clock lead is now 48 ps in place of 64 ps, which brought
-them 18 ps nearer the registers' mean at global routing in a trial and is
-not yet confirmed at sign-off. So
+the earliest of them 17 ps nearer the registers' mean on a trial's routed
+top, and is not yet confirmed at sign-off. So
 do sign-off's `rebuilt` and `record` checks, because `views/` and
 `runs/signoff.csv` still hold release 1.0's views and figures until the
 release run renews them.
