@@ -40,7 +40,7 @@ row, with 980 markers of the same rule inside the partitions, tried again
 with signoff 1.6d. The top's port skew is a new miss:
 50.9 ps against 50 ps (44.3 ps in closing_2). The registers' mean arrival
 fell by 7 ps, to 491.6 ps, and the earliest pixel input register by 14 ps.
-The lead of the input port registers' clock groups (64 ps) was therefore
+The clock lead of the input port registers' groups (64 ps) was therefore
 tried lower, in two trials that rebuilt the top from its tree on the same
 placement (6 threads). A probe in OpenSTA took every top register's clock
 arrival at SS, as the flow's timer gives it with derates, and the largest
@@ -68,7 +68,7 @@ On the routed top (extracted, before the routed-database stage) the probe
 read 55.9 ps for validation_1, where its final database read 55.6 ps, and
 38.4 ps for top_lead48, about 35 ps of sign-off's measure; that trial's
 routed top had +37.3 ps of setup at SS and +4.6 ps of hold at FF before
-the stage's repair. The lead is now 48 ps (``TOP_PORT_CLOCK_LEAD_PS``),
+the stage's repair. Their clock lead is now 48 ps (``TOP_PORT_CLOCK_LEAD_PS``),
 which the release run has to confirm at sign-off.
 
 =========================  ===============  ===============  ===============  ===============
