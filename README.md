@@ -144,13 +144,13 @@ working build, not from a clean checkout:
 | power at TT (estimate) | 240.5 mW | 237.2 mW, 3.3 mW less | reported |
 | top sign-off | 28 pass, `drc` on its `tool:` row | 26 pass; `clocks` (port skew), `rebuilt`, `levels`, `record` fail; `drc` on its `tool:` row (980 markers) | as 1.0 |
 
-The top's port skew missed by 0.9 ps and stands in `signoff/pending`; the
+The top's port skew missed by 0.9 ps and stands in `signoff/pending`. The
 port registers' clock lead is now 48 ps in place of 64 ps, which brought
 the earliest of them 17 ps nearer the registers' mean on a trial's routed
-top, and is not yet confirmed at sign-off. So
-do sign-off's `rebuilt` and `record` checks, because `views/` and
-`runs/signoff.csv` still hold release 1.0's views and figures until the
-release run renews them.
+top, and is not yet confirmed at sign-off. Sign-off's `rebuilt` and
+`record` checks, and with them the top's `levels`, also stand in
+`signoff/pending`, because `views/` and `runs/signoff.csv` hold release
+1.0's views and figures until the release run renews them.
 
 ## Size
 
