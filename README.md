@@ -46,11 +46,12 @@ Release 1.0 is commit 96df3bb. `make -k signoff handoff-cases NUM_CORES=8`
 ran on it once in a fresh clone with an empty `build/` (run closing_2,
 193 minutes to the end of the project's checks at 8 threads), and every
 figure in this file comes from that run. Later commits hold
-the work of release 1.1, which is not yet built in a whole run: hold repair
+the work of release 1.1, which has no release run yet: hold repair
 with the kit's hold cells, the bus plan held to designed bounds with its
 measurements generated, and the hand-off as described under Hand-off views.
-Those changes were checked on the databases of closing_2 and in trials on
-its saved stages, and the figures here stay those of closing_2.
+Those changes were checked on the databases of closing_2, in trials on its
+saved stages and in run validation_1 (below), and the figures of this section
+and the table above stay those of closing_2.
 
 Closed in that run: the partition's sign-off (SIGNOFF PASS), every check of
 the top's sign-off but `drc`, flat timing across both levels in both modes
