@@ -149,9 +149,10 @@ The top's port skew missed by 0.9 ps and stands in `signoff/pending`. The
 port registers' clock lead is now 48 ps in place of 64 ps, which brought
 the earliest of them 17 ps nearer the registers' mean on a trial's routed
 top, and is not yet confirmed at sign-off. Sign-off's `rebuilt` and
-`record` checks, and with them the top's `levels`, also stand in
-`signoff/pending`, because `views/` and `runs/signoff.csv` hold release
-1.0's views and figures until the release run renews them.
+`record` checks, and with them the top's `levels`, failed in validation_1
+because `views/` and `runs/signoff.csv` hold release 1.0's views and
+figures; the release run renews both (`make renew-views`, `RECORD=1`), so
+they no longer stand in `signoff/pending`.
 
 ## Size
 
