@@ -127,6 +127,11 @@ export TOP_ECO_HOLD_MARGIN = 12
 export TOP_ECO_HOLD_MARGINS = {scan shift, within a region} 11 {functional, within a region} 14 {from input ports} 8 {into srams} 8 {functional, between regions} 8 {scan shift, off the trunk} 7 {into partitions} 7 {from partitions} 6 {functional, off the trunk} 6
 # the constraints' hold uncertainty, which the margins by class are added to
 export TOP_HOLD_UNCERTAINTY_PS = 8
+# Endpoints up to this many ps above the widest margin get their class's
+# margin in the repair, since the repair's own hold cells speed up other
+# endpoints of the nets that they split (11.4 ps at most in trial
+# top_lead48, on a register output that lost a 41 um scan branch)
+export TOP_ECO_HOLD_MARGIN_WINDOW_PS = 30
 export TOP_ECO_SLEW_MARGIN = 20
 # hold slack (ps at FF) within which endpoints are compared before and after
 # the stage

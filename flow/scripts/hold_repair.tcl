@@ -107,8 +107,14 @@ proc report_hold_cells {label hold_cells} {
 # difference as hold uncertainty on its capture clock pin for the repair
 # alone. A pin's uncertainty replaces the clock's, so the clock's own value
 # (uncertainty_ps, the constraints' hold uncertainty) is added, and checked
-# on the first such pin.
-proc repair_hold_by_class {label margins default_ps uncertainty_ps regions hold_cells buffer max_slew_ps args} {
+# on the first such pin. The wider margins go to every endpoint within
+# window_ps above the widest margin, not only to those under it before the
+# repair: a hold cell on one branch of a net unloads its driver, and speeds
+# the driver's other endpoints up by as much as 11 ps (trial top_lead48:
+# u_process.out_data[7] went from 16.3 to 4.9 ps when the scan branch of
+# its launch register's output got a hold cell, and the base margin of 6 ps
+# was all that it had in the repair).
+proc repair_hold_by_class {label margins default_ps uncertainty_ps window_ps regions hold_cells buffer max_slew_ps args} {
   set base $default_ps
   set widest $default_ps
   dict for {class margin} $margins {
@@ -118,7 +124,7 @@ proc repair_hold_by_class {label margins default_ps uncertainty_ps regions hold_
 
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max $widest] {
+                  -slack_max [expr {$widest + $window_ps}]] {
     set class [hold_class $path $regions region regions]
     set margin [expr {[dict exists $margins $class] ? [dict get $margins $class] : $default_ps}]
     if {$margin <= $base} continue

@@ -179,7 +179,7 @@ puts "eco parasitics: $dropped of [dict size $touched] nets of changed cells est
 unset_case_analysis [get_ports scan_en]
 report_hold_classes routed [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
 repair_hold_by_class eco [setting TOP_ECO_HOLD_MARGINS] [setting TOP_ECO_HOLD_MARGIN] [setting TOP_HOLD_UNCERTAINTY_PS] \
-  [clock_regions] [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
+  [setting TOP_ECO_HOLD_MARGIN_WINDOW_PS] [clock_regions] [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
   -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
 set_case_analysis 0 [get_ports scan_en]
 
