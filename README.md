@@ -145,14 +145,18 @@ working build, not from a clean checkout:
 | power at TT (estimate) | 240.5 mW | 237.2 mW, 3.3 mW less | reported |
 | top sign-off | 28 pass, `drc` on its `tool:` row | 26 pass; `clocks` (port skew), `rebuilt`, `levels`, `record` fail; `drc` on its `tool:` row (980 markers) | as 1.0 |
 
-The top's port skew missed by 0.9 ps and stands in `signoff/pending`. The
-port registers' clock lead is now 48 ps in place of 64 ps, which brought
-the earliest of them 17 ps nearer the registers' mean on a trial's routed
-top, and is not yet confirmed at sign-off. Sign-off's `rebuilt` and
-`record` checks, and with them the top's `levels`, failed in validation_1
-because `views/` and `runs/signoff.csv` hold release 1.0's views and
-figures; the release run renews both (`make renew-views`, `RECORD=1`), so
-they no longer stand in `signoff/pending`.
+The top's port skew missed by 0.9 ps in validation_1. The port registers'
+clock lead is now 48 ps in place of 64 ps: trial top_lead48, rebuilt from
+the tree on validation_1's placement, read 32.4 ps of port skew at sign-off
+(`signoff run --only parasitics,slack,clocks` on its final database), so the
+row is no longer in `signoff/pending`. The same trial read +4.9 ps of hold
+at FF, on a register whose launch flip-flop lost a 41 um scan branch to a
+hold cell of the routed-database stage; that stage now gives the margins by
+class to every endpoint within 30 ps above the widest one. Sign-off's
+`rebuilt` and `record` checks, and with them the top's `levels`, failed in
+validation_1 because `views/` and `runs/signoff.csv` hold release 1.0's
+views and figures; the release run renews both (`make renew-views`,
+`RECORD=1`), so they do not stand in `signoff/pending`.
 
 ## Size
 
