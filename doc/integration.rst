@@ -11,11 +11,14 @@ sits in a keep-out at the middle of the bottom edge, beside the panel PHY.
 Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
-Every figure below comes from run closing_2, which rebuilt both levels of
-release 1.0 from a clean checkout. The partition passes its sign-off there.
+Every figure below comes from run release_1_1, which built both levels of
+commit 2613ff5 from a clean checkout. The partition passes its sign-off there.
 The top passes every check of its sign-off except DRC, which stays open
 because the sign-off command leaves the regfiles inside the partition's GDS
-undrawn at the top (see Open items). Figures that rest on the abstract SRAM
+undrawn at the top (see Open items). That run met every target of release
+1.1 except the top's hold at FF (+4.98 ps against +5 ps), so release 1.1 is
+not yet made, and a later release run replaces these figures. Figures that
+rest on the abstract SRAM
 views are estimates and are marked as such.
 
 Outline and layers
@@ -121,10 +124,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              51.5 mW                  closing_2
-power of the block, partitions in       240.5 mW                 closing_2
-static drop in a partition              0.53 %            1 %    closing_2
-static drop in the top, VDD and VSS     1.65 % (11.5 mV)  2 %    closing_2
+power of one ``lde_strip``              50.9 mW                  release_1_1
+power of the block, partitions in       237.2 mW                 release_1_1
+static drop in a partition              0.51 %            1 %    release_1_1
+static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_1
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -134,8 +137,9 @@ a LEF, a single typical Liberty view and no layout. Sign-off counts 5 mW for
 each regfile and 4 mW for each RAM on top of the view's own figure, and it
 loads each partition into the top's analysis with the power of the
 partition's own run. The top's analysis draws a partition's whole current
-(73.5 mA) at the middle of its height. Over the partition's M5 between that
-row and the nearest landing both levels therefore count the same drop, which
+(73.5 mA in run closing_2) at the middle of its height. Over the
+partition's M5 between that row and the nearest landing both levels
+therefore count the same drop, which
 neither figure removes (*Top: IR drop, M8 straps 2.0 um and M9 every
 10.8 um*).
 
@@ -162,7 +166,7 @@ The block builds its own tree from the ``clk`` pin, with a trunk under the
 partitions and the partitions' clock pins balanced to the top's registers
 (*Top floorplan*, Clocking). The insertion delay is long, because the trunk
 spans the die and every register group is delayed to the latest. In run
-closing_2 the mean arrival at the top's registers was 498.5 ps at SS. The
+release_1_1 the mean arrival at the top's registers was 493.2 ps at SS. The
 timing views carry it in their arcs. The port budgets count from the mean
 clock arrival at the block's own registers, not from the ``clk`` pin, so the
 SoC registers at the pixel and drive-map ports must be clocked about as late
@@ -272,8 +276,8 @@ slew limit that both levels were closed with (the library's limit and the
 top's ``set_max_transition``). Every output carries ``max_capacitance``, the
 Liberty ``max_capacitance`` of the pin's driver at that corner less the load
 that the block's own wire and pins put on it in the extracted parasitics.
-From the routed databases of run closing_2 this is 85.0 to 92.1 fF at the
-top's outputs and 83.7 to 92.1 fF at the partition's, the same at every
+From the routed databases of run release_1_1 this is 87.8 to 92.2 fF at the
+top's outputs and 83.9 to 92.1 fF at the partition's, the same at every
 corner because the kit's limits do not change with the corner. The kit's tie
 cells have no limit, so the partition's constant outputs ``reg_rdata[31:26]``
 take the smallest limit of its other outputs.
@@ -303,6 +307,10 @@ hold at FF                          +19.0 ps        +3.1 ps       +3.1 ps
 unconstrained endpoints             4,167           42            42
 of which clock gate SE pins                         40            40
 ==================================  ==============  ============  ============
+
+In run release_1_1 the read-back of the top's mode ``shift`` read +823.8 ps
+of setup at SS and +20.5 ps and +5.0 ps of hold at SS and FF, with 42
+unconstrained endpoints (40 clock gate SE pins), as flat timing did.
 
 The inputs were closed with a ``BUFx4_ASAP7_75t_L`` driver, and the views'
 ``max_transition`` holds the SoC to the slew that the block was closed with.
@@ -336,7 +344,7 @@ takes 1,146 shift cycles.
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed on run closing_2. Capture is not simulated, and
+It passed in run release_1_1. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -403,46 +411,45 @@ net        M8 centre lines (um)           landing points
 A via stack from M8 lands wherever an M8 strap crosses an M5 strap of its
 net, on a lattice of 2.88 x 8.64 um (32 straps by 11 rows for each net). The
 partition's own drop analysis feeds its grid only at these points, so its
-0.53 % holds only for a level above that lands there. The flow writes the
+0.51 % (run release_1_1) holds only for a level above that lands there. The flow writes the
 points to ``build/lde_strip/landing_points.csv``, and sign-off reads the same
 points as its sources (``signoff/lde_strip.sources.toml``).
 
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-The partition signs off in run closing_2 (SIGNOFF PASS, 28 checks). Checks
-that do not apply to it are frozen views, antenna (the kit has no antenna
-rules), rebuilt views, levels, faults and the record. In that run no view
-was committed, and the run wrote the record instead of comparing it. Both
-levels now list their committed views for the rebuilt check, and
-``make signoff`` compares the record unless it is given ``RECORD=1``. The
-partition's figures are in the first column under Results.
+The partition signs off in run release_1_1 (SIGNOFF PASS, 29 checks, its
+committed views compared by the rebuilt check). Checks that do not apply to
+it are frozen views, antenna (the kit has no antenna rules), levels, faults
+and the record, which that run wrote instead of comparing (``RECORD=1``);
+``make signoff`` compares it otherwise. The partition's figures are in the
+first column under Results.
 
 Results
 -------
 
-Sign-off of each level in run closing_2, with the limits of its
+Sign-off of each level in run release_1_1, with the limits of its
 configuration:
 
 =========================  ==============  ==============  ============
 figure                     ``lde_strip``   top             limit
 =========================  ==============  ==============  ============
-verdict                    PASS, 28        OPEN, 28
+verdict                    PASS, 29        OPEN, 29
                            checks          checks pass,
                                            DRC open
-setup at SS                +42.6 ps        +11.9 ps        0
-hold at FF                 +9.7 ps         +3.1 ps         0
-worst slew at SS           within limit    within limit    320 ps
-clock port skew            15.1 ps         44.3 ps         50 ps
-clock-pin slew at TT       23.9 ps         29.9 ps         60 ps
-cell area                  4,214.6 um2     3,395.5 um2
-wire length                132.1 mm        210.5 mm
-placed cells               29,370          25,186
-SLVT share                 8.4 %           2.0 %           25 %
-DRC markers                0               896 (tool:)
+setup at SS                +36.3 ps        +36.6 ps        0
+hold at FF                 +9.4 ps         +4.98 ps        0
+worst slew at SS           251 ps          267 ps          320 ps
+clock port skew            19.7 ps         33.0 ps         50 ps
+clock-pin slew at TT       22.2 ps         26.7 ps         60 ps
+cell area                  4,037.8 um2     2,977.7 um2
+wire length                130.7 mm        189.4 mm
+placed cells               26,683          19,218
+SLVT share                 8.7 %           1.8 %           25 %
+DRC markers                0               980 (tool:)
 =========================  ==============  ==============  ============
 
-The block holds 142,666 placed cells (4 x 29,370 + 25,186).
+The block holds 125,950 placed cells (4 x 26,683 + 19,218).
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
@@ -450,16 +457,16 @@ parasitics of both, in ps:
 =====  ======  =========  ========
 mode   corner  setup WNS  hold WNS
 =====  ======  =========  ========
-func   SS      +11.9      +17.3
-func   FF      +234.5     +3.1
-shift  SS      +831.2     +17.3
-shift  FF      +913.9     +3.1
+func   SS      +36.6      +20.5
+func   FF      +244.3     +5.0
+shift  SS      +823.8     +20.5
+shift  FF      +910.7     +5.0
 =====  ======  =========  ========
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan
-measurements*. In run closing_2 the bus plan check, the scan shift
+measurements*. In run release_1_1 the bus plan check, the scan shift
 simulation through all 21 chains, the floorplan rules, the reset simulation
 and the latency test pass (2 cycles to every strip, 3 cycles for the map).
 
@@ -469,13 +476,15 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-DRC on the top                       896 markers of M4.W.3 in run closing_2, all inside the
+DRC on the top                       980 markers of M4.W.3 in run release_1_1, all inside the
                                      partitions on the via pads of the regfiles' supply pins.
                                      The top's sign-off run leaves the regfile cells inside
                                      the partition's GDS empty. The partition's own DRC, with
                                      no marker, stands in for them.
-hold margin                          +3.1 ps at FF on the top, with 2,271 hold buffers from
-                                     the 20 ps margin of the routed-database stage.
+hold margin                          +4.98 ps at FF on the top in run release_1_1, under the
+                                     release target of +5 ps; a later commit adds a second
+                                     hold repair to the routed-database stage (+9.2 ps at
+                                     sign-off in a trial), which the next release run builds.
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
@@ -503,9 +512,8 @@ than flat timing finds in it. It writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off and reads flat
 timing's reports, so the views belong to a signed run only when it follows
 ``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
-views, each of which must fail. In release 1.0 the views come from run
-closing_2, where the read-back passed on all 18 and all 16 bad cases of
-that time failed.
+views, each of which must fail. In run release_1_1 the read-back passed on
+all 18 views and all 19 bad cases failed.
 
 The abstracts, Liberty views and SDC files of both levels are also
 committed under ``views/``. Sign-off compares the views that a run rebuilds

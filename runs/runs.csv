@@ -46,3 +46,7 @@ clackamas_lde,closing_2 (release 1.0),signoff,0.0119,0,0.0031,0,896,3395.5
 lde_strip,validation_1 (release 1.1 changes; working build),signoff,0.0363,0,0.0094,0,0,4037.8
 clackamas_lde,validation_1 (release 1.1 changes; working build),route,0.0394,0,0.0031,0,0,
 clackamas_lde,validation_1 (release 1.1 changes; working build),eco,0.0371,0,0.0052,0,0,
+lde_strip,release_1_1 (commit 2613ff5),signoff,0.0363,0,0.0094,0,0,4037.8
+clackamas_lde,release_1_1 (commit 2613ff5),route,0.0373,0,0.0045,0,0,
+clackamas_lde,release_1_1 (commit 2613ff5),eco,0.0366,0,0.0050,0,0,
+clackamas_lde,release_1_1 (commit 2613ff5),signoff,0.0366,0,0.00498,0,980,2977.7

@@ -13,80 +13,145 @@ ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
 ## Targets and results
 
-Every figure comes from the clean-checkout run closing_2 of release 1.0
-(`runs/closing_2.rst`). Figures from abstract SRAM views (power, IR drop,
+Every figure comes from run release_1_1 (`runs/release_1_1.rst`), a run of
+commit 2613ff5 from a clean checkout, which met every target of release 1.1
+but the top's hold at FF (see Release 1.1 below). Release 1.0's figures are
+in `runs/closing_2.rst`. Figures from abstract SRAM views (power, IR drop,
 slack on paths through an SRAM) are estimates.
 
-| target | specification | measured in closing_2 |
+| target | specification | measured in release_1_1 |
 |---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `drc` stands on its `tool:` row (896 markers inside the partitions, see below) |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +42.6 ps setup SS, +9.7 ps hold FF; top +11.9 ps setup SS, +3.1 ps hold FF (sign-off) |
-| flat timing across both levels | clean in both modes at SS and FF | func +11.9 ps setup SS, +3.1 ps hold FF; shift +831.2 ps, +3.1 ps; partition budgets held |
-| partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 29,370 placed |
-| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 25,186 placed (see Size below) |
-| total | about 108,000 placed cells | 142,666 placed (4 x 29,370 + 25,186), 111,516 logic cells |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `drc` stands on its `tool:` row (980 markers inside the partitions, see below) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +36.3 ps setup SS, +9.4 ps hold FF; top +36.6 ps setup SS, +4.98 ps hold FF (sign-off) |
+| flat timing across both levels | clean in both modes at SS and FF | func +36.6 ps setup SS, +5.0 ps hold FF; shift +823.8 ps, +5.0 ps; partition budgets held |
+| partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 26,683 placed |
+| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 19,218 placed (see Size below) |
+| total | about 108,000 placed cells | 125,950 placed (4 x 26,683 + 19,218), 111,516 logic cells |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone, partition bench `FIGURE zone_cycles 16`) |
-| partition utilization | 52 % at the start | 52.5 % outline, 61.8 % routed |
+| partition utilization | 52 % at the start | 52.5 % outline, 59.7 % routed |
 | die | 3:1 rectangle, goals 8,750 and 63,200 um2 | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 |
 | channels | at most 12 um | 11.232 um (floorplan rules) |
-| SLVT share | at most 25 % of cells | partition 8.4 %, top 2.0 % (floorplan rules) |
-| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 44.3 ps, 29.9 ps; partition 15.1 ps, 23.9 ps |
-| slew | 320 ps at SS on every pin, partition pins and ports included | within the limit at both levels |
+| SLVT share | at most 25 % of cells | partition 8.7 %, top 1.8 % (floorplan rules) |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 33.0 ps, 26.7 ps; partition 19.7 ps, 22.2 ps |
+| slew | 320 ps at SS on every pin, partition pins and ports included | partition 251 ps, top 267 ps at worst |
 | pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`, RTL frozen at 295a8f6) |
 | drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`) |
-| static IR drop | 1 % partition, 2 % top | partition 0.53 % fed at the M8 landing points; top 1.65 % with each partition at its own 51.5 mW (both estimates) |
-| power at TT | | 240.5 mW for the block, 51.5 mW a partition (estimates) |
-| bus plan | plan held to the routed database, every stage positive | the plan's bounds hold on all 32 buses and 52 stages, worst stage setup 190 ps SS, hold 13 ps FF |
+| static IR drop | 1 % partition, 2 % top | partition 0.51 % fed at the M8 landing points; top 1.63 % with each partition at its own 50.9 mW (both estimates) |
+| power at TT | | 237.2 mW for the block, 50.9 mW a partition (estimates) |
+| bus plan | plan held to the routed database, every stage positive | the plan's designed bounds hold (`make bus-plan-check`), measured figures in `doc/bus_plan_measured.rst` |
 | scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
+
+## Release 1.1, not yet made
+
+Release 1.1 recovers the area and power of the hold and repair buffers and
+corrects the hand-off. Its release run, release_1_1, ran
+`make -k renew-views signoff handoff-cases RECORD=1 NUM_CORES=8` once in a
+fresh clone of commit 2613ff5 with an empty `build/` (3 h 11 min at
+8 threads), and renewed `views/` and `runs/signoff.csv`, which are
+committed from it. It met every target but one:
+
+| figure | release 1.0 (closing_2) | release_1_1 | release 1.1 target |
+|---|---|---|---|
+| hold cells in the block | 20,837 | 5,444 (4 x 1,014 + 1,388) | at most 10,000 |
+| placed cells in the block | 142,666 | 125,950 (4 x 26,683 + 19,218) | at most 130,000 |
+| hold at FF, partition / top / flat, both modes | +9.7 / +3.1 / +3.1 ps | +9.4 / +4.98 / +5.0 ps | at least +5 ps |
+| setup at SS, partition / top / flat | +42.6 / +11.9 / +11.9 ps | +36.3 / +36.6 / +36.6 ps | at least +10 ps |
+| worst slew at SS | within 320 ps | 251 / 267 ps | within 320 ps |
+| power at TT (estimate) | 240.5 mW | 237.2 mW; the removed buffers took 3.3 mW, 1.4 % | reported |
+| sign-off | partition PASS, top open on the `tool:` DRC row | the same, no new pending row | the same |
+
+The top's hold at FF misses by 0.02 ps, at `u_process.out_data[7]`. The
+routed-database stage put a hold cell on the 41 um scan branch of its launch
+register's output, which made the register 10 ps faster, and its hold
+repair kept that net's old extraction (`runs/top_eco_2.rst`). A later commit
+estimates the nets of every changed cell again from the legalized placement
+and repairs hold once more; on trial top_win2 this gave +9.2 ps at sign-off
+with 4 more hold cells. That commit changes the top's flow after the run,
+so the next release run, from a fresh clone of it, makes release 1.1 and
+renews the top's views and record; until then `views/` and
+`runs/signoff.csv` hold run release_1_1's. Hold was attempted three ways
+for this target: margins by class from the measured reroute shift
+(`runs/top_eco_1.rst`), those margins given to every endpoint within 30 ps
+above the widest, and the second repair on placed estimates.
+
+Changes since release 1.0, each with its run record:
+
+* hold repair may use the kit's hold cells (HB4xp67), bounded at 200 ps of
+  output slew at SS and kept to the stage's setup margin (`runs/hold_cells_1.rst`);
+* scan chains are ordered by clock leaf group once the tree exists
+  (`runs/scan_order_1.rst`), and both trees are built without dummy loads
+  (`runs/other_buffers_1.rst`);
+* the routed-database stage estimates the nets of the cells that it changed
+  from placement for its hold repair, and takes its hold margin by class
+  from the measured shift of its reroute, 6 to 14 ps in place of 20 ps
+  (`runs/top_eco_1.rst`); the partition keeps its 15 ps
+  (`runs/strip_hold_margin_1.rst`);
+* the input port registers' clock lead is 48 ps in place of 64 ps, after
+  the port skew of run validation_1 (`runs/validation_1.rst`);
+* the hand-off: `make signoff` compares sign-off's record and renews it only
+  with `RECORD=1`; the Liberty views carry `max_transition` and
+  `max_capacitance`; the SDC of mode `shift` holds `scan_en` at the scan
+  flip-flops' SE pins, and the read-back compares its unconstrained
+  endpoints with flat timing; the small views are committed under `views/`
+  and compared by sign-off's rebuilt check; the bus plan states designed
+  bounds and its measured figures are generated.
+
+Closed in run release_1_1: the partition's sign-off (SIGNOFF PASS), every
+check of the top's sign-off but `drc`, flat timing in both modes at SS and
+FF, the bus plan, the floorplan rules at both levels, scan shift through all
+21 chains, the reset simulation, the latencies, and the read-back of all 18
+hand-off views, whose 19 bad cases each failed as they must.
+
+Open:
+
+* the top's hold at FF, +4.98 ps against the target of +5 ps (above);
+* `clackamas_lde:drc`, a `tool:` row in `signoff/pending` (below);
+* a rebuild of the released commit with plain `make -k signoff`, to show
+  that it passes against the renewed record and views, waits for the
+  release.
+
+Weaknesses that no check fails: the partition's setup at SS is +36.3 ps
+against +42.6 ps in 1.0, on the same path with 5 ps more data delay; scan
+the reroute of the routed-database stage still takes up to 25.7 ps from
+single endpoints (scan shift within a region), all of which stay above
++11 ps; flat timing moves the shift case analysis after
+reading the SDC, so the top's mean clock arrival in shift is taken without
+the gated registers (up to 4 ps at the partition's ports); two surviving
+mutants are listed in *Verification*, Known weaknesses.
 
 ## Release 1.0
 
 Release 1.0 is commit 96df3bb. `make -k signoff handoff-cases NUM_CORES=8`
 ran on it once in a fresh clone with an empty `build/` (run closing_2,
-193 minutes to the end of the project's checks at 8 threads), and every
-figure in this file comes from that run. Later commits hold
-the work of release 1.1, which has no release run yet: hold repair
-with the kit's hold cells, the bus plan held to designed bounds with its
-measurements generated, and the hand-off as described under Hand-off views.
-Those changes were checked on the databases of closing_2, in trials on its
-saved stages and in run validation_1 (below), and the figures of this section
-and the table above stay those of closing_2.
+193 minutes to the end of the project's checks at 8 threads;
+`runs/closing_2.rst`). It closed the partition's sign-off, every check of
+the top's sign-off but `drc` (on the same `tool:` row as now, with 896
+markers), flat timing, the bus plan, the floorplan rules, scan shift through
+all 21 chains, the reset simulation, the latencies and the read-back of its
+18 hand-off views. Its top held only +3.1 ps of hold at FF after 7,013 hold
+buffers, which release 1.1 addresses.
 
-Closed in that run: the partition's sign-off (SIGNOFF PASS), every check of
-the top's sign-off but `drc`, flat timing across both levels in both modes
-at SS and FF, the bus plan, the floorplan rules at both levels, scan shift
-through all 21 chains, the four-state reset simulation, the latencies, and
-the read-back of all 18 hand-off views (`make handoff`), whose 16 bad cases
-each failed as they must.
+Open, with its row in `signoff/pending`: `clackamas_lde:drc`, a `tool:` row.
+The top's DRC finds markers of M4.W.3 (896 in closing_2, 980 in
+release_1_1) on the sampled windows, all inside the four partitions on the
+via pads of the regfiles' M4 supply pins. The top's run takes only the
+top's own SRAM as its LEF pins and leaves the regfile cells inside the
+partition's GDS undrawn. The partition's own sign-off takes the regfiles as
+their LEF pins and passes DRC with no marker (runs closing_2 and
+release_1_1), and that check stands in for these windows.
 
-Open, each with its row in `signoff/pending`:
-
-* `clackamas_lde:drc`, a `tool:` row. The top's DRC found 896 markers of
-  M4.W.3 on the sampled windows, all inside the four partitions on the via
-  pads of the regfiles' M4 supply pins. The top's run takes only the top's
-  own SRAM as its LEF pins and leaves the regfile cells inside the
-  partition's GDS undrawn. The partition's own sign-off takes the regfiles
-  as their LEF pins and passes DRC with no marker (run closing_2), and that
-  check stands in for these windows.
-
-Weaknesses that no check fails: the top's hold margin at FF is 3.1 ps, with
-2,271 of its 7,013 hold buffers from the 20 ps margin of the
-routed-database stage; scan chains run between clock leaf groups, which
-costs hold buffers; two surviving mutants are listed in *Verification*,
-Known weaknesses.
-
-The release was built with OpenROAD 26Q2 and the ORFS flow installed with
+Both runs were built with OpenROAD 26Q2 and the ORFS flow installed with
 it, Yosys 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus
 Verilog 13.0, KLayout 0.30.8 (the Python module 0.30.12) and `signoff` 1.6d.
-To rebuild it, clone the commit, point `build/` at an empty folder and run
+To rebuild a commit, clone it, point `build/` at an empty folder and run
 `make -k signoff handoff NUM_CORES=8`. Runs at a fixed thread count repeat
 exactly.
 
 ### Hand-off views
 
 `make handoff` writes these into `build/handoff` and reads each back
-(`build/handoff/readback.txt`). In release 1.0 they come from run closing_2.
+(`build/handoff/readback.txt`). The figures here come from run release_1_1.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
@@ -104,78 +169,37 @@ clock gates. Every Liberty view carries `max_transition` on its inputs (the
 320 ps that the block was closed with) and `max_capacitance` on its
 outputs (the driver's limit less the block's own load). The read-back fails
 on a view without these limits and on a level and mode whose unconstrained
-endpoints differ from flat timing's. On the databases of closing_2 it passes,
-and the top's mode `shift` reads +3.1 ps of hold at FF, as flat timing does.
+endpoints differ from flat timing's. In run release_1_1 it passes, and
+the top's mode `shift` reads +5.0 ps of hold at FF, as flat timing does.
 `doc/integration.rst` tells the SoC what the block needs.
 
 The abstracts, Liberty views and SDC files are also committed in `views/`,
-as these scripts wrote them from the databases of closing_2. Sign-off's
-rebuilt check compares every rebuild with them, and only a release run
-renews them (`make renew-views`), together with the sign-off record in
-`runs/signoff.csv`.
-
-## Release 1.1, in progress
-
-Release 1.1 recovers the area and power of the hold and repair buffers and
-corrects the hand-off; its release run has not been made yet. The changes
-since 1.0, each with its run record:
-
-* hold repair may use the kit's hold cells (HB4xp67), bounded at 200 ps of
-  output slew at SS and kept to the stage's setup margin (`runs/hold_cells_1.rst`);
-* scan chains are ordered by clock leaf group once the tree exists
-  (`runs/scan_order_1.rst`), and both trees are built without dummy loads
-  (`runs/other_buffers_1.rst`);
-* the routed-database stage estimates the nets of the cells that it changed
-  from placement for its hold repair, and takes its hold margin by class
-  from the measured shift of its reroute, 6 to 14 ps in place of 20 ps
-  (`runs/top_eco_1.rst`); the partition keeps its 15 ps
-  (`runs/strip_hold_margin_1.rst`);
-* the hand-off corrections above and the bus plan held to designed bounds.
-
-Run validation_1 (`runs/validation_1.rst`) built these changes once in a
-working build, not from a clean checkout:
-
-| figure | release 1.0 | validation_1 | release 1.1 target |
-|---|---|---|---|
-| hold cells in the block | 20,837 | 5,476 (4 x 1,014 + 1,420) | at most 10,000 |
-| placed cells in the block | 142,666 | 125,952 (4 x 26,683 + 19,220) | at most 130,000 |
-| hold at FF, partition / top and flat | +9.7 / +3.1 ps | +9.4 / +5.2 ps | at least +5 ps |
-| setup at SS, partition / top and flat | +42.6 / +11.9 ps | +36.3 / +37.1 ps | at least +10 ps |
-| port skew, top | 44.3 ps | 50.9 ps | at most 50 ps |
-| power at TT (estimate) | 240.5 mW | 237.2 mW, 3.3 mW less | reported |
-| top sign-off | 28 pass, `drc` on its `tool:` row | 26 pass; `clocks` (port skew), `rebuilt`, `levels`, `record` fail; `drc` on its `tool:` row (980 markers) | as 1.0 |
-
-The top's port skew missed by 0.9 ps in validation_1. The port registers'
-clock lead is now 48 ps in place of 64 ps: trial top_lead48, rebuilt from
-the tree on validation_1's placement, read 32.4 ps of port skew at sign-off
-(`signoff run --only parasitics,slack,clocks` on its final database), so the
-row is no longer in `signoff/pending`. The same trial read +4.9 ps of hold
-at FF, on a register whose launch flip-flop lost a 41 um scan branch to a
-hold cell of the routed-database stage; that stage now gives the margins by
-class to every endpoint within 30 ps above the widest one. Sign-off's
-`rebuilt` and `record` checks, and with them the top's `levels`, failed in
-validation_1 because `views/` and `runs/signoff.csv` hold release 1.0's
-views and figures; the release run renews both (`make renew-views`,
-`RECORD=1`), so they do not stand in `signoff/pending`.
+as these scripts wrote them in run release_1_1. Sign-off's rebuilt check
+compares every rebuild with them, and only a release run renews them
+(`make renew-views`), together with the sign-off record in
+`runs/signoff.csv` (`RECORD=1`).
 
 ## Size
 
 The placed figures count every instance except fill, taps and macros, as
 sign-off does, and come from `make cell-count` on the databases of run
-closing_2 (its record has the split by kind). The logic figures are
+release_1_1 (its record has the split by kind). The logic figures are
 sign-off's count of the synthesized netlists with buffers and ties aside.
 
-| level | logic cells | placed cells | of which hold, clock and repair buffers |
-|---|---|---|---|
-| `lde_strip`, each of 4 copies | 24,130 | 29,370 | 8,685 |
-| `clackamas_lde`, own cells | 14,996 | 25,186 | 12,792 |
-| block | 111,516 | 142,666 | 47,532 |
+| level | logic cells | placed cells | hold, clock and repair buffers | inverters of the netlist |
+|---|---|---|---|---|
+| `lde_strip`, each of 4 copies | 24,130 | 26,683 | 2,545 | 3,453 |
+| `clackamas_lde`, own cells | 14,996 | 19,218 | 4,222 | 2,602 |
+| block | 111,516 | 125,950 | 14,402 | 16,414 |
 
-The block has 32 % more placed cells than the requirements' estimate of
-108,000, and 3 % more logic cells. The difference lies mostly in buffers:
-20,837 hold buffers, 3,314 clock buffers and 23,381 buffers of slew, wire and
-setup repair. The top's own logic is 16,109 cells at synthesis against a
-planned 12,000. `make top-count` gives each unit's cells from a synthesis
+The block has 17 % more placed cells than the requirements' estimate of
+108,000, and 3 % more logic cells. The difference lies in 5,444 hold
+buffers, 3,294 clock buffers, 5,664 buffers of slew, wire and setup repair
+and 16,414 inverters of the synthesized netlist, 2,100 a partition of them
+directly on the scan flip-flops' only output, which is inverted
+(`runs/other_buffers_1.rst`). Release 1.0 had 142,666 placed cells and
+47,532 buffers and inverters of these kinds. The top's own logic is 16,109
+cells at synthesis against a planned 12,000. `make top-count` gives each unit's cells from a synthesis
 that keeps module boundaries (16,451 in all, 2 % above the flat count; run
 on the frozen RTL when the target was added in commit 9d811e0, not inside
 closing_2, whose flat synthesis gave the same 16,109), and
