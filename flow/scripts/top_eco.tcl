@@ -134,78 +134,106 @@ repair_timing -setup -setup_margin [setting TOP_ECO_SETUP_MARGIN] -verbose
 # u_process.held_level[10], hold at u_process.out_data[10] from 21.5 to
 # 3.1 ps). Every net of a changed cell is therefore estimated from placement
 # for the hold repair, and every other net keeps its extraction.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [string map {\\ {}} [$net getName]] 1
+proc estimate_changed_nets {before label} {
+  global top_build
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [string map {\\ {}} [$net getName]] 1
+      }
     }
   }
-}
-set spef_in [open $top_build/5_3_eco.spef]
-set spef_out [open $top_build/5_3_eco_kept.spef w]
-set names {}
-set skip 0
-set dropped 0
-while {[gets $spef_in line] >= 0} {
-  if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
-    dict set names "*$id" [string map {\\ {}} $name]
-  } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
-    set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
-    set skip [dict exists $touched $name]
-    incr dropped $skip
+  set spef_in [open $top_build/5_3_eco.spef]
+  set spef_out [open $top_build/5_3_eco_kept.spef w]
+  set names {}
+  set skip 0
+  set dropped 0
+  while {[gets $spef_in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} {
+      dict set names "*$id" [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+      set skip [dict exists $touched $name]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $spef_out $line
+    }
+    if {$skip && [string match {\*END*} $line]} {
+      set skip 0
+    }
   }
-  if {!$skip} {
-    puts $spef_out $line
+  close $spef_in
+  close $spef_out
+  if {$dropped == 0 && [dict size $touched] > 0} {
+    error "none of the [dict size $touched] nets of changed cells was found in the extraction"
   }
-  if {$skip && [string match {\*END*} $line]} {
-    set skip 0
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $top_build/5_3_eco_kept.spef
   }
+  puts "eco parasitics $label: $dropped of [dict size $touched] nets of changed cells estimated from placement"
 }
-close $spef_in
-close $spef_out
-if {$dropped == 0 && [dict size $touched] > 0} {
-  error "none of the [dict size $touched] nets of changed cells was found in the extraction"
-}
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $top_build/5_3_eco_kept.spef
-}
-puts "eco parasitics: $dropped of [dict size $touched] nets of changed cells estimated from placement"
 
+proc repair_eco_hold {label} {
+  unset_case_analysis [get_ports scan_en]
+  repair_hold_by_class $label [setting TOP_ECO_HOLD_MARGINS] [setting TOP_ECO_HOLD_MARGIN] [setting TOP_HOLD_UNCERTAINTY_PS] \
+    [setting TOP_ECO_HOLD_MARGIN_WINDOW_PS] [clock_regions] [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
+    -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# new and resized cells, the only ones that move in legalization
+proc place_changed_cells {before label} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "eco cells $label: [llength $changed] new or resized"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+
+estimate_changed_nets $before repair
 unset_case_analysis [get_ports scan_en]
 report_hold_classes routed [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
-repair_hold_by_class eco [setting TOP_ECO_HOLD_MARGINS] [setting TOP_ECO_HOLD_MARGIN] [setting TOP_HOLD_UNCERTAINTY_PS] \
-  [setting TOP_ECO_HOLD_MARGIN_WINDOW_PS] [clock_regions] [setting TOP_HOLD_CELLS] [setting TOP_HOLD_BUFFER] [setting TOP_HOLD_CELL_SLEW_PS] \
-  -setup_margin [setting TOP_ECO_SETUP_MARGIN] -max_buffer_percent [setting TOP_HOLD_BUFFER_PERCENT] -verbose
 set_case_analysis 0 [get_ports scan_en]
+repair_eco_hold eco
+place_changed_cells $before eco
 
-# new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-puts "eco cells: [llength $changed] new or resized"
-
-# only the changed cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# A hold cell on one branch of a net unloads the net's driver, but the
+# repair kept that net's extracted wire, so the driver's other endpoints
+# kept their old slack: u_process.out_data[7] read 16.3 ps in the repair and
+# 4.9 ps once routed again (trial top_win), after the scan branch of its
+# launch register's output, 41 um long, went behind a hold cell. The nets of
+# every changed cell are therefore estimated again from the legalized
+# placement, and the hold repair is run once more.
+estimate_changed_nets $before placed
+unset_case_analysis [get_ports scan_en]
+report_hold_classes placed [setting TOP_ECO_HOLD_MARGIN] [clock_regions]
+set_case_analysis 0 [get_ports scan_en]
+repair_eco_hold "eco again"
+set changed [place_changed_cells $before "eco again"]
 
 # nets that reach a changed cell
 set nets 0
