@@ -50,3 +50,7 @@ lde_strip,release_1_1 (commit 2613ff5),signoff,0.0363,0,0.0094,0,0,4037.8
 clackamas_lde,release_1_1 (commit 2613ff5),route,0.0373,0,0.0045,0,0,
 clackamas_lde,release_1_1 (commit 2613ff5),eco,0.0366,0,0.0050,0,0,
 clackamas_lde,release_1_1 (commit 2613ff5),signoff,0.0366,0,0.00498,0,980,2977.7
+clackamas_lde,top_lead48 (trial; port registers' lead 48 ps),signoff,0.0360,0,0.0049,0,,
+clackamas_lde,top_win (trial; class margins within 30 ps above the widest),eco,0.0327,0,0.0049,0,0,
+clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),eco,0.0366,0,0.0070,0,0,
+clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),signoff,0.0366,0,0.0092,0,,
