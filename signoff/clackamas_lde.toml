@@ -72,3 +72,13 @@ built = "build/clackamas_lde/clackamas_lde_*.lib"
 [[rebuilt]]
 committed = "views/clackamas_lde_*.sdc"
 built = "build/clackamas_lde/clackamas_lde_*.sdc"
+
+# release targets of 1.1: at least 5 ps of hold at FF and 10 ps of setup at
+# SS, above the specification's limits of 0
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

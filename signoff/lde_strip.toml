@@ -80,3 +80,13 @@ built = "build/lde_strip/lde_strip_*.lib"
 [[rebuilt]]
 committed = "views/lde_strip_*.sdc"
 built = "build/lde_strip/lde_strip_*.sdc"
+
+# release targets of 1.1: at least 5 ps of hold at FF and 10 ps of setup at
+# SS, above the specification's limits of 0
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

@@ -59,7 +59,7 @@ committed from it. It met every target but one:
 | setup at SS, partition / top / flat | +42.6 / +11.9 / +11.9 ps | +36.3 / +36.6 / +36.6 ps | at least +10 ps |
 | worst slew at SS | within 320 ps | 251 / 267 ps | within 320 ps |
 | power at TT (estimate) | 240.5 mW | 237.2 mW; the removed buffers took 3.3 mW, 1.4 % | reported |
-| sign-off | partition PASS, top open on the `tool:` DRC row | the same, no new pending row | the same |
+| sign-off | partition PASS, top open on the `tool:` DRC row | the same, no new pending row in that run | the same |
 
 The top's hold at FF misses by 0.02 ps, at `u_process.out_data[7]`. The
 routed-database stage put a hold cell on the 41 um scan branch of its launch
@@ -105,7 +105,10 @@ hand-off views, whose 19 bad cases each failed as they must.
 
 Open:
 
-* the top's hold at FF, +4.98 ps against the target of +5 ps (above);
+* the top's hold at FF, +4.98 ps against the target of +5 ps (above). Both
+  levels' sign-off configurations now hold the release's targets for hold
+  (+5 ps) and setup (+10 ps) as goals, added after the run, and the top's
+  miss stands in `signoff/pending` as `clackamas_lde:goals:hold_slack_ns`;
 * `clackamas_lde:drc`, a `tool:` row in `signoff/pending` (below);
 * a rebuild of the released commit with plain `make -k signoff`, to show
   that it passes against the renewed record and views, waits for the
