@@ -7,7 +7,11 @@ in a fresh clone of commit 2613ff5 with an empty ``build/`` folder, from
 for the whole run. It renewed ``views/`` and wrote sign-off's record
 (``runs/signoff.csv``); both, the layout pictures and the bus plan's
 measured figures (``make bus-plan-table``, run after it on the same build)
-are committed with this record. The partition's figures equal run
+are committed with this record. An earlier start of the same command, on
+commit 755c795, was stopped during the top's tree stages, because that
+commit still listed the port skew in ``signoff/pending`` and trial
+top_lead48 had just passed it (a pending row under which nothing fails
+fails the run); it is not counted as a run. The partition's figures equal run
 validation_1's, whose partition was built from the same flow.
 
 Release 1.1 is not made by this run: the top's hold at FF is +4.98 ps, under
