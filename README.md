@@ -68,8 +68,8 @@ repair kept that net's old extraction (`runs/top_eco_2.rst`). A later commit
 estimates the nets of every changed cell again from the legalized placement
 and repairs hold once more; on trial top_win2 this gave +9.2 ps at sign-off
 with 4 more hold cells. That commit changes the top's flow after the run,
-so the next release run, from a fresh clone of it, makes release 1.1 and
-renews the top's views and record; until then `views/` and
+so release 1.1 needs another release run from a fresh clone of it, which
+also renews the top's views and record; until then `views/` and
 `runs/signoff.csv` hold run release_1_1's. Hold was attempted three ways
 for this target: margins by class from the measured reroute shift
 (`runs/top_eco_1.rst`), those margins given to every endpoint within 30 ps
