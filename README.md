@@ -107,8 +107,10 @@ Open:
 
 * the top's hold at FF, +4.98 ps against the target of +5 ps (above). Both
   levels' sign-off configurations now hold the release's targets for hold
-  (+5 ps) and setup (+10 ps) as goals, added after the run, and the top's
-  miss stands in `signoff/pending` as `clackamas_lde:goals:hold_slack_ns`;
+  (+5 ps) and setup (+10 ps) as goals, added after the run. The fix of the
+  routed-database stage (a second hold repair on the nets of changed cells,
+  +9.2 ps at sign-off in trial top_win2) is in this commit, so the goal has
+  no row in `signoff/pending`, and the next release run must meet it;
 * `clackamas_lde:drc`, a `tool:` row in `signoff/pending` (below);
 * a rebuild of the released commit with plain `make -k signoff`, to show
   that it passes against the renewed record and views, waits for the
