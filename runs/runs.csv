@@ -54,3 +54,5 @@ clackamas_lde,top_lead48 (trial; port registers' lead 48 ps),signoff,0.0360,0,0.
 clackamas_lde,top_win (trial; class margins within 30 ps above the widest),eco,0.0327,0,0.0049,0,0,
 clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),eco,0.0366,0,0.0070,0,0,
 clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),signoff,0.0366,0,0.0092,0,,
+clackamas_lde,rel_eco (trial; stage of 4f52b08 on release_1_1's routed top),eco,0.0367,0,0.0071,0,0,
+clackamas_lde,rel_eco (trial; stage of 4f52b08 on release_1_1's routed top),signoff,0.0367,0,0.0087,0,,2978.1

@@ -79,3 +79,12 @@ functional within a region).
 
 Each trial's stage took about 55 minutes at 4 threads; the second repair
 took under two minutes.
+
+Trial rel_eco ran the stage of commit 4f52b08 (which holds the second
+repair) on run release_1_1's routed top and partition views, at 7 threads,
+then the final stage and sign-off's placement, parasitics, slack and goals
+checks. The second repair added 4 hold cells to the first repair's 53, and
+the top read setup +36.7 ps at SS and hold +7.1 ps at FF in the flow, and
+setup +36.7 ps and hold +8.7 ps at sign-off, where the release run's
+commit 2613ff5 had read +4.98 ps. The goals check passed. Its stage took
+30 minutes.
