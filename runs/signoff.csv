@@ -1,18 +1,18 @@
 name,figure,value
 clackamas_lde,bench_map_cycles,2876
-clackamas_lde,cell_area_um2,2977.72
+clackamas_lde,cell_area_um2,2978.13
 clackamas_lde,core_area_um2,62908.6
 clackamas_lde,die_area_um2,63144.2
 clackamas_lde,excepted_endpoints,324
 clackamas_lde,exceptions,15
-clackamas_lde,hold_slack_ns,0.00498
+clackamas_lde,hold_slack_ns,0.008694
 clackamas_lde,max_delays_ns,1
 clackamas_lde,period_ns,1
 clackamas_lde,power_mw,237.218
-clackamas_lde,setup_slack_ns,0.036616
+clackamas_lde,setup_slack_ns,0.03669
 clackamas_lde,synth_cells,16109
 clackamas_lde,timed_endpoints,15324
-clackamas_lde,wire_length_um,189394
+clackamas_lde,wire_length_um,189430
 lde_strip,bench_zone_cycles,16
 lde_strip,cell_area_um2,4037.76
 lde_strip,core_area_um2,8695.51
