@@ -11,15 +11,13 @@ sits in a keep-out at the middle of the bottom edge, beside the panel PHY.
 Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
-Every figure below comes from run release_1_1, which built both levels of
-commit 2613ff5 from a clean checkout. The partition passes its sign-off there.
+Every figure below comes from run release_1_2, which built both levels of
+commit 4f52b08 from a clean checkout. The partition passes its sign-off there.
 The top passes every check of its sign-off except DRC, which stays open
 because the sign-off command leaves the regfiles inside the partition's GDS
-undrawn at the top (see Open items). That run met every target of release
-1.1 except the top's hold at FF (+4.98 ps against +5 ps), so release 1.1 is
-not yet made, and a later release run replaces these figures. Figures that
-rest on the abstract SRAM
-views are estimates and are marked as such.
+undrawn at the top (see Open items). That run is the release run of
+release 1.1 and met every target of the release. Figures that rest on the
+abstract SRAM views are estimates and are marked as such.
 
 Outline and layers
 ------------------
@@ -124,10 +122,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              50.9 mW                  release_1_1
-power of the block, partitions in       237.2 mW                 release_1_1
-static drop in a partition              0.51 %            1 %    release_1_1
-static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_1
+power of one ``lde_strip``              50.9 mW                  release_1_2
+power of the block, partitions in       237.2 mW                 release_1_2
+static drop in a partition              0.51 %            1 %    release_1_2
+static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_2
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -166,7 +164,7 @@ The block builds its own tree from the ``clk`` pin, with a trunk under the
 partitions and the partitions' clock pins balanced to the top's registers
 (*Top floorplan*, Clocking). The insertion delay is long, because the trunk
 spans the die and every register group is delayed to the latest. In run
-release_1_1 the mean arrival at the top's registers was 493.2 ps at SS. The
+release_1_2 the mean arrival at the top's registers was 492.9 ps at SS. The
 timing views carry it in their arcs. The port budgets count from the mean
 clock arrival at the block's own registers, not from the ``clk`` pin, so the
 SoC registers at the pixel and drive-map ports must be clocked about as late
@@ -276,7 +274,7 @@ slew limit that both levels were closed with (the library's limit and the
 top's ``set_max_transition``). Every output carries ``max_capacitance``, the
 Liberty ``max_capacitance`` of the pin's driver at that corner less the load
 that the block's own wire and pins put on it in the extracted parasitics.
-From the routed databases of run release_1_1 this is 87.8 to 92.2 fF at the
+From the routed databases of run release_1_2 this is 87.8 to 92.2 fF at the
 top's outputs and 83.9 to 92.1 fF at the partition's, the same at every
 corner because the kit's limits do not change with the corner. The kit's tie
 cells have no limit, so the partition's constant outputs ``reg_rdata[31:26]``
@@ -308,9 +306,11 @@ unconstrained endpoints             4,167           42            42
 of which clock gate SE pins                         40            40
 ==================================  ==============  ============  ============
 
-In run release_1_1 the read-back of the top's mode ``shift`` read +823.8 ps
-of setup at SS and +20.5 ps and +5.0 ps of hold at SS and FF, with 42
-unconstrained endpoints (40 clock gate SE pins), as flat timing did.
+In run release_1_2 the read-back of the top's mode ``shift`` read +824.7 ps
+of setup at SS and +24.8 ps and +8.9 ps of hold at SS and FF, with 42
+unconstrained endpoints (40 clock gate SE pins), as flat timing did. Flat
+timing read +11.3 ps of hold at FF, because it times the partitions'
+netlists in place of their Liberty views.
 
 The inputs were closed with a ``BUFx4_ASAP7_75t_L`` driver, and the views'
 ``max_transition`` holds the SoC to the slew that the block was closed with.
@@ -344,7 +344,7 @@ takes 1,146 shift cycles.
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed in run release_1_1. Capture is not simulated, and
+It passed in run release_1_2. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -411,14 +411,14 @@ net        M8 centre lines (um)           landing points
 A via stack from M8 lands wherever an M8 strap crosses an M5 strap of its
 net, on a lattice of 2.88 x 8.64 um (32 straps by 11 rows for each net). The
 partition's own drop analysis feeds its grid only at these points, so its
-0.51 % (run release_1_1) holds only for a level above that lands there. The flow writes the
+0.51 % (run release_1_2) holds only for a level above that lands there. The flow writes the
 points to ``build/lde_strip/landing_points.csv``, and sign-off reads the same
 points as its sources (``signoff/lde_strip.sources.toml``).
 
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-The partition signs off in run release_1_1 (SIGNOFF PASS, 29 checks, its
+The partition signs off in run release_1_2 (SIGNOFF PASS, 29 checks, its
 committed views compared by the rebuilt check). Checks that do not apply to
 it are frozen views, antenna (the kit has no antenna rules), levels, faults
 and the record, which that run wrote instead of comparing (``RECORD=1``);
@@ -428,7 +428,7 @@ first column under Results.
 Results
 -------
 
-Sign-off of each level in run release_1_1, with the limits of its
+Sign-off of each level in run release_1_2, with the limits of its
 configuration:
 
 =========================  ==============  ==============  ============
@@ -437,19 +437,19 @@ figure                     ``lde_strip``   top             limit
 verdict                    PASS, 29        OPEN, 29
                            checks          checks pass,
                                            DRC open
-setup at SS                +36.3 ps        +36.6 ps        0
-hold at FF                 +9.4 ps         +4.98 ps        0
+setup at SS                +36.3 ps        +36.7 ps        0
+hold at FF                 +9.4 ps         +8.7 ps         0
 worst slew at SS           251 ps          267 ps          320 ps
-clock port skew            19.7 ps         33.0 ps         50 ps
-clock-pin slew at TT       22.2 ps         26.7 ps         60 ps
-cell area                  4,037.8 um2     2,977.7 um2
+clock port skew            19.7 ps         32.5 ps         50 ps
+clock-pin slew at TT       22.2 ps         27.1 ps         60 ps
+cell area                  4,037.8 um2     2,978.1 um2
 wire length                130.7 mm        189.4 mm
-placed cells               26,683          19,218
+placed cells               26,683          19,222
 SLVT share                 8.7 %           1.8 %           25 %
 DRC markers                0               980 (tool:)
 =========================  ==============  ==============  ============
 
-The block holds 125,950 placed cells (4 x 26,683 + 19,218).
+The block holds 125,954 placed cells (4 x 26,683 + 19,222).
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
@@ -457,16 +457,16 @@ parasitics of both, in ps:
 =====  ======  =========  ========
 mode   corner  setup WNS  hold WNS
 =====  ======  =========  ========
-func   SS      +36.6      +20.5
-func   FF      +244.3     +5.0
-shift  SS      +823.8     +20.5
-shift  FF      +910.7     +5.0
+func   SS      +36.7      +24.8
+func   FF      +245.1     +11.3
+shift  SS      +824.7     +24.8
+shift  FF      +911.1     +11.3
 =====  ======  =========  ========
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan
-measurements*. In run release_1_1 the bus plan check, the scan shift
+measurements*. In run release_1_2 the bus plan check, the scan shift
 simulation through all 21 chains, the floorplan rules, the reset simulation
 and the latency test pass (2 cycles to every strip, 3 cycles for the map).
 
@@ -476,15 +476,11 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-DRC on the top                       980 markers of M4.W.3 in run release_1_1, all inside the
+DRC on the top                       980 markers of M4.W.3 in run release_1_2, all inside the
                                      partitions on the via pads of the regfiles' supply pins.
                                      The top's sign-off run leaves the regfile cells inside
                                      the partition's GDS empty. The partition's own DRC, with
                                      no marker, stands in for them.
-hold margin                          +4.98 ps at FF on the top in run release_1_1, under the
-                                     release target of +5 ps; a later commit adds a second
-                                     hold repair to the routed-database stage (+9.2 ps at
-                                     sign-off in a trial), which the next release run builds.
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
@@ -512,7 +508,7 @@ than flat timing finds in it. It writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off and reads flat
 timing's reports, so the views belong to a signed run only when it follows
 ``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
-views, each of which must fail. In run release_1_1 the read-back passed on
+views, each of which must fail. In run release_1_2 the read-back passed on
 all 18 views and all 19 bad cases failed.
 
 The abstracts, Liberty views and SDC files of both levels are also

@@ -56,3 +56,7 @@ clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),eco
 clackamas_lde,top_win2 (trial; and a second hold repair on placed estimates),signoff,0.0366,0,0.0092,0,,
 clackamas_lde,rel_eco (trial; stage of 4f52b08 on release_1_1's routed top),eco,0.0367,0,0.0071,0,0,
 clackamas_lde,rel_eco (trial; stage of 4f52b08 on release_1_1's routed top),signoff,0.0367,0,0.0087,0,,2978.1
+lde_strip,release_1_2 (commit 4f52b08),signoff,0.0363,0,0.0094,0,0,4037.8
+clackamas_lde,release_1_2 (commit 4f52b08),route,0.0373,0,0.0045,0,0,
+clackamas_lde,release_1_2 (commit 4f52b08),eco,0.0367,0,0.0071,0,0,
+clackamas_lde,release_1_2 (commit 4f52b08),signoff,0.0367,0,0.0087,0,980,2978.1
