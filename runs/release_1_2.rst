@@ -216,7 +216,22 @@ are byte for byte those of this run, and its SPEF differs only in the date
 line. That clone was then moved to commit 7fd7485, which carries this run's
 record and views, and ran plain ``make -k signoff NUM_CORES=8`` (no
 ``RECORD``), so that sign-off compared its figures with the record and its
-views with ``views/``; its result is given in the README.
+views with ``views/``. It rebuilt no stage and took 32 minutes:
+
+::
+
+  SIGNOFF PASS lde_strip: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF OPEN clackamas_lde (not signed off): 30 passed; open: drc;
+    not applicable: frozen, antenna, faults
+  PASS  record       16 of 16 items passed, 0 s
+  PASS  rebuilt      6 of 6 items passed, 0 s
+
+``record`` passed with 15 figures at the partition and 16 at the top, and
+``rebuilt`` with 6 views at each level. Flat timing (4 runs), the bus plan,
+scan shift, the floorplan rules, the reset simulation and the latency test
+passed, and the exit status was 2, again only from ``signoff-top``. The
+only file of the checkout that it changed was the bus plan measurements,
+in the run name alone.
 
 Not run
 -------

@@ -13,27 +13,27 @@ ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
 ## Targets and results
 
-Every figure comes from run release_1_1 (`runs/release_1_1.rst`), a run of
-commit 2613ff5 from a clean checkout, which met every target of release 1.1
-but the top's hold at FF (see Release 1.1 below). Release 1.0's figures are
-in `runs/closing_2.rst`. Figures from abstract SRAM views (power, IR drop,
+Every figure comes from run release_1_2 (`runs/release_1_2.rst`), the
+release run of release 1.1 from a clean checkout of commit 4f52b08, which
+met every target of the release. Release 1.0's figures are in
+`runs/closing_2.rst`. Figures from abstract SRAM views (power, IR drop,
 slack on paths through an SRAM) are estimates.
 
-| target | specification | measured in release_1_1 |
+| target | specification | measured in release_1_2 |
 |---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `drc` stands on its `tool:` row (980 markers inside the partitions, see below) |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +36.3 ps setup SS, +9.4 ps hold FF; top +36.6 ps setup SS, +4.98 ps hold FF (sign-off) |
-| flat timing across both levels | clean in both modes at SS and FF | func +36.6 ps setup SS, +5.0 ps hold FF; shift +823.8 ps, +5.0 ps; partition budgets held |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +36.3 ps setup SS, +9.4 ps hold FF; top +36.7 ps setup SS, +8.7 ps hold FF (sign-off) |
+| flat timing across both levels | clean in both modes at SS and FF | func +36.7 ps setup SS, +11.3 ps hold FF; shift +824.7 ps, +11.3 ps; partition budgets held |
 | partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 26,683 placed |
-| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 19,218 placed (see Size below) |
-| total | about 108,000 placed cells | 125,950 placed (4 x 26,683 + 19,218), 111,516 logic cells |
+| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 19,222 placed (see Size below) |
+| total | about 108,000 placed cells | 125,954 placed (4 x 26,683 + 19,222), 111,516 logic cells |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone, partition bench `FIGURE zone_cycles 16`) |
 | partition utilization | 52 % at the start | 52.5 % outline, 59.7 % routed |
 | die | 3:1 rectangle, goals 8,750 and 63,200 um2 | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 |
 | channels | at most 12 um | 11.232 um (floorplan rules) |
 | SLVT share | at most 25 % of cells | partition 8.7 %, top 1.8 % (floorplan rules) |
-| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 33.0 ps, 26.7 ps; partition 19.7 ps, 22.2 ps |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 32.5 ps, 27.1 ps; partition 19.7 ps, 22.2 ps |
 | slew | 320 ps at SS on every pin, partition pins and ports included | partition 251 ps, top 267 ps at worst |
 | pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`, RTL frozen at 295a8f6) |
 | drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`) |
@@ -42,38 +42,37 @@ slack on paths through an SRAM) are estimates.
 | bus plan | plan held to the routed database, every stage positive | the plan's designed bounds hold (`make bus-plan-check`), measured figures in `doc/bus_plan_measured.rst` |
 | scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
 
-## Release 1.1, not yet made
+## Release 1.1
 
-Release 1.1 recovers the area and power of the hold and repair buffers and
-corrects the hand-off. Its release run, release_1_1, ran
-`make -k renew-views signoff handoff-cases RECORD=1 NUM_CORES=8` once in a
-fresh clone of commit 2613ff5 with an empty `build/` (3 h 11 min at
-8 threads), and renewed `views/` and `runs/signoff.csv`, which are
-committed from it. It met every target but one:
+Release 1.1 is commit 7fd7485. It recovers the area and power of the hold
+and repair buffers and corrects the hand-off. Its release run,
+release_1_2, ran `make -k renew-views signoff handoff-cases RECORD=1
+NUM_CORES=8` once in a fresh clone of commit 4f52b08 with an empty
+`build/` (2 h 50 min at 8 threads), and renewed `views/` and
+`runs/signoff.csv`. Commit 7fd7485 adds them, with the layout picture and
+the bus plan's measured figures, to commit 4f52b08 and a trial's record,
+and later commits change only documents and the table of runs.
 
-| figure | release 1.0 (closing_2) | release_1_1 | release 1.1 target |
+| figure | release 1.0 (closing_2) | release 1.1 (release_1_2) | release 1.1 target |
 |---|---|---|---|
-| hold cells in the block | 20,837 | 5,444 (4 x 1,014 + 1,388) | at most 10,000 |
-| placed cells in the block | 142,666 | 125,950 (4 x 26,683 + 19,218) | at most 130,000 |
-| hold at FF, partition / top / flat, both modes | +9.7 / +3.1 / +3.1 ps | +9.4 / +4.98 / +5.0 ps | at least +5 ps |
-| setup at SS, partition / top / flat | +42.6 / +11.9 / +11.9 ps | +36.3 / +36.6 / +36.6 ps | at least +10 ps |
+| hold cells in the block | 20,837 | 5,448 (4 x 1,014 + 1,392) | at most 10,000 |
+| placed cells in the block | 142,666 | 125,954 (4 x 26,683 + 19,222) | at most 130,000 |
+| hold at FF, partition / top / flat, both modes | +9.7 / +3.1 / +3.1 ps | +9.4 / +8.7 / +11.3 ps | at least +5 ps |
+| setup at SS, partition / top / flat | +42.6 / +11.9 / +11.9 ps | +36.3 / +36.7 / +36.7 ps | at least +10 ps |
 | worst slew at SS | within 320 ps | 251 / 267 ps | within 320 ps |
 | power at TT (estimate) | 240.5 mW | 237.2 mW; the removed buffers took 3.3 mW, 1.4 % | reported |
-| sign-off | partition PASS, top open on the `tool:` DRC row | the same, no new pending row in that run | the same |
+| sign-off | partition PASS, top open on the `tool:` DRC row | the same, no new pending row | the same |
 
-The top's hold at FF misses by 0.02 ps, at `u_process.out_data[7]`. The
-routed-database stage put a hold cell on the 41 um scan branch of its launch
-register's output, which made the register 10 ps faster, and its hold
-repair kept that net's old extraction (`runs/top_eco_2.rst`). A later commit
-estimates the nets of every changed cell again from the legalized placement
-and repairs hold once more; on trial top_win2 this gave +9.2 ps at sign-off
-with 4 more hold cells. That commit changes the top's flow after the run,
-so release 1.1 needs another release run from a fresh clone of it, which
-also renews the top's views and record; until then `views/` and
-`runs/signoff.csv` hold run release_1_1's. Hold was attempted three ways
-for this target: margins by class from the measured reroute shift
-(`runs/top_eco_1.rst`), those margins given to every endpoint within 30 ps
-above the widest, and the second repair on placed estimates.
+Both levels' sign-off configurations hold the release's targets for hold
+(+5 ps) and setup (+10 ps) as goals, and both pass them. The first run of
+the release command, release_1_1 on commit 2613ff5 (`runs/release_1_1.rst`),
+met every target but the top's hold at FF, +4.98 ps at
+`u_process.out_data[7]`. The routed-database stage had put a hold cell on
+the 41 um scan branch of that endpoint's launch register, which made the
+register 10 ps faster, while its hold repair kept the net's old extraction.
+The stage now estimates the nets of every changed cell again from the
+legalized placement and repairs hold a second time (`runs/top_eco_2.rst`),
+which added 4 hold cells in run release_1_2.
 
 Changes since release 1.0, each with its run record:
 
@@ -83,9 +82,10 @@ Changes since release 1.0, each with its run record:
   (`runs/scan_order_1.rst`), and both trees are built without dummy loads
   (`runs/other_buffers_1.rst`);
 * the routed-database stage estimates the nets of the cells that it changed
-  from placement for its hold repair, and takes its hold margin by class
-  from the measured shift of its reroute, 6 to 14 ps in place of 20 ps
-  (`runs/top_eco_1.rst`); the partition keeps its 15 ps
+  from placement for its hold repair, repairs hold a second time on the
+  legalized placement, and takes its hold margin by class from the measured
+  shift of its reroute, 6 to 14 ps in place of 20 ps (`runs/top_eco_1.rst`,
+  `runs/top_eco_2.rst`); the partition keeps its 15 ps
   (`runs/strip_hold_margin_1.rst`);
 * the input port registers' clock lead is 48 ps in place of 64 ps, after
   the port skew of run validation_1 (`runs/validation_1.rst`);
@@ -97,33 +97,36 @@ Changes since release 1.0, each with its run record:
   and compared by sign-off's rebuilt check; the bus plan states designed
   bounds and its measured figures are generated.
 
-Closed in run release_1_1: the partition's sign-off (SIGNOFF PASS), every
-check of the top's sign-off but `drc`, flat timing in both modes at SS and
-FF, the bus plan, the floorplan rules at both levels, scan shift through all
-21 chains, the reset simulation, the latencies, and the read-back of all 18
-hand-off views, whose 19 bad cases each failed as they must.
+Closed in run release_1_2: the partition's sign-off (SIGNOFF PASS), every
+check of the top's sign-off but `drc`, the goals at both levels, flat
+timing in both modes at SS and FF, the bus plan, the floorplan rules at
+both levels, scan shift through all 21 chains, the reset simulation, the
+latencies, and the read-back of all 18 hand-off views, whose 19 bad cases
+each failed as they must.
 
-Open:
+A second fresh clone of commit 4f52b08 with an empty `build/` built both
+levels to their hand-off views side by side with the release run, also at
+8 threads (2 h 01 min). Its netlists, abstracts, Liberty views and SDC
+files are byte for byte the release run's, and its SPEF differs only in the
+date line. Moved to commit 7fd7485, that clone then ran plain
+`make -k signoff NUM_CORES=8` (32 min, no stage rebuilt): sign-off's
+`record` and `rebuilt` checks passed at both levels against the committed
+record and views (SIGNOFF PASS for the partition with 30 checks, SIGNOFF
+OPEN for the top with 30 checks and `drc` open), and every own check passed.
+Its only change to the checkout was the run name in the bus plan
+measurements, whose figures were the same.
 
-* the top's hold at FF, +4.98 ps against the target of +5 ps (above). Both
-  levels' sign-off configurations now hold the release's targets for hold
-  (+5 ps) and setup (+10 ps) as goals, added after the run. The fix of the
-  routed-database stage (a second hold repair on the nets of changed cells,
-  +9.2 ps at sign-off in trial top_win2) is in this commit, so the goal has
-  no row in `signoff/pending`, and the next release run must meet it;
-* `clackamas_lde:drc`, a `tool:` row in `signoff/pending` (below);
-* a rebuild of the released commit with plain `make -k signoff`, to show
-  that it passes against the renewed record and views, waits for the
-  release.
+Open: `clackamas_lde:drc`, a `tool:` row in `signoff/pending` (below). The
+design is therefore not signed off at the top.
 
 Weaknesses that no check fails: the partition's setup at SS is +36.3 ps
-against +42.6 ps in 1.0, on the same path with 5 ps more data delay; scan
-the reroute of the routed-database stage still takes up to 25.7 ps from
-single endpoints (scan shift within a region), all of which stay above
-+11 ps; flat timing moves the shift case analysis after
-reading the SDC, so the top's mean clock arrival in shift is taken without
-the gated registers (up to 4 ps at the partition's ports); two surviving
-mutants are listed in *Verification*, Known weaknesses.
+against +42.6 ps in 1.0, on the same path with 5 ps more data delay; the
+reroute of the routed-database stage still takes up to 26.1 ps from single
+endpoints (scan shift within a region), all of which stay above +11 ps;
+flat timing moves the shift case analysis after reading the SDC, so the
+top's mean clock arrival in shift is taken without the gated registers (up
+to 4 ps at the partition's ports); two surviving mutants are listed in
+*Verification*, Known weaknesses.
 
 ## Release 1.0
 
@@ -138,25 +141,25 @@ all 21 chains, the reset simulation, the latencies and the read-back of its
 buffers, which release 1.1 addresses.
 
 Open, with its row in `signoff/pending`: `clackamas_lde:drc`, a `tool:` row.
-The top's DRC finds markers of M4.W.3 (896 in closing_2, 980 in
-release_1_1) on the sampled windows, all inside the four partitions on the
-via pads of the regfiles' M4 supply pins. The top's run takes only the
+The top's DRC finds markers of M4.W.3 (896 in closing_2, 980 in release_1_1
+and release_1_2) on the sampled windows, all inside the four partitions on
+the via pads of the regfiles' M4 supply pins. The top's run takes only the
 top's own SRAM as its LEF pins and leaves the regfile cells inside the
 partition's GDS undrawn. The partition's own sign-off takes the regfiles as
-their LEF pins and passes DRC with no marker (runs closing_2 and
-release_1_1), and that check stands in for these windows.
+their LEF pins and passes DRC with no marker (runs closing_2, release_1_1
+and release_1_2), and that check stands in for these windows.
 
-Both runs were built with OpenROAD 26Q2 and the ORFS flow installed with
-it, Yosys 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus
-Verilog 13.0, KLayout 0.30.8 (the Python module 0.30.12) and `signoff` 1.6d.
-To rebuild a commit, clone it, point `build/` at an empty folder and run
-`make -k signoff handoff NUM_CORES=8`. Runs at a fixed thread count repeat
-exactly.
+Runs closing_2, release_1_1 and release_1_2 were built with OpenROAD 26Q2
+and the ORFS flow installed with it, Yosys 0.69 (with `read_slang`), OpenSTA
+3.1.0, Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8 (the Python
+module 0.30.12) and `signoff` 1.6d. To rebuild a commit, clone it, point
+`build/` at an empty folder and run `make -k signoff handoff NUM_CORES=8`.
+Runs at a fixed thread count repeat exactly.
 
 ### Hand-off views
 
 `make handoff` writes these into `build/handoff` and reads each back
-(`build/handoff/readback.txt`). The figures here come from run release_1_1.
+(`build/handoff/readback.txt`). The figures here come from run release_1_2.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
@@ -174,12 +177,13 @@ clock gates. Every Liberty view carries `max_transition` on its inputs (the
 320 ps that the block was closed with) and `max_capacitance` on its
 outputs (the driver's limit less the block's own load). The read-back fails
 on a view without these limits and on a level and mode whose unconstrained
-endpoints differ from flat timing's. In run release_1_1 it passes, and
-the top's mode `shift` reads +5.0 ps of hold at FF, as flat timing does.
+endpoints differ from flat timing's. In run release_1_2 it passes, and
+the top's mode `shift` reads +8.9 ps of hold at FF (the top alone over the
+partition's Liberty views; flat timing reads +11.3 ps).
 `doc/integration.rst` tells the SoC what the block needs.
 
 The abstracts, Liberty views and SDC files are also committed in `views/`,
-as these scripts wrote them in run release_1_1. Sign-off's rebuilt check
+as these scripts wrote them in run release_1_2. Sign-off's rebuilt check
 compares every rebuild with them, and only a release run renews them
 (`make renew-views`), together with the sign-off record in
 `runs/signoff.csv` (`RECORD=1`).
@@ -188,17 +192,17 @@ compares every rebuild with them, and only a release run renews them
 
 The placed figures count every instance except fill, taps and macros, as
 sign-off does, and come from `make cell-count` on the databases of run
-release_1_1 (its record has the split by kind). The logic figures are
+release_1_2 (its record has the split by kind). The logic figures are
 sign-off's count of the synthesized netlists with buffers and ties aside.
 
 | level | logic cells | placed cells | hold, clock and repair buffers | inverters of the netlist |
 |---|---|---|---|---|
 | `lde_strip`, each of 4 copies | 24,130 | 26,683 | 2,545 | 3,453 |
-| `clackamas_lde`, own cells | 14,996 | 19,218 | 4,222 | 2,602 |
-| block | 111,516 | 125,950 | 14,402 | 16,414 |
+| `clackamas_lde`, own cells | 14,996 | 19,222 | 4,226 | 2,602 |
+| block | 111,516 | 125,954 | 14,406 | 16,414 |
 
 The block has 17 % more placed cells than the requirements' estimate of
-108,000, and 3 % more logic cells. The difference lies in 5,444 hold
+108,000, and 3 % more logic cells. The difference lies in 5,448 hold
 buffers, 3,294 clock buffers, 5,664 buffers of slew, wire and setup repair
 and 16,414 inverters of the synthesized netlist, 2,100 a partition of them
 directly on the scan flip-flops' only output, which is inverted
