@@ -11,24 +11,41 @@ HANDOFF := $(SIGNOFF_BUILD)/handoff
 # and the failures are listed together. Only SIGNOFF PASS at both levels and
 # every own check passing sign the design off. Sign-off compares its figures
 # with runs/signoff.csv and the views it is given with those under views/.
-# RECORD=1 rewrites runs/signoff.csv from the run instead, which only a
-# release run does, and its record is then committed.
+# RECORD names the configurations whose record is rewritten from the run
+# instead (RECORD="lde_strip clackamas_lde"), which only a release run does,
+# and the record is then committed.
 signoff: signoff-strip signoff-top signoff-own
 
 RECORD ?=
-define signoff_level
-	signoff run signoff/$(1).toml $(if $(filter 1,$(RECORD)),--record) | tee $(SIGNOFF_BUILD)/signoff_$(1).log
+ifeq ($(strip $(RECORD)),1)
+$(error RECORD takes the names of the configurations to record, for example RECORD="lde_strip clackamas_lde")
+endif
+
+# A level's run never stops make, and its verdict is judged by a target of
+# its own, so that the top's sign-off runs even when the partition's fails
+# (its levels check then reports the partition).
+define signoff_run
+	signoff run signoff/$(1).toml $(if $(filter $(1),$(RECORD)),--record) | tee $(SIGNOFF_BUILD)/signoff_$(1).log || true
+endef
+define signoff_verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/signoff_$(1).log
 endef
 
+.PHONY: signoff-strip-run signoff-top-run
+signoff-strip: signoff-strip-run
+	$(call signoff_verdict,lde_strip)
+
+signoff-top: signoff-top-run
+	$(call signoff_verdict,clackamas_lde)
+
 # each level with the views that it hands off, which the rebuilt check
 # compares with the committed ones
-signoff-strip: strip-views strip-sdc strip-gds
-	$(call signoff_level,lde_strip)
+signoff-strip-run: strip-views strip-sdc strip-gds
+	$(call signoff_run,lde_strip)
 
-# the top's levels check needs the partition's whole run first
-signoff-top: top-final top-gds top-views top-sdc | signoff-strip
-	$(call signoff_level,clackamas_lde)
+# the top's levels check reads the partition's whole run
+signoff-top-run: top-final top-gds top-views top-sdc | signoff-strip-run
+	$(call signoff_run,clackamas_lde)
 
 signoff-own: signoff-strip-own signoff-top-own
 
@@ -81,9 +98,10 @@ HANDOFF_LEVELS = lde_strip clackamas_lde
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss ff tt
 # the small views, committed under views/ and compared by sign-off
-HANDOFF_SMALL = $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_BUILD)/$(level)/$(level).lef \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_BUILD)/$(level)/$(level)_$(corner).lib) \
-                  $(foreach mode,$(HANDOFF_MODES),$(SIGNOFF_BUILD)/$(level)/$(level)_$(mode).sdc))
+small_views = $(SIGNOFF_BUILD)/$(1)/$(1).lef \
+              $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_BUILD)/$(1)/$(1)_$(corner).lib) \
+              $(foreach mode,$(HANDOFF_MODES),$(SIGNOFF_BUILD)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_SMALL = $(foreach level,$(HANDOFF_LEVELS),$(call small_views,$(level)))
 
 handoff: strip-views strip-sdc strip-gds top-views top-sdc top-gds
 	rm -rf $(HANDOFF)
@@ -96,11 +114,14 @@ handoff: strip-views strip-sdc strip-gds top-views top-sdc top-gds
 	done
 	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(FLAT_BUILD) bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
 
-# The committed views renewed from the build, in a release run together with
-# the record (make renew-views, then make -k signoff RECORD=1), and then
-# committed. GDS, netlists and SPEF stay in the build.
-renew-views: strip-views strip-sdc top-views top-sdc
-	cp $(HANDOFF_SMALL) $(SIGNOFF_HOME)/views/
+# The committed views of the configurations that RECORD names renewed from
+# the build, in a release run together with their record (make -k
+# renew-views signoff RECORD=...), and then committed. GDS, netlists and
+# SPEF stay in the build.
+renew-views: $(if $(filter lde_strip,$(RECORD)),strip-views strip-sdc) \
+             $(if $(filter clackamas_lde,$(RECORD)),top-views top-sdc)
+	$(if $(strip $(RECORD)),,$(error renew-views needs RECORD))
+	$(if $(filter $(HANDOFF_LEVELS),$(RECORD)),cp $(foreach level,$(filter $(HANDOFF_LEVELS),$(RECORD)),$(call small_views,$(level))) $(SIGNOFF_HOME)/views/)
 
 # every bad view must make the readback fail for its own reason
 handoff-cases: handoff

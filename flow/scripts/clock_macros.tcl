@@ -18,9 +18,14 @@ proc ungated_buffer {inst {port ""}} {
 # registers around it.
 proc hang_macro_clocks {macro_pins prefix} {
   set block [ord::get_db_block]
-  set macros [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]]
+
+  # Macros are taken in order of name. A sorted list of handles follows
+  # their memory addresses, which change with the size of the environment,
+  # and gave another buffer order and another layout on another host.
+  set names [lsort -unique [lmap iterm $macro_pins {[$iterm getInst] getName}]]
   set index 0
-  foreach macro $macros {
+  foreach name $names {
+    set macro [$block findInst $name]
     set pins {}
     foreach iterm $macro_pins {
       if {[$iterm getInst] eq $macro} {

@@ -251,8 +251,8 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 |---|---|
 | `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
-| `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level, and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
-| `make renew-views`, then `make -k signoff RECORD=1` | the release run: the committed views renewed from the build, and sign-off's record rewritten (`--record`) instead of compared, both then committed |
+| `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level (the top's even when the partition's fails), and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
+| `make -k renew-views signoff RECORD="lde_strip clackamas_lde"` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
 | `make strip-views strip-sdc`, `make top-views top-sdc` | a level's abstract, its Liberty view of each corner and its SDC of each mode, under `build/lde_strip/` and `build/clackamas_lde/` |
 | `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout after flat timing of the same build; the bad views that the read-back must fail |
 | `make cell-count`, `make top-count` | placed instances of both routed levels by kind, and the top's cells by unit |
