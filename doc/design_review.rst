@@ -120,3 +120,117 @@ reading, and R11 onwards from the project's own work.
      - The specification requires both resets at power-up, ``cfg_rst_n`` no
        later than the end of ``rst_n``.
      - four-state reset simulation, scenario ``alone``
+
+Drive-limit ECO
+---------------
+
+The functional ECO of release 1.2 changes the architecture, so its work
+order and the patched specification were read in the same way. E1 to E5 are
+the findings on the work order, and E6 to E10 come from a reader who had no
+part in the change and who worked cases through the patched specification,
+the ECO plan and the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Routing only the changed nets of the routed top made the router route
+       the kept nets again over their own wires (trial top_incr, about
+       171,000 violations). The full reroute that works moves untouched
+       endpoints by up to 9 ps of hold against the top's +8.7 ps, and the
+       start database has no free site while its fill is in.
+     - high
+     - The fill is removed first and placed again at the end. The DEF splice
+       that holds the unchanged wiring is tried first, else the routed
+       top's full reroute along the global routes. Hold is repaired over
+       every endpoint with the margins by class, twice.
+     - ECO run records: hold by class before and after, and the worst shift
+       of an untouched endpoint
+   * - E2
+     - With ``DRIVE_LIMIT`` at 0x003 and its reset value 255, the release 1.1
+       testbench, which reads 0x003 to 0x00F, 0x014, 0x020 and 0x0FF as
+       unmapped, fails its register test.
+     - high
+     - ``DRIVE_LIMIT`` at 0x018. The claim of unchanged behaviour leaves out
+       a read of that address.
+     - the release 1.1 testbench on the ECO's RTL and routed netlist
+       (``tests/eco/released_bench.sh``)
+   * - E3
+     - The ECO configuration (``clackamas_lde_eco``) sees the same 980
+       markers of M4.W.3 inside the partitions, and the pending row
+       ``clackamas_lde:drc`` does not cover its name, so its verdict is
+       SIGNOFF FAIL.
+     - medium
+     - The row's key is widened to ``clackamas_lde*:drc`` with the same
+       reason, and no row is added.
+     - the ECO configuration's sign-off: SIGNOFF OPEN with ``drc`` alone
+   * - E4
+     - Recording every configuration at once would rewrite the frozen levels'
+       record in a release run that records the ECO, so they would no longer
+       be compared, and the ECO top's views would overwrite the frozen top's,
+       which have the same file names.
+     - medium
+     - ``RECORD`` names the configurations to record and renew. The ECO's
+       views are committed under ``views/eco/``.
+     - the release run records the ECO and compares ``lde_strip`` and
+       ``clackamas_lde``
+   * - E5
+     - A cap of 400 added cells leaves out the hold cells of the reroute
+       (57 in release 1.1) and any copied cones.
+     - medium
+     - At most 600 cells added, split by cause in the run record.
+     - ECO run records: cells added by cause
+   * - E6
+     - A write of ``DRIVE_LIMIT`` that the core had performed when a core
+       reset began is not repeated after it, although its acknowledge can
+       come during the reset, so the register reads 255 afterwards. The
+       specification promised the written value.
+     - medium
+     - The specification gives both outcomes: a write not yet performed is
+       performed after the reset, one already performed is lost, and
+       software writes ``DRIVE_LIMIT`` again after every core reset.
+     - top bench, the limit across a core reset
+   * - E7
+     - The edge where a map starts streaming is internal, and a write crosses
+       a synchronizer, so a write taken about 4.5 ns before the last word of
+       the previous map is taken can act on either map. The specification
+       gave no window.
+     - medium
+     - In port terms: a write whose ``cfg_ack`` rose before the fourth
+       ``clk`` edge ahead of the map's first ``map_valid`` acts on that map,
+       one whose ``cfg_req`` rose after it acts from the next, and either
+       may happen in between.
+     - top bench, a write at the start of a map
+   * - E8
+     - The row "top register written during processing" also covered
+       ``DRIVE_LIMIT``, which acts on the next map to stream and not on the
+       next map's processing. The row "register port reset alone" said that
+       ``DRIVE_LIMIT`` keeps its value, but a write in flight may already
+       have been performed.
+     - low
+     - The processing row names ``SPATIAL_STEP`` and the gains. The port
+       reset row says that the register is not reset and that a write in
+       flight may or may not be performed.
+     - top bench, the limit across a register-port reset
+   * - E9
+     - In mode ``shift`` the top's ``clk`` chains hold 16 more flip-flops, so
+       release 1.1 scan patterns shift out of step, although the
+       specification said that every port behaves as before.
+     - low
+     - The claim is made for mode ``func``. The integration notes give the
+       new chain lengths.
+     - scan shift simulation through all 21 chains of the ECO top
+   * - E10
+     - The ECO's checks left out the floorplan rules on the ECO top (SLVT
+       share, keep-out, utilization), although new cells are placed near
+       the PLL keep-out.
+     - low
+     - ``make signoff`` runs the floorplan rules, scan, flat timing, the bus
+       plan and the cell counts on the ECO top too.
+     - ``make -k signoff``, target ``eco-check-final``

@@ -495,6 +495,48 @@ outline (``fakeregfile_128x64`` 8.36 x 33.6 um, ``fakeram_256x64``
 16.72 x 42.0 um). Verification items that no test shows, such as two
 surviving mutants, are listed in *Verification*, Known weaknesses.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the register ``DRIVE_LIMIT`` (word address 0x018, bits 7:0,
+reset 255) by a functional ECO on the routed top. The SoC's backlight power
+limiter writes it as a ceiling on the drive of every zone. Each map takes
+the limit once, when it starts streaming, and every zone field of its words
+leaves as the smaller of the zone's drive and the limit. The output buffers,
+the raw map and the filter state keep the unlimited values, so a raised limit
+restores the filtered drive with the next map. The rules for a write near
+the start of a map and across a core reset are given in *Clackamas-LDE
+specification*, Drive limit. A core reset returns the limit to 255, so the
+SoC writes ``DRIVE_LIMIT`` again after every core reset. At 255 the block
+behaves in mode ``func`` exactly as in release 1.1, apart from the read of
+0x018.
+
+The partitions are not changed, and the top's abstract, pins and outline
+are those of its frozen layout. The frozen design keeps its RTL, testbench,
+constraints and stage scripts, and ``make`` still rebuilds it. The change is
+the patch ``eco/drive_limit.patch``, which make applies to a copy of the RTL,
+model, testbench and tests under ``build/eco/src``, and the stage
+``eco/drive_limit.tcl`` on the routed top ``build/clackamas_lde/6_final.odb``.
+
+The frozen top has no spare cells, so the ECO uses every layer. The stage
+removes the fill, adds the new logic (16 scan flip-flops, four 8-bit
+compares, 32 muxes and the read-back) on free sites next to its logic with
+every start cell locked, hangs the new flip-flops on existing clock leaves,
+stitches them into the top's ``clk`` chains, repairs slew, setup and hold on
+the new logic and over every endpoint, routes every signal net again along
+its global route, and fills again. A route of the changed nets alone, with
+every other net held as special wiring, did not route clean (trial
+eco_splice_1).
+
+Scan patterns of the SoC must be written again for the ECO top, because
+the 16 new flip-flops lengthen two of the top's ``clk`` chains (bits 16 to
+19). Their lengths are read from the routed netlist by the scan shift
+simulation. The longest chains are still the partitions', so a pattern still
+takes 1,146 shift cycles. The ECO is signed off under its own configuration,
+``signoff/clackamas_lde_eco.toml``, with the top's limits and a frozen table
+that holds ports, pins, pin order, outline, placement and clock tree to the
+released layout. Its views are committed under ``views/eco/``.
+
 Hand-off views
 --------------
 

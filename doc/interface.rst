@@ -65,7 +65,8 @@ column ``c`` is ``8*strip + zone column``. ``map_last`` is high with word 143.
 each leaves the output register 3 cycles after its SRAM read address is
 registered. A map only reaches the port once all its words are computed.
 Maps are dropped, never mixed, when the bridge holds ``map_ready`` low for
-longer than a map takes to compute.
+longer than a map takes to compute. From release 1.2 each zone field is
+limited by ``DRIVE_LIMIT`` (see *Top registers*).
 
 Register port
 ~~~~~~~~~~~~~
@@ -138,7 +139,14 @@ address    name                bits   reset        function
 0x011      ``MAPS_DROPPED``    15:0   0            complete maps dropped before streaming
 0x012      ``PARTIAL_FRAMES``  15:0   0            strip frames restarted before they were complete
 0x013      ``MAP_STATUS``      2:0    0            bit 0 processing, bit 1 streaming, bit 2 a map waits
+0x018      ``DRIVE_LIMIT``     7:0    255          ceiling on each zone's drive in ``map_data``
 =========  ==================  =====  ===========  ==========================================
+
+``DRIVE_LIMIT`` was added in release 1.2 by a functional ECO. A map takes its
+value at the edge where the map starts streaming (``MAP_STATUS`` bit 1 rises),
+and each 8-bit zone field of its words leaves as the smaller of the zone's
+drive and that value. Addresses 0x003 to 0x00F, 0x014 to 0x017, 0x019 to
+0x0FF read as zero and ignore writes, as before.
 
 Strip registers
 ---------------
@@ -182,12 +190,18 @@ four strips complete a zone-row word in one cycle           all four are written
 raw-map write and processing read in one cycle              the write goes first, the read waits a cycle
 strip register written during a frame                       read back at once, acts from the next SOF (search: next swap after it)
 strip register written within 4 cycles of a SOF             acts from that SOF or the next, either may happen
-top register written during processing                      acts from the next map's processing
+``SPATIAL_STEP`` or a gain written during processing        acts from the next map's processing
 register write and counted event in one cycle               the write wins
-register access across a core reset                         held, performed once the core leaves reset, acknowledged once
+register access across a core reset                         held if not yet performed, then performed once the core leaves reset, acknowledged once
 core reset during the acknowledge phase                     ``cfg_rdata`` is the access's data, never a later or mixed value
 register port reset during an access                        the access may or may not be performed, no acknowledge is given
 broadcast read (0x100 to 0x1FF)                             returns strip 0's register
 map completes while another streams                         waits in the back buffer
 processing starts while a complete map waits                waiting map dropped and counted, newer map streamed when complete
+``DRIVE_LIMIT`` written while a map streams                 the streaming map keeps its limit, the new one acts from the next map
+``DRIVE_LIMIT`` written at the edge where a map starts      that map takes the old limit, the new one acts from the next map
+``DRIVE_LIMIT`` write near a map's start, seen at the port  new limit if ``cfg_ack`` rose before the start, old if ``cfg_req`` rose after it, else either
+``DRIVE_LIMIT`` write across a core reset                   255 after the reset if the core had performed the write, else the written value
+register port reset during a ``DRIVE_LIMIT`` write          ``DRIVE_LIMIT`` is not reset, the write may or may not be performed
+map dropped while ``DRIVE_LIMIT`` changes                   the dropped map is never streamed, the newer map takes the limit at its own start
 ==========================================================  =====================================================================

@@ -293,6 +293,42 @@ high (the limit is 4).
   waits for the newer map to complete. A swap therefore only ever exposes a
   complete map, and the processing never waits for the output.
 
+Drive limit
+~~~~~~~~~~~
+
+The drive limit was added in release 1.2 by a functional ECO on the routed
+top (see *Clackamas-LDE integration*, Release 1.2 ECO). The SoC's
+backlight power limiter uses it as a ceiling on every zone's drive.
+
+Each map takes the value of ``DRIVE_LIMIT`` once, at the edge where it starts
+streaming (the buffer swap, where ``MAP_STATUS`` bit 1 rises), and every word
+of that map leaves with each 8-bit zone field set to the smaller of the
+zone's drive and that limit. A write to ``DRIVE_LIMIT`` while a map streams,
+or at the edge where a map starts streaming, acts from the next map that
+starts streaming. The clamp is applied between the read stage and the output
+register, so the output buffers, the raw map and the filter state keep the
+unlimited values. Raising the limit restores the filtered drive with the next
+map, with no transient in the filter. The drive-map latency stays 3 cycles
+and ``map_ready`` is used as before.
+
+Seen at the ports, a map starts streaming at the fourth ``clk`` edge before
+its first ``map_valid``. A write to ``DRIVE_LIMIT`` whose ``cfg_ack`` rose
+before that edge acts on that map, and one whose ``cfg_req`` rose after it
+acts from the next map. For a write in between, either may happen, because
+the request crosses into ``clk`` through a synchronizer.
+
+``DRIVE_LIMIT`` resets to 255, at which no zone is changed, and is reset by
+the core reset alone. A write that the core has not yet performed when a
+core reset begins is performed after it, as every held access is. A write
+that the core performed before the reset is lost, even though its
+acknowledge may come during or after the reset, so software writes
+``DRIVE_LIMIT`` again after every core reset.
+
+With the reset value every port behaves in mode ``func`` exactly as in
+release 1.1, and a read of 0x018 is the only difference. In mode ``shift``
+the top's ``clk`` chains hold the 16 new flip-flops, which the integration
+notes give by chain.
+
 Clocks and resets
 -----------------
 

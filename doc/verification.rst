@@ -196,6 +196,53 @@ Two mutants survive and have no test:
   search, zone rows ending 1 to 156 cycles apart, cut-off searches, three
   frames at the minimum zone size) showed no difference.
 
+Drive-limit ECO
+---------------
+
+The ECO of release 1.2 (*Clackamas-LDE specification*, Drive limit) patches
+the model and the top testbench in ``eco/drive_limit.patch`` with the RTL, so
+the released files stay as they are. The patched model clamps the streamed
+words alone and keeps the filter state as before. The patched bench keeps
+every released run and check, and its map checker compares each word with
+the model's word clamped by one limit: for each map it finds every value
+that ``DRIVE_LIMIT`` could hold at that map's swap, and every word of the map
+must match one and the same of them. The run ``registers +drive_limit``
+adds, after the register test and a core reset:
+
+* the reset value and read-back of ``DRIVE_LIMIT``, the unmapped addresses
+  around it and the addresses that share its low byte;
+* the clamp at limits 255 and 0 and at limits chosen from the map's own
+  levels, so that zones lie one below, at and one above the limit in each of
+  the four positions of a word;
+* a write while a map streams, and while the next map waits behind it;
+* a write at the edge where a map starts streaming, found by bisection over
+  lone frames: a write requested 13 cycles before the map's first word acts on
+  it, one requested 12 cycles before takes the old limit, and a
+  ``MAP_STATUS`` read requested 12 cycles before still shows bit 1 low;
+* a map dropped while the limit changes, a register-port reset and a core
+  reset during a ``DRIVE_LIMIT`` write (for the port reset both outcomes are
+  allowed and the next map must use the value read back);
+* a sustained run with random ``map_ready`` and the limit below the peak
+  drive.
+
+The bench's ``FIGURE`` values are those of release 1.1 (``map_cycles`` 2876).
+All 12 runs take about 15 s on a loaded machine. The configured mutant draw
+of the ECO configuration holds no mutant in the new logic, so five faults
+were written by hand into a copy of the patched RTL: zone 2 not clamped, the
+limit followed live instead of held from the swap, a reset value of 0x7F,
+the skid entries not clamped, and the limit taken one cycle after the swap.
+The bench failed on each. The release 1.1 bench, unchanged, passes on the
+patched RTL (all 12 runs), and runs on the ECO's netlists through sign-off's
+gate simulation with ``-D bench=clackamas_lde_eco_released``.
+
+Found while the tests were written, and not fixed by the specification:
+``MAP_STATUS`` shows bit 2 (a map waits) for a few cycles before a map that
+completes while none streams is swapped; the cycles from a frame's last beat
+to its map's first word differ by one with the parity of the start cycle;
+and ``map_data`` while ``map_valid`` is low is not specified, so a fault that
+changes it only there, such as the map's limit losing its reset, is not
+caught.
+
 Known weaknesses
 ----------------
 

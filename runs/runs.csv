@@ -60,3 +60,8 @@ lde_strip,release_1_2 (commit 4f52b08),signoff,0.0363,0,0.0094,0,0,4037.8
 clackamas_lde,release_1_2 (commit 4f52b08),route,0.0373,0,0.0045,0,0,
 clackamas_lde,release_1_2 (commit 4f52b08),eco,0.0367,0,0.0071,0,0,
 clackamas_lde,release_1_2 (commit 4f52b08),signoff,0.0367,0,0.0087,0,980,2978.1
+clackamas_lde_eco,eco_splice_1 (trial; changed nets routed with the rest held),route,,,,,10,
+clackamas_lde_eco,eco_drive_limit_1 (trial; on release_1_2's routed top),eco,0.0357,0,-0.0132,,0,
+clackamas_lde_eco,eco_drive_limit_2 (trial),eco,-0.0503,-0.0503,0.0091,,0,
+clackamas_lde_eco,eco_drive_limit_3 (trial),eco,0.0372,0,0.0082,,0,
+clackamas_lde_eco,eco_drive_limit_3 (trial),signoff,0.0372,0,0.0089,,,3015.3
