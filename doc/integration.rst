@@ -19,6 +19,14 @@ undrawn at the top (see Open items). That run is the release run of
 release 1.1 and met every target of the release. Figures that rest on the
 abstract SRAM views are estimates and are marked as such.
 
+Release 1.2's base differs from release 1.1 in the clock-tree stage alone,
+which now takes the SRAMs in order of name so that a rebuild repeats on any
+host of the machine kind (run host_repeat_1). Its layout therefore differs a
+little. The views under ``views/`` and *Bus plan measurements* come from
+build A of that run, with setup +34.9 ps and +31.6 ps at SS and hold
++11.0 ps and +7.6 ps at FF for the partition and the top. The abstracts are
+unchanged.
+
 Outline and layers
 ------------------
 

@@ -42,6 +42,54 @@ slack on paths through an SRAM) are estimates.
 | bus plan | plan held to the routed database, every stage positive | the plan's designed bounds hold (`make bus-plan-check`), measured figures in `doc/bus_plan_measured.rst` |
 | scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds the register `DRIVE_LIMIT` as a functional ECO on the
+routed top, and makes the rebuild of both levels repeat on any host of the
+machine kind. Its release run has not been made, so the figures above are
+still release 1.1's, and no view or record of the ECO is committed yet.
+
+A rebuild of release 1.1 on another host of the same machine kind did not
+repeat it: the partition's layout differed from its clock-tree stage on
+(run `host_repeat_1`), so sign-off's `rebuilt` check failed on the committed
+Liberty and SDC views, although every figure met its bar. The stage had
+taken the regfiles in the order of their Tcl handles, which follows memory
+addresses and moves with the size of the environment. Commit d9ed110 takes
+them in order of name. Two fresh builds of that commit, one with a padded
+environment, no address randomization and another CPU set, gave the same
+partition at every stage, byte-identical partition views, and the same top
+through its routed stage (`runs/host_repeat_1.rst`; the second build's last
+two top stages were still running when this was written). The layout of both
+levels therefore differs from release 1.1's, and release 1.2's base differs
+from 1.1 only in this sort. Its views and record (`views/`,
+`runs/signoff.csv`) were renewed from build A, whose sign-off gave SIGNOFF
+PASS for the partition and SIGNOFF OPEN for the top on its `tool:` DRC row
+alone, with setup +34.9 / +31.6 ps at SS and hold +11.0 / +7.6 ps at FF
+(partition / top). The abstracts did not change. `make -k signoff` now runs
+the top's sign-off even when the partition's fails, and `RECORD` names the
+configurations to record.
+
+The ECO is specified in *Clackamas-LDE specification*, Drive limit, and
+*Clackamas-LDE interface*, Top registers. The frozen RTL, model, testbench,
+constraints and stage scripts are unchanged. The patch `eco/drive_limit.patch`
+is applied by make to a copy under `build/eco/src`, the patched RTL is
+resynthesized with the frozen settings, and the stage `eco/drive_limit.tcl`
+adds the logic to the routed top and routes it again. Its sign-off
+configuration is `signoff/clackamas_lde_eco.toml`. On release 1.1's routed
+top, trial eco_drive_limit_3 met every target that it measured: setup +37.2
+ps at SS, hold +8.9 ps at FF, 306 cells added (274 of new function, 13
+repair buffers, 19 hold cells), 4 start cells resized and none moved or
+removed, and `equiv`, `rtl`, `goals` and `levels` passed
+(`runs/eco_drive_limit_1.rst`). A route of the changed nets alone with every
+other wire held (trial eco_splice_1) did not route clean, so the stage routes
+every net again along its global route as the routed-database stage of 1.1
+does. The design review of the ECO is in *Design review*, Drive-limit ECO.
+
+Open for release 1.2: the release run from a clean checkout, which is to
+write the ECO's views under `views/eco/` and its record
+(`clackamas_lde_eco:rebuilt` and `clackamas_lde_eco:record` stand in
+`signoff/pending` until then).
+
 ## Release 1.1
 
 Release 1.1 is commit 7fd7485. It recovers the area and power of the hold
@@ -253,6 +301,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level (the top's even when the partition's fails), and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
 | `make -k renew-views signoff RECORD="lde_strip clackamas_lde"` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
+| `make eco-final eco-views eco-sdc` | the drive-limit ECO: the patched copy under `build/eco/src`, its resynthesis, the ECO stage on the routed top and the ECO top's views, under `build/eco/` |
 | `make strip-views strip-sdc`, `make top-views top-sdc` | a level's abstract, its Liberty view of each corner and its SDC of each mode, under `build/lde_strip/` and `build/clackamas_lde/` |
 | `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout after flat timing of the same build; the bad views that the read-back must fail |
 | `make cell-count`, `make top-count` | placed instances of both routed levels by kind, and the top's cells by unit |
