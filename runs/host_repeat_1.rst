@@ -103,9 +103,13 @@ top stage          release_1_2   build A       build B
 4_cts              d84ee3c7      83d2d0eb      83d2d0eb
 5_1_grt            a66fc2da      381632e8      381632e8
 5_2_route          df84aeaa      d07c798b      d07c798b
-5_3_eco            3bf82129      aacb2cd6      still running
-6_final            32cb9e74      8ffed5ff      still running
+5_3_eco            3bf82129      aacb2cd6      aacb2cd6
+6_final            32cb9e74      8ffed5ff      8ffed5ff
 =================  ============  ============  ==============
+
+Both builds wrote the same databases at every stage of both levels, and
+their abstracts, Liberty views and SDC files of both levels are byte for
+byte the same.
 
 The layout of both levels differs from release 1.1's, so release 1.2's base
 gets a new record and new views. Commit d9ed110 differs from release 1.1 in

@@ -57,9 +57,8 @@ taken the regfiles in the order of their Tcl handles, which follows memory
 addresses and moves with the size of the environment. Commit d9ed110 takes
 them in order of name. Two fresh builds of that commit, one with a padded
 environment, no address randomization and another CPU set, gave the same
-partition at every stage, byte-identical partition views, and the same top
-through its routed stage (`runs/host_repeat_1.rst`; the second build's last
-two top stages were still running when this was written). The layout of both
+databases at every stage of both levels and byte-identical views
+(`runs/host_repeat_1.rst`). The layout of both
 levels therefore differs from release 1.1's, and release 1.2's base differs
 from 1.1 only in this sort. Its views and record (`views/`,
 `runs/signoff.csv`) were renewed from build A, whose sign-off gave SIGNOFF
