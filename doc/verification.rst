@@ -232,8 +232,9 @@ were written by hand into a copy of the patched RTL: zone 2 not clamped, the
 limit followed live instead of held from the swap, a reset value of 0x7F,
 the skid entries not clamped, and the limit taken one cycle after the swap.
 The bench failed on each. The release 1.1 bench, unchanged, passes on the
-patched RTL (all 12 runs), and runs on the ECO's netlists through sign-off's
-gate simulation with ``-D bench=clackamas_lde_eco_released``.
+patched RTL (all 12 runs) and, through sign-off's gate simulation with
+``-D bench=clackamas_lde_eco_released``, on the resynthesized netlist and on
+the routed netlist of trial eco_drive_limit_3 (24 of 24 runs).
 
 Found while the tests were written, and not fixed by the specification:
 ``MAP_STATUS`` shows bit 2 (a map waits) for a few cycles before a map that

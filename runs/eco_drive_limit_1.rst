@@ -194,3 +194,14 @@ placed cells                19,528
 The abstract written from trial 3's database by the top's own abstract
 script is byte for byte the committed ``views/clackamas_lde.lef`` of
 release 1.1.
+
+The release 1.1 testbench, unchanged, then ran on the same databases through
+sign-off with ``-D bench=clackamas_lde_eco_released``::
+
+  PASS  design       14 of 14 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  gatesim      24 of 24 items passed
+
+so with ``DRIVE_LIMIT`` at its reset value the ECO's RTL, its resynthesized
+netlist and trial 3's routed netlist behave as release 1.1 at every port the
+bench checks (design review E2).

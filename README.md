@@ -79,10 +79,14 @@ top, trial eco_drive_limit_3 met every target that it measured: setup +37.2
 ps at SS, hold +8.9 ps at FF, 306 cells added (274 of new function, 13
 repair buffers, 19 hold cells), 4 start cells resized and none moved or
 removed, and `equiv`, `rtl`, `goals` and `levels` passed
-(`runs/eco_drive_limit_1.rst`). A route of the changed nets alone with every
+(`runs/eco_drive_limit_1.rst`). The release 1.1 testbench passes unchanged
+on the ECO's RTL and on that trial's resynthesized and routed netlists. A route of the changed nets alone with every
 other wire held (trial eco_splice_1) did not route clean, so the stage routes
 every net again along its global route as the routed-database stage of 1.1
 does. The design review of the ECO is in *Design review*, Drive-limit ECO.
+
+`.ci/run` from a clean clone of commit 4f1d9b8 with an empty `HOME` passed
+in 21 min 31 s.
 
 Open for release 1.2: the release run from a clean checkout, which is to
 write the ECO's views under `views/eco/` and its record
@@ -296,7 +300,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
+| `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the ECO configuration's lock, design, bench and mutants on the patched copy, a stale ECO patch that must fail, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level (the top's even when the partition's fails), and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
 | `make -k renew-views signoff RECORD="lde_strip clackamas_lde"` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
