@@ -65,3 +65,5 @@ clackamas_lde_eco,eco_drive_limit_1 (trial; on release_1_2's routed top),eco,0.0
 clackamas_lde_eco,eco_drive_limit_2 (trial),eco,-0.0503,-0.0503,0.0091,,0,
 clackamas_lde_eco,eco_drive_limit_3 (trial),eco,0.0372,0,0.0082,,0,
 clackamas_lde_eco,eco_drive_limit_3 (trial),signoff,0.0372,0,0.0089,,,3015.3
+lde_strip,host_repeat_1 build A (commit d9ed110),signoff,0.0349,0,0.0110,0,0,4037.8
+clackamas_lde,host_repeat_1 build A (commit d9ed110),signoff,0.0316,0,0.0076,0,980,2978.7
