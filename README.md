@@ -91,7 +91,10 @@ in 21 min 31 s.
 Open for release 1.2: the release run from a clean checkout, which is to
 write the ECO's views under `views/eco/` and its record
 (`clackamas_lde_eco:rebuilt` and `clackamas_lde_eco:record` stand in
-`signoff/pending` until then).
+`signoff/pending` until then), and the `tool:` row of the top's DRC, whose
+key is now `clackamas_lde*:drc` so that it covers the ECO configuration too
+(980 markers inside the partitions again in build A). The design is
+therefore still not signed off at the top.
 
 ## Release 1.1
 
