@@ -89,9 +89,8 @@ does. The design review of the ECO is in *Design review*, Drive-limit ECO.
 in 21 min 31 s.
 
 Open for release 1.2: the release run from a clean checkout, which is to
-write the ECO's views under `views/eco/` and its record
-(`clackamas_lde_eco:rebuilt` and `clackamas_lde_eco:record` stand in
-`signoff/pending` until then), and the `tool:` row of the top's DRC, whose
+write the ECO's views under `views/eco/` and its record (until then the ECO
+configuration's `rebuilt` and `record` checks fail), and the `tool:` row of the top's DRC, whose
 key is now `clackamas_lde*:drc` so that it covers the ECO configuration too
 (980 markers inside the partitions again in build A). The design is
 therefore still not signed off at the top.
