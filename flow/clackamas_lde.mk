@@ -31,7 +31,7 @@ TOP_RTL = $(wildcard $(TOP_HOME)/rtl/common/*.sv $(TOP_HOME)/rtl/strip/*.sv $(TO
 # partition's timing views.
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_STAMP = bash $(TOP_HOME)/flow/stamp.sh $@ --settings $(TOP_CONFIG) $(TOP_SCRIPTS)/top_setup.tcl
-TOP_TIMING_VIEWS = $(TOP_SDC) $(wildcard $(STRIP_LIB_SS) $(STRIP_LIB_FF))
+TOP_TIMING_VIEWS = $(TOP_SDC) $(STRIP_LIB_SS) $(STRIP_LIB_FF)
 
 $(TOP_STAMPS)/synth: top-force
 	@mkdir -p $(@D)
