@@ -336,7 +336,7 @@ chain (port bit)    flip-flops of                     clock      flip-flops    e
 ==================  ================================  =========  ============  ======
 ``4s`` to ``4s+2``  ``u_strip<s>``, chains 0 to 2     clk        1,145         bottom
 ``4s+3``            ``u_strip<s>``, chain 3           clk        1,146         bottom
-16 to 19            the top                           clk        833 to 834    left
+16 to 19            the top                           clk        834           left
 20                  the top's register port           cfg_clk    84            left
 ==================  ================================  =========  ============  ======
 
@@ -537,10 +537,26 @@ every other net held as special wiring, did not route clean (trial
 eco_splice_1).
 
 Scan patterns of the SoC must be written again for the ECO top, because
-the 16 new flip-flops lengthen two of the top's ``clk`` chains (bits 16 to
-19). Their lengths are read from the routed netlist by the scan shift
-simulation. The longest chains are still the partitions', so a pattern still
-takes 1,146 shift cycles. The ECO is signed off under its own configuration,
+the 16 new flip-flops lengthen two of the top's ``clk`` chains. The scan
+shift simulation reads these lengths from the routed netlist of the ECO top:
+
+==============  ===========  ==========
+chain (bit)     frozen top   ECO top
+==============  ===========  ==========
+16              834          834
+17              834          842
+18              834          842
+19              834          834
+==============  ===========  ==========
+
+The eight ``DRIVE_LIMIT`` flip-flops are stitched ahead of
+``u_top_registers.spatial_step[0]``, and the eight flip-flops of the map's
+limit ahead of ``u_output.streaming``, each group on the chain of that
+register. The new flip-flops hold
+the limit's value inverted or not according to their place in the chain, which
+the patterns read from the netlist as for every other flip-flop. The longest
+chains are still the partitions', so a pattern still takes 1,146 shift
+cycles. The ECO is signed off under its own configuration,
 ``signoff/clackamas_lde_eco.toml``, with the top's limits and a frozen table
 that holds ports, pins, pin order, outline, placement and clock tree to the
 released layout. Its views are committed under ``views/eco/``.

@@ -114,7 +114,8 @@ partition netlist (one scan input moved, one scan enable tied low) and on a
 missing netlist, and each of them fails.
 
 The partition's chains hold 1,145 flip-flops (1,146 for chain 3), the top's
-own 833 to 834 on ``clk`` and 84 on ``cfg_clk``. The run has no delays, so
+own 834 on ``clk`` and 84 on ``cfg_clk``. On the ECO top the 16 new flip-flops
+lengthen chains 17 and 18 to 842 each. The run has no delays, so
 shift timing is left to sign-off's timing in mode ``shift``. Capture is not
 simulated, and every Vt flavour is simulated with the RVT model. The first
 run on the placed top found ``scan_out[16]`` shorted to a constant in the
