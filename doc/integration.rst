@@ -11,21 +11,25 @@ sits in a keep-out at the middle of the bottom edge, beside the panel PHY.
 Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
-Every figure below comes from run release_1_2, which built both levels of
-commit 4f52b08 from a clean checkout. The partition passes its sign-off there.
-The top passes every check of its sign-off except DRC, which stays open
-because the sign-off command leaves the regfiles inside the partition's GDS
-undrawn at the top (see Open items). That run is the release run of
-release 1.1 and met every target of the release. Figures that rest on the
-abstract SRAM views are estimates and are marked as such.
+Each figure below names the run that made it. The sign-off results come
+from run release_1_3, the release run of release 1.2, which built both
+levels and the drive-limit ECO of commit b22e18f from a clean checkout.
+Figures of earlier runs are of release 1.1's layout, which differs from
+release 1.2's base only in its clock tree (below). The partition passes its
+sign-off in release_1_3. The frozen top
+and the ECO top pass every check of their sign-off except DRC, which stays
+open because the sign-off command leaves the regfiles inside the
+partition's GDS undrawn at the top (see Open items). The hand-off's top is
+the ECO top. Figures that rest on the abstract SRAM views are estimates and
+are marked as such.
 
 Release 1.2's base differs from release 1.1 in the clock-tree stage alone,
 which now takes the SRAMs in order of name so that a rebuild repeats on any
 host of the machine kind (run host_repeat_1). Its layout therefore differs a
-little. The views under ``views/`` and *Bus plan measurements* come from
-build A of that run, with setup +34.9 ps and +31.6 ps at SS and hold
-+11.0 ps and +7.6 ps at FF for the partition and the top. The abstracts are
-unchanged.
+little from release 1.1's, and the abstracts are unchanged. The views under
+``views/`` come from build A of that run, whose databases run release_1_3
+built again exactly, and the ECO top's views under ``views/eco/`` from run
+release_1_3.
 
 Outline and layers
 ------------------
@@ -130,10 +134,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              50.9 mW                  release_1_2
-power of the block, partitions in       237.2 mW                 release_1_2
-static drop in a partition              0.51 %            1 %    release_1_2
-static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_2
+power of one ``lde_strip``              50.9 mW                  release_1_3
+power of the block, partitions in       237.2 mW                 release_1_3
+static drop in a partition              0.51 %            1 %    release_1_3
+static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_3
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -352,7 +356,7 @@ takes 1,146 shift cycles.
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed in run release_1_2. Capture is not simulated, and
+It passed in run release_1_3 on the frozen and on the ECO top. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -426,57 +430,59 @@ points as its sources (``signoff/lde_strip.sources.toml``).
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-The partition signs off in run release_1_2 (SIGNOFF PASS, 29 checks, its
-committed views compared by the rebuilt check). Checks that do not apply to
-it are frozen views, antenna (the kit has no antenna rules), levels, faults
-and the record, which that run wrote instead of comparing (``RECORD=1``);
-``make signoff`` compares it otherwise. The partition's figures are in the
-first column under Results.
+The partition signs off in run release_1_3 (SIGNOFF PASS, 30 checks, its
+committed views compared by the rebuilt check and its figures by the
+record check). Checks that do not apply to it are frozen views, antenna
+(the kit has no antenna rules), levels and faults. The partition's figures
+are in the first column under Results.
 
 Results
 -------
 
-Sign-off of each level in run release_1_2, with the limits of its
+Sign-off of each configuration in run release_1_3, with the limits of its
 configuration:
 
-=========================  ==============  ==============  ============
-figure                     ``lde_strip``   top             limit
-=========================  ==============  ==============  ============
-verdict                    PASS, 29        OPEN, 29
-                           checks          checks pass,
-                                           DRC open
-setup at SS                +36.3 ps        +36.7 ps        0
-hold at FF                 +9.4 ps         +8.7 ps         0
-worst slew at SS           251 ps          267 ps          320 ps
-clock port skew            19.7 ps         32.5 ps         50 ps
-clock-pin slew at TT       22.2 ps         27.1 ps         60 ps
-cell area                  4,037.8 um2     2,978.1 um2
-wire length                130.7 mm        189.4 mm
-placed cells               26,683          19,222
-SLVT share                 8.7 %           1.8 %           25 %
-DRC markers                0               980 (tool:)
-=========================  ==============  ==============  ============
+=========================  ==============  ==============  ==============  ============
+figure                     ``lde_strip``   frozen top      ECO top         limit
+=========================  ==============  ==============  ==============  ============
+verdict                    PASS, 30        OPEN, 30        OPEN, 30
+                           checks          checks pass,    checks pass,
+                                           DRC open        DRC open
+setup at SS                +34.9 ps        +31.6 ps        +37.3 ps        0
+hold at FF                 +11.0 ps        +7.6 ps         +9.4 ps         0
+worst slew at SS           246 ps          269 ps          271 ps          320 ps
+clock port skew            18.9 ps         32.3 ps         32.2 ps         50 ps
+clock-pin slew at TT       22.5 ps         28.0 ps         26.8 ps         60 ps
+cell area                  4,037.8 um2     2,978.7 um2     3,015.6 um2
+wire length                130.8 mm        189.4 mm        196.6 mm
+placed cells               26,683          19,227          19,531
+SLVT share                 8.7 %           1.8 %           1.7 %           25 %
+DRC markers                0               980 (tool:)     980 (tool:)
+=========================  ==============  ==============  ==============  ============
 
-The block holds 125,954 placed cells (4 x 26,683 + 19,222).
+The frozen block holds 125,959 placed cells (4 x 26,683 + 19,227), and the
+block as handed off, with the ECO top, 126,263.
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
 
-=====  ======  =========  ========
-mode   corner  setup WNS  hold WNS
-=====  ======  =========  ========
-func   SS      +36.7      +24.8
-func   FF      +245.1     +11.3
-shift  SS      +824.7     +24.8
-shift  FF      +911.1     +11.3
-=====  ======  =========  ========
+=====  ======  =====================  =====================
+mode   corner  frozen top             ECO top
+               setup WNS / hold WNS   setup WNS / hold WNS
+=====  ======  =====================  =====================
+func   SS      +31.6 / +27.3          +37.3 / +25.6
+func   FF      +244.0 / +8.7          +244.1 / +11.3
+shift  SS      +825.5 / +27.3         +823.8 / +25.6
+shift  FF      +911.4 / +8.7          +910.4 / +11.3
+=====  ======  =====================  =====================
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan
-measurements*. In run release_1_2 the bus plan check, the scan shift
+measurements*. In run release_1_3 the bus plan check, the scan shift
 simulation through all 21 chains, the floorplan rules, the reset simulation
-and the latency test pass (2 cycles to every strip, 3 cycles for the map).
+and the latency test pass on the frozen top and on the ECO top (2 cycles to
+every strip, 3 cycles for the map).
 
 Open items
 ----------
@@ -484,7 +490,7 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-DRC on the top                       980 markers of M4.W.3 in run release_1_2, all inside the
+DRC on the top                       980 markers of M4.W.3 in run release_1_3, all inside the
                                      partitions on the via pads of the regfiles' supply pins.
                                      The top's sign-off run leaves the regfile cells inside
                                      the partition's GDS empty. The partition's own DRC, with
@@ -538,7 +544,8 @@ eco_splice_1).
 
 Scan patterns of the SoC must be written again for the ECO top, because
 the 16 new flip-flops lengthen two of the top's ``clk`` chains. The scan
-shift simulation reads these lengths from the routed netlist of the ECO top:
+shift simulation of run release_1_3 read these lengths from the routed
+netlists:
 
 ==============  ===========  ==========
 chain (bit)     frozen top   ECO top
@@ -574,8 +581,8 @@ than flat timing finds in it. It writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off and reads flat
 timing's reports, so the views belong to a signed run only when it follows
 ``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
-views, each of which must fail. In run release_1_2 the read-back passed on
-all 18 views and all 19 bad cases failed.
+views, each of which must fail. In run release_1_3 the read-back passed on
+all 18 views, with the ECO top's, and all 19 bad cases failed.
 
 The abstracts, Liberty views and SDC files of both levels are also
 committed under ``views/``. Sign-off compares the views that a run rebuilds

@@ -67,3 +67,7 @@ clackamas_lde_eco,eco_drive_limit_3 (trial),eco,0.0372,0,0.0082,,0,
 clackamas_lde_eco,eco_drive_limit_3 (trial),signoff,0.0372,0,0.0089,,,3015.3
 lde_strip,host_repeat_1 build A (commit d9ed110),signoff,0.0349,0,0.0110,0,0,4037.8
 clackamas_lde,host_repeat_1 build A (commit d9ed110),signoff,0.0316,0,0.0076,0,980,2978.7
+lde_strip,release_1_3 (commit b22e18f),signoff,0.0349,0,0.0110,0,0,4037.8
+clackamas_lde,release_1_3 (commit b22e18f),signoff,0.0316,0,0.0076,0,980,2978.7
+clackamas_lde_eco,release_1_3 (commit b22e18f),eco,0.0373,0,0.0078,,0,
+clackamas_lde_eco,release_1_3 (commit b22e18f),signoff,0.0373,0,0.0094,0,980,3015.6

@@ -9,45 +9,60 @@ the 576 zone decisions, raises each zone towards its neighbours, filters the
 map over time and streams it to the LED driver bridge. The block is built in
 ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
-![Routed top clackamas_lde](runs/clackamas_lde_layout.png)
+![Routed ECO top clackamas_lde, release 1.2](runs/clackamas_lde_eco_layout.png)
 
 ## Targets and results
 
-Every figure comes from run release_1_2 (`runs/release_1_2.rst`), the
-release run of release 1.1 from a clean checkout of commit 4f52b08, which
-met every target of the release. Release 1.0's figures are in
-`runs/closing_2.rst`. Figures from abstract SRAM views (power, IR drop,
-slack on paths through an SRAM) are estimates.
+Every figure comes from run release_1_3 (`runs/release_1_3.rst`), the
+release run of release 1.2 from a clean checkout of commit b22e18f. The
+frozen levels are release 1.2's base, and the ECO top is the hand-off's top.
+Release 1.1's figures are in `runs/release_1_2.rst`. Figures from abstract
+SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 
-| target | specification | measured in release_1_2 |
+| target | specification | measured in release_1_3 |
 |---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `drc` stands on its `tool:` row (980 markers inside the partitions, see below) |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +36.3 ps setup SS, +9.4 ps hold FF; top +36.7 ps setup SS, +8.7 ps hold FF (sign-off) |
-| flat timing across both levels | clean in both modes at SS and FF | func +36.7 ps setup SS, +11.3 ps hold FF; shift +824.7 ps, +11.3 ps; partition budgets held |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` and `rebuilt` against the committed record and views |
+| sign-off, frozen top | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, `drc` stands on its `tool:` row (980 markers inside the partitions, see below) |
+| sign-off, ECO top (`clackamas_lde_eco`) | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass (`lock`, `equiv`, `rtl`, `frozen`, `goals` and `levels` among them), `drc` stands on the same `tool:` row with the same 980 markers; its record is this run's |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +34.9 ps setup SS, +11.0 ps hold FF; frozen top +31.6 ps, +7.6 ps; ECO top +37.3 ps, +9.4 ps (sign-off) |
+| ECO goals | setup at least +10 ps, hold at least +5 ps, at most 600 cells added | see the line above; 304 cells added (274 of new function, 13 repair buffers, 17 hold cells, no copied cone) |
+| flat timing across both levels | clean in both modes at SS and FF | frozen top: func +31.6 ps setup SS, +8.7 ps hold FF, shift +825.5 ps, +8.7 ps; ECO top: func +37.3 ps, +11.3 ps, shift +823.8 ps, +11.3 ps; partition budgets held |
 | partition size | about 24,000 cells | 24,130 logic cells (synthesized, buffers and ties aside), 26,683 placed |
-| top own size | about 12,000 cells | 14,996 logic cells, 16,109 synthesized, 19,222 placed (see Size below) |
-| total | about 108,000 placed cells | 125,954 placed (4 x 26,683 + 19,222), 111,516 logic cells |
+| top own size | about 12,000 cells | frozen: 14,996 logic cells, 16,109 synthesized, 19,227 placed; ECO: 15,528 logic cells, 16,675 in the patched resynthesis, 19,531 placed (see Size below) |
+| total | about 108,000 placed cells | 125,959 placed frozen (4 x 26,683 + 19,227), 126,263 with the ECO top; 111,516 and 112,048 logic cells |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone, partition bench `FIGURE zone_cycles 16`) |
 | partition utilization | 52 % at the start | 52.5 % outline, 59.7 % routed |
 | die | 3:1 rectangle, goals 8,750 and 63,200 um2 | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 |
 | channels | at most 12 um | 11.232 um (floorplan rules) |
-| SLVT share | at most 25 % of cells | partition 8.7 %, top 1.8 % (floorplan rules) |
-| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | top 32.5 ps, 27.1 ps; partition 19.7 ps, 22.2 ps |
-| slew | 320 ps at SS on every pin, partition pins and ports included | partition 251 ps, top 267 ps at worst |
-| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`, RTL frozen at 295a8f6) |
-| drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`) |
-| static IR drop | 1 % partition, 2 % top | partition 0.51 % fed at the M8 landing points; top 1.63 % with each partition at its own 50.9 mW (both estimates) |
-| power at TT | | 237.2 mW for the block, 50.9 mW a partition (estimates) |
-| bus plan | plan held to the routed database, every stage positive | the plan's designed bounds hold (`make bus-plan-check`), measured figures in `doc/bus_plan_measured.rst` |
-| scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
+| SLVT share | at most 25 % of cells | partition 8.7 %, frozen top 1.8 %, ECO top 1.7 % (floorplan rules) |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT | frozen top 32.3 ps, 28.0 ps; ECO top 32.2 ps, 26.8 ps; partition 18.9 ps, 22.5 ps |
+| slew | 320 ps at SS on every pin, partition pins and ports included | partition 246 ps, frozen top 269 ps, ECO top 271 ps at worst |
+| pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`, frozen RTL and patched copy) |
+| drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`, frozen RTL and patched copy) |
+| static IR drop | 1 % partition, 2 % top | partition 0.51 % fed at the M8 landing points; frozen top 1.63 %, ECO top 1.63 % with each partition at its own 50.9 mW (estimates) |
+| power at TT | | frozen block 237.2 mW, ECO block 237.2 mW, 50.9 mW a partition (estimates) |
+| bus plan | plan held to the routed database, every stage positive | the plan's designed bounds hold on the frozen and the ECO top (`make bus-plan-check`), measured figures in `doc/bus_plan_measured.rst` |
+| scan | 21 chains | scan shift simulation passes through all 21 on the frozen and the ECO top (and the partition's 4 alone) |
+| top abstract | the ECO changes no pin | the ECO top's LEF is byte for byte release 1.1's |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds the register `DRIVE_LIMIT` as a functional ECO on the
-routed top, and makes the rebuild of both levels repeat on any host of the
-machine kind. Its release run has not been made, so the figures above are
-still release 1.1's, and no view or record of the ECO is committed yet.
+Release 1.2 adds the register `DRIVE_LIMIT` as a
+functional ECO on the routed top, and makes the rebuild of both levels
+repeat on any host of the machine kind. Its release run, release_1_3, ran
+`make -k renew-views signoff handoff-cases RECORD=clackamas_lde_eco
+NUM_CORES=8` once in a fresh clone of commit b22e18f with an empty
+`build/` (4 h 13 min at 8 threads). It renewed the ECO configuration's views
+under `views/eco/` and its rows of `runs/signoff.csv`, and compared the
+frozen levels with their committed record and views, which passed at both
+levels with no Liberty entry different. The release commit adds those
+files, the ECO top's layout picture and the run's record to commit 61c8798,
+which changes only documents after b22e18f.
+
+The first run of the command, on commit 9a42b32, stopped at the top's clock
+tree: with the ECO's views as the first goal, make reached the top before
+the partition's Liberty views, which the top's stages named only where they
+already existed. Commit b22e18f makes them plain prerequisites.
 
 A rebuild of release 1.1 on another host of the same machine kind did not
 repeat it: the partition's layout differed from its clock-tree stage on
@@ -58,42 +73,44 @@ addresses and moves with the size of the environment. Commit d9ed110 takes
 them in order of name. Two fresh builds of that commit, one with a padded
 environment, no address randomization and another CPU set, gave the same
 databases at every stage of both levels and byte-identical views
-(`runs/host_repeat_1.rst`). The layout of both
-levels therefore differs from release 1.1's, and release 1.2's base differs
-from 1.1 only in this sort. Its views and record (`views/`,
-`runs/signoff.csv`) were renewed from build A, whose sign-off gave SIGNOFF
-PASS for the partition and SIGNOFF OPEN for the top on its `tool:` DRC row
-alone, with setup +34.9 / +31.6 ps at SS and hold +11.0 / +7.6 ps at FF
-(partition / top). The abstracts did not change. `make -k signoff` now runs
-the top's sign-off even when the partition's fails, and `RECORD` names the
-configurations to record.
+(`runs/host_repeat_1.rst`), and so did build B of run release_1_3 beside
+the release run. The layout of both levels therefore differs from release
+1.1's, and release 1.2's base differs from 1.1 only in this sort. Its views
+and record were renewed from build A of host_repeat_1. The abstracts did not
+change. `make -k signoff` runs the top's sign-off even when the partition's
+fails, and `RECORD` names the configurations to record.
 
 The ECO is specified in *Clackamas-LDE specification*, Drive limit, and
 *Clackamas-LDE interface*, Top registers. The frozen RTL, model, testbench,
 constraints and stage scripts are unchanged. The patch `eco/drive_limit.patch`
 is applied by make to a copy under `build/eco/src`, the patched RTL is
 resynthesized with the frozen settings, and the stage `eco/drive_limit.tcl`
-adds the logic to the routed top and routes it again. Its sign-off
-configuration is `signoff/clackamas_lde_eco.toml`. On release 1.1's routed
-top, trial eco_drive_limit_3 met every target that it measured: setup +37.2
-ps at SS, hold +8.9 ps at FF, 306 cells added (274 of new function, 13
-repair buffers, 19 hold cells), 4 start cells resized and none moved or
-removed, and `equiv`, `rtl`, `goals` and `levels` passed
-(`runs/eco_drive_limit_1.rst`). The release 1.1 testbench passes unchanged
-on the ECO's RTL and on that trial's resynthesized and routed netlists. A route of the changed nets alone with every
-other wire held (trial eco_splice_1) did not route clean, so the stage routes
-every net again along its global route as the routed-database stage of 1.1
-does. The design review of the ECO is in *Design review*, Drive-limit ECO.
+adds the logic to the routed top and routes it again (1,599 s at 8 threads
+in release_1_3). Its sign-off configuration is
+`signoff/clackamas_lde_eco.toml`. The stage added 304 cells (258 logic
+cells and 16 flip-flops of new function, 13 repair buffers, 17 hold cells),
+resized 4 start flip-flops from SDFHx1 to SDFHx2 and moved or removed none,
+and routed the 19,996 signal nets of the top again along their global
+routes. A route of the changed nets alone with every other wire held (trial
+eco_splice_1, `runs/eco_drive_limit_1.rst`) did not route clean. The
+release 1.1 testbench passes unchanged on the ECO's RTL and on its
+resynthesized and routed netlists. The design review of the ECO is in
+*Design review*, Drive-limit ECO.
 
-`.ci/run` from a clean clone of commit 4f1d9b8 with an empty `HOME` passed
-in 21 min 31 s.
+A second fresh clone, build B, built both levels and the ECO beside the
+release run under changed conditions and gave byte-identical netlists and
+views of all three; plain `make -k signoff-strip signoff-top` then passed
+`record` and `rebuilt` there at both frozen levels. The ECO
+configuration's sign-off in build B, against the record and views of run
+release_1_3, is in `runs/release_1_3.rst`.
 
-Open for release 1.2: the release run from a clean checkout, which is to
-write the ECO's views under `views/eco/` and its record (until then the ECO
-configuration's `rebuilt` and `record` checks fail), and the `tool:` row of the top's DRC, whose
-key is now `clackamas_lde*:drc` so that it covers the ECO configuration too
-(980 markers inside the partitions again in build A). The design is
-therefore still not signed off at the top.
+`.ci/run` from a clean clone of commit 61c8798 with an empty `HOME` passed
+in 18 min 52 s.
+
+Open: the `tool:` row of the top's DRC, whose key is `clackamas_lde*:drc`
+so that it covers the ECO configuration too (980 markers inside the
+partitions again in release_1_3). The design is therefore still not signed
+off at the top.
 
 ## Release 1.1
 
@@ -202,17 +219,21 @@ partition's GDS undrawn. The partition's own sign-off takes the regfiles as
 their LEF pins and passes DRC with no marker (runs closing_2, release_1_1
 and release_1_2), and that check stands in for these windows.
 
-Runs closing_2, release_1_1 and release_1_2 were built with OpenROAD 26Q2
+Runs closing_2, release_1_1, release_1_2, host_repeat_1 and release_1_3 were built with OpenROAD 26Q2
 and the ORFS flow installed with it, Yosys 0.69 (with `read_slang`), OpenSTA
 3.1.0, Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8 (the Python
 module 0.30.12) and `signoff` 1.6d. To rebuild a commit, clone it, point
 `build/` at an empty folder and run `make -k signoff handoff NUM_CORES=8`.
+Release 1.2 repeats on other hosts of the machine kind (runs host_repeat_1
+and release_1_3, build B).
 Runs at a fixed thread count repeat exactly.
 
 ### Hand-off views
 
 `make handoff` writes these into `build/handoff` and reads each back
-(`build/handoff/readback.txt`). The figures here come from run release_1_2.
+(`build/handoff/readback.txt`). From release 1.2 on, the top's views are
+those of the ECO top, which keeps the module name `clackamas_lde`. The
+figures here come from run release_1_3.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
@@ -230,33 +251,37 @@ clock gates. Every Liberty view carries `max_transition` on its inputs (the
 320 ps that the block was closed with) and `max_capacitance` on its
 outputs (the driver's limit less the block's own load). The read-back fails
 on a view without these limits and on a level and mode whose unconstrained
-endpoints differ from flat timing's. In run release_1_2 it passes, and
-the top's mode `shift` reads +8.9 ps of hold at FF (the top alone over the
-partition's Liberty views; flat timing reads +11.3 ps).
+endpoints differ from flat timing's. In run release_1_3 it passes on all
+18 views and each of its 19 bad cases fails, and the ECO top reads +8.0 ps
+of hold at FF in mode `func` and +9.3 ps in mode `shift` (the top alone
+over the partition's Liberty views; flat timing reads +11.3 ps).
 `doc/integration.rst` tells the SoC what the block needs.
 
-The abstracts, Liberty views and SDC files are also committed in `views/`,
-as these scripts wrote them in run release_1_2. Sign-off's rebuilt check
-compares every rebuild with them, and only a release run renews them
-(`make renew-views`), together with the sign-off record in
-`runs/signoff.csv` (`RECORD=1`).
+The abstracts, Liberty views and SDC files are also committed, those of
+the frozen levels in `views/` (build A of run host_repeat_1) and the ECO
+top's in `views/eco/` (run release_1_3). Sign-off's rebuilt check compares
+every rebuild with them, and only a release run renews them (`make
+renew-views`), together with the sign-off record in `runs/signoff.csv`, for
+the configurations that `RECORD` names.
 
 ## Size
 
 The placed figures count every instance except fill, taps and macros, as
 sign-off does, and come from `make cell-count` on the databases of run
-release_1_2 (its record has the split by kind). The logic figures are
-sign-off's count of the synthesized netlists with buffers and ties aside.
+release_1_3. The logic figures are sign-off's count of the synthesized
+netlists with buffers and ties aside.
 
 | level | logic cells | placed cells | hold, clock and repair buffers | inverters of the netlist |
 |---|---|---|---|---|
 | `lde_strip`, each of 4 copies | 24,130 | 26,683 | 2,545 | 3,453 |
-| `clackamas_lde`, own cells | 14,996 | 19,222 | 4,226 | 2,602 |
-| block | 111,516 | 125,954 | 14,406 | 16,414 |
+| `clackamas_lde` as frozen, own cells | 14,996 | 19,227 | 4,231 | 2,602 |
+| `clackamas_lde` with the ECO, own cells | 15,528 | 19,531 | 4,299 | 2,602 |
+| block, frozen | 111,516 | 125,959 | 14,411 | 16,414 |
+| block, with the ECO | 112,048 | 126,263 | 14,479 | 16,414 |
 
-The block has 17 % more placed cells than the requirements' estimate of
-108,000, and 3 % more logic cells. The difference lies in 5,448 hold
-buffers, 3,294 clock buffers, 5,664 buffers of slew, wire and setup repair
+The frozen block has 17 % more placed cells than the requirements' estimate
+of 108,000, and 3 % more logic cells. In release 1.1 (run release_1_2) the
+difference lay in 5,448 hold buffers, 3,294 clock buffers, 5,664 buffers of slew, wire and setup repair
 and 16,414 inverters of the synthesized netlist, 2,100 a partition of them
 directly on the scan flip-flops' only output, which is inverted
 (`runs/other_buffers_1.rst`). Release 1.0 had 142,666 placed cells and
@@ -304,8 +329,8 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 |---|---|
 | `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the ECO configuration's lock, design, bench and mutants on the patched copy, a stale ECO patch that must fail, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
-| `make -k signoff` | both levels from the checkout to GDS, `signoff run` at each level (the top's even when the partition's fails), and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation and the latencies. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
-| `make -k renew-views signoff RECORD="lde_strip clackamas_lde"` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
+| `make -k signoff` | both levels from the checkout to GDS and the drive-limit ECO on the routed top, `signoff run` for `lde_strip`, `clackamas_lde` and `clackamas_lde_eco` (each even when another fails), and the project's own checks on the frozen and the ECO top: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation, the latencies and the cell counts, and the release 1.1 testbench on the ECO. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` and `views/eco/` |
+| `make -k renew-views signoff RECORD=clackamas_lde_eco` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
 | `make eco-final eco-views eco-sdc` | the drive-limit ECO: the patched copy under `build/eco/src`, its resynthesis, the ECO stage on the routed top and the ECO top's views, under `build/eco/` |
 | `make strip-views strip-sdc`, `make top-views top-sdc` | a level's abstract, its Liberty view of each corner and its SDC of each mode, under `build/lde_strip/` and `build/clackamas_lde/` |
 | `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout after flat timing of the same build; the bad views that the read-back must fail |
