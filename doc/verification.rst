@@ -235,7 +235,9 @@ the skid entries not clamped, and the limit taken one cycle after the swap.
 The bench failed on each. The release 1.1 bench, unchanged, passes on the
 patched RTL (all 12 runs) and, through sign-off's gate simulation with
 ``-D bench=clackamas_lde_eco_released``, on the resynthesized netlist and on
-the routed netlist of trial eco_drive_limit_3 (24 of 24 runs).
+the routed netlist of trial eco_drive_limit_3 (24 of 24 runs), and again
+in run release_1_3 on that run's own netlists (bench 16 of 16, gate
+simulation 24 of 24).
 
 Found while the tests were written, and not fixed by the specification:
 ``MAP_STATUS`` shows bit 2 (a map waits) for a few cycles before a map that

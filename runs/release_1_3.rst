@@ -231,13 +231,24 @@ so the missing prerequisite did not show there. ``make -k signoff-strip
 signoff-top`` then ran in B (38 min, no stage rebuilt): SIGNOFF PASS for
 the partition and SIGNOFF OPEN for the top on ``drc`` alone, both with
 ``record`` and ``rebuilt`` passing against the committed record and views.
-The ECO configuration's sign-off was not run in B.
+With this run's ECO rows of ``runs/signoff.csv`` and ``views/eco/`` copied
+in, ``signoff run signoff/clackamas_lde_eco.toml`` in B (29 min)::
+
+  PASS  rebuilt      6 of 6 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 193 s
+  OPEN  drc          3 of 4 items passed, 1698 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF OPEN clackamas_lde_eco (not signed off): 31 passed; open: drc; not applicable: antenna, faults
+
+B ran no own check.
 
 Not done or not checked
 -----------------------
 
-* The ECO configuration's ``record`` and ``rebuilt`` were written by this
-  run and have not been compared by a second run.
+* No new clone of the release commit ran the whole ``make -k signoff``.
+  Build B compared all three configurations' record and views in sign-off
+  runs of their own, and ran none of the own checks.
 * The flow's clock report on the ECO top, as on the frozen top, lists 16
   clock pins on one net at 70.0 ps of slew at SS
   (``clknet_0_u_process.below_clk``). The specification's clock-pin slew

@@ -47,7 +47,7 @@ SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 
 ## Release 1.2
 
-Release 1.2 adds the register `DRIVE_LIMIT` as a
+Release 1.2 is commit 7b67677. It adds the register `DRIVE_LIMIT` as a
 functional ECO on the routed top, and makes the rebuild of both levels
 repeat on any host of the machine kind. Its release run, release_1_3, ran
 `make -k renew-views signoff handoff-cases RECORD=clackamas_lde_eco
@@ -100,17 +100,31 @@ resynthesized and routed netlists. The design review of the ECO is in
 A second fresh clone, build B, built both levels and the ECO beside the
 release run under changed conditions and gave byte-identical netlists and
 views of all three; plain `make -k signoff-strip signoff-top` then passed
-`record` and `rebuilt` there at both frozen levels. The ECO
-configuration's sign-off in build B, against the record and views of run
-release_1_3, is in `runs/release_1_3.rst`.
+`record` and `rebuilt` there at both frozen levels. With the ECO's record
+rows and `views/eco/` of run release_1_3 put in, `signoff run
+signoff/clackamas_lde_eco.toml` in build B gave SIGNOFF OPEN with 31 checks
+passing, `record` (16 figures) and `rebuilt` among them, and `drc` open on
+its row (29 min). So all three configurations pass `record` and `rebuilt` on
+a second build. The whole `make -k signoff` of the release commit in a new
+clone was not run, and the own checks were not run in build B.
 
 `.ci/run` from a clean clone of commit 61c8798 with an empty `HOME` passed
 in 18 min 52 s.
 
 Open: the `tool:` row of the top's DRC, whose key is `clackamas_lde*:drc`
 so that it covers the ECO configuration too (980 markers inside the
-partitions again in release_1_3). The design is therefore still not signed
-off at the top.
+partitions again in release_1_3, for the frozen and the ECO top). The
+design is therefore still not signed off at the top.
+
+Weaknesses that no check fails: the ECO's full reroute took up to 20.9 ps
+of hold from a single endpoint that it did not patch
+(`u_top_registers.read_data[8]`, whose D logic shares the new read-back's
+address decode), and up to 4.9 ps from untouched ones, all of which stay
+above the goal; no mutant of the configured draw falls in the new logic,
+which only the patched bench's own tests and five hand-made faults
+exercise; the flow's own clock report lists 16 clock pins on one net at
+70.0 ps of slew at SS on the frozen and the ECO top, where sign-off's limit
+of 60 ps at TT holds (26.8 ps at worst).
 
 ## Release 1.1
 
