@@ -79,7 +79,7 @@ ci-reset:
 # report stage's log is searched for it
 ci-flow:
 	$(MAKE) strip-report
-	! grep -E 'WARNING STA-[0-9]+\].*not found' build/lde_strip/logs/3_4_report.log
+	! grep -E 'WARNING STA-[0-9]+\].*not found' build/lde_strip/logs/3_5_report.log
 	signoff run signoff/lde_strip.toml --early build/lde_strip/3_place.odb --out $(CI_OUT)/lde_strip_early
 	$(MAKE) top-check-strip
 	$(MAKE) top-synth

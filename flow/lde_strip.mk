@@ -34,6 +34,17 @@ STRIP_M8_OFFSET = 2.16
 STRIP_SCAN_PLAN = clk 0 4
 STRIP_SCAN_SYNC_FIRST = *stage1*
 
+# spare cells: the mix of one cluster, the clusters' grid over the core
+# (columns, rows), how far (um) a cluster may move from its grid point, and
+# the distance (um) within which every register finds a cluster
+STRIP_SPARE_MIX = INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XNOR2x1 1 BUFx4f 1 HB2xp67 2 SDFHx1 1
+STRIP_SPARE_TIE = TIELOx1
+STRIP_SPARE_FLAVOUR = L
+STRIP_SPARE_GRID = 5 4
+STRIP_SPARE_CLUSTERS = 20
+STRIP_SPARE_SEARCH = 12
+STRIP_SPARE_REACH = 25
+
 # placement
 STRIP_PLACE_DENSITY = 0.62
 STRIP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
@@ -77,6 +88,9 @@ STRIP_ENV = FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(STRIP_BUILD) STRIP_SDC=$(STRIP_
             STRIP_M5_WIDTH=$(STRIP_M5_WIDTH) STRIP_M8_PITCH=$(STRIP_M8_PITCH) \
             STRIP_M8_OFFSET=$(STRIP_M8_OFFSET) SCAN_PLAN="$(STRIP_SCAN_PLAN)" \
             SCAN_SYNC_FIRST="$(STRIP_SCAN_SYNC_FIRST)" STRIP_PLACE_DENSITY=$(STRIP_PLACE_DENSITY) \
+            STRIP_SPARE_MIX="$(STRIP_SPARE_MIX)" STRIP_SPARE_TIE=$(STRIP_SPARE_TIE) \
+            STRIP_SPARE_FLAVOUR=$(STRIP_SPARE_FLAVOUR) STRIP_SPARE_GRID="$(STRIP_SPARE_GRID)" \
+            STRIP_SPARE_SEARCH=$(STRIP_SPARE_SEARCH) \
             STRIP_DONT_USE="$(STRIP_DONT_USE)" STRIP_CTS_ROOT=$(STRIP_CTS_ROOT) \
             STRIP_CTS_BUFFERS="$(STRIP_CTS_BUFFERS)" STRIP_SETUP_MARGIN=$(STRIP_SETUP_MARGIN) \
             STRIP_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) STRIP_HOLD_CELLS="$(STRIP_HOLD_CELLS)" \
@@ -98,6 +112,8 @@ $(eval $(call strip_settings,floorplan,$(STRIP_DIE_SIZE) $(STRIP_MACROS_LEFT) $(
   $(STRIP_MACRO_HALO) $(STRIP_PINS_LEFT) $(STRIP_PINS_BOTTOM) $(STRIP_PIN_TRACKS)))
 $(eval $(call strip_settings,pdn,$(STRIP_M5_PITCH) $(STRIP_M5_WIDTH) $(STRIP_M8_PITCH) $(STRIP_M8_OFFSET)))
 $(eval $(call strip_settings,scan,$(STRIP_SCAN_PLAN) $(STRIP_SCAN_SYNC_FIRST)))
+$(eval $(call strip_settings,spares,$(STRIP_SPARE_MIX) $(STRIP_SPARE_TIE) $(STRIP_SPARE_FLAVOUR) $(STRIP_SPARE_GRID) \
+  $(STRIP_SPARE_SEARCH)))
 $(eval $(call strip_settings,place,$(STRIP_PLACE_DENSITY) $(STRIP_DONT_USE)))
 $(eval $(call strip_settings,cts,$(STRIP_CTS_ROOT) $(STRIP_CTS_BUFFERS)))
 $(eval $(call strip_settings,repair,$(STRIP_SETUP_MARGIN) $(STRIP_HOLD_MARGIN) $(STRIP_HOLD_CELLS) $(STRIP_HOLD_BUFFER) \
@@ -111,7 +127,7 @@ define strip_stage
 	@echo "$(2): openroad $(1), log in $(STRIP_BUILD)/logs/$(2).log"
 	@$(3) $(STRIP_OPENROAD) $(STRIP_SCRIPTS)/$(1) > $(STRIP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 $(STRIP_BUILD)/logs/$(2).log; exit 1; }
-	@grep -E '^(outline|macro|wrote|limits|scan_en held|chain|swapped|hold cells|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
+	@grep -E '^(outline|macro|spare|wrote|limits|scan_en held|chain|swapped|hold cells|landing|first M5|Percentage|Design area|slvt|worst|tns|Elapsed|tree|repaired|routed|final|latency|clock pins|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' \
 	  $(STRIP_BUILD)/logs/$(2).log || true
 endef
 
@@ -161,10 +177,15 @@ $(STRIP_BUILD)/3_2_scan_stitch.odb: $(STRIP_BUILD)/3_1_global_place.odb $(STRIP_
                                     $(call content,$(STRIP_SCRIPTS)/strip_scan_stitch.tcl) $(call content,$(STRIP_SCRIPTS)/scan_stitch.tcl)
 	$(call strip_stage,strip_scan_stitch.tcl,3_2_scan_stitch)
 
+# spare cells after the chains are stitched, so that they join none
+$(STRIP_BUILD)/3_3_spares.odb: $(STRIP_BUILD)/3_2_scan_stitch.odb $(STRIP_BUILD)/settings/spares \
+                               $(call content,$(STRIP_SCRIPTS)/strip_spares.tcl) $(call content,$(STRIP_SCRIPTS)/spare_cells.tcl)
+	$(call strip_stage,strip_spares.tcl,3_3_spares)
+
 strip-place: $(STRIP_BUILD)/3_place.odb
 
-$(STRIP_BUILD)/3_place.odb: $(STRIP_BUILD)/3_2_scan_stitch.odb $(STRIP_BUILD)/settings/place $(call content,$(STRIP_SCRIPTS)/strip_place.tcl)
-	$(call strip_stage,strip_place.tcl,3_3_place)
+$(STRIP_BUILD)/3_place.odb: $(STRIP_BUILD)/3_3_spares.odb $(STRIP_BUILD)/settings/place $(call content,$(STRIP_SCRIPTS)/strip_place.tcl)
+	$(call strip_stage,strip_place.tcl,3_4_place)
 
 # clock tree with the slow corner and the chains ordered by leaf group, then
 # repair at both corners
@@ -172,7 +193,7 @@ strip-cts: $(STRIP_BUILD)/4_cts.odb
 
 $(STRIP_BUILD)/4_1_cts.odb: $(STRIP_BUILD)/3_place.odb $(STRIP_BUILD)/settings/cts $(STRIP_BUILD)/settings/scan \
                             $(call content,$(STRIP_SCRIPTS)/strip_cts.tcl) $(call content,$(STRIP_SCRIPTS)/strip_corners.tcl) $(call content,$(STRIP_SCRIPTS)/clock_macros.tcl) \
-                            $(call content,$(STRIP_SCRIPTS)/scan_reorder.tcl)
+                            $(call content,$(STRIP_SCRIPTS)/scan_reorder.tcl) $(call content,$(STRIP_SCRIPTS)/spare_cells.tcl)
 	$(call strip_stage,strip_cts.tcl,4_1_cts)
 
 STRIP_HOLD_SCRIPTS = $(call content,$(STRIP_SCRIPTS)/hold_repair.tcl) $(call content,$(STRIP_SCRIPTS)/hold_classes.tcl)
@@ -240,14 +261,14 @@ strip-image: $(STRIP_BUILD)/6_final.gds $(STRIP_SCRIPTS)/layout_image.py
 	  -rd size=700x720 -r $(STRIP_SCRIPTS)/layout_image.py
 
 strip-report: $(STRIP_BUILD)/3_place.odb $(call content,$(STRIP_SCRIPTS)/strip_report.tcl)
-	$(call strip_stage,strip_report.tcl,3_4_report)
+	$(call strip_stage,strip_report.tcl,3_5_report)
 
 strip-clean:
 	rm -rf $(STRIP_BUILD)
 
 # drop estimate on the placed partition, fed at the landing points
 strip-ir: $(STRIP_BUILD)/3_place.odb $(call content,$(STRIP_SCRIPTS)/strip_ir.tcl)
-	$(call strip_stage,strip_ir.tcl,3_5_ir)
+	$(call strip_stage,strip_ir.tcl,3_6_ir)
 
 # sign-off's early checks on the placed partition
 strip-early: $(STRIP_BUILD)/3_place.odb

@@ -68,6 +68,19 @@ export TOP_M9_WIDTH = 1.6
 export TOP_SCAN_PLAN = clk 16 4 cfg_clk 20 1
 export TOP_SCAN_SYNC_FIRST = *stage1*
 
+# spare cells: the mix of one cluster, clusters spread along the left column,
+# the bottom strip and the right margin, two more beside the registers of
+# each unit named, how far (um) a cluster may move from its point, and the
+# distance (um) within which every register finds a cluster
+export TOP_SPARE_MIX = INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XNOR2x1 1 BUFx4f 1 HB2xp67 2 SDFHx1 1
+export TOP_SPARE_TIE = TIELOx1
+export TOP_SPARE_FLAVOUR = L
+export TOP_SPARE_PLAN = column 3 bottom 12 right 2
+export TOP_SPARE_DENSE = u_reg_control.* 2 u_output.* 2
+export TOP_SPARE_CLUSTERS = 21
+export TOP_SPARE_SEARCH = 12
+export TOP_SPARE_REACH = 45
+
 # placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

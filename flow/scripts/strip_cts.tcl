@@ -2,6 +2,7 @@ source [file dirname [info script]]/strip_setup.tcl
 source [file dirname [info script]]/strip_corners.tcl
 source [file dirname [info script]]/clock_macros.tcl
 source [file dirname [info script]]/scan_reorder.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 # The tree is built with the slow corner alone. With SS and FF loaded, the
 # builder stops on its dummy loads (CTS-0118).
@@ -34,6 +35,9 @@ clock_tree_synthesis -root_buf $::env(STRIP_CTS_ROOT) -buf_list $::env(STRIP_CTS
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 hang_macro_clocks $macro_pins clk
+
+# spare flip-flops are sinks of the tree, and held from here on
+hold_spare_flops
 
 set_propagated_clock [all_clocks]
 detailed_placement

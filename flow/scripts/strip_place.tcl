@@ -1,6 +1,6 @@
 source [file dirname [info script]]/strip_setup.tcl
 
-load_strip_stage 3_2_scan_stitch
+load_strip_stage 3_3_spares
 estimate_parasitics -placement
 
 # Electrical repair. The resizer leaves a net under case analysis alone, so
