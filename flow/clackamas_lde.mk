@@ -49,11 +49,13 @@ $(TOP_STAMPS)/global_place: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_global_place.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/scan_stitch: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
+$(TOP_STAMPS)/spares: top-force
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_spares.tcl $(TOP_SCRIPTS)/spare_cells.tcl
 $(TOP_STAMPS)/place: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/cts: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl \
-	  $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_TIMING_VIEWS)
+	  $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_SCRIPTS)/spare_cells.tcl $(TOP_TIMING_VIEWS)
 TOP_HOLD_SCRIPTS = $(TOP_SCRIPTS)/hold_repair.tcl $(TOP_SCRIPTS)/hold_classes.tcl
 $(TOP_STAMPS)/repair: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_HOLD_SCRIPTS) $(TOP_TIMING_VIEWS)
@@ -99,7 +101,7 @@ define top_stage
 	mkdir -p $(TOP_BUILD)/logs
 	$(3) $(TOP_OPENROAD) $(TOP_SCRIPTS)/$(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
-	grep -E '^(die|macro|gathered|limits|scan_en held|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|centred|clock groups|clock pins|leaf buffers|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
+	grep -E '^(die|macro|spare|gathered|limits|scan_en held|pll|M8|wrote|chain|swapped|setup|hold|worst|slvt|Design area|tree|repaired|routed|centred|clock groups|clock pins|leaf buffers|eco|final|partition|sram|Total +[0-9]|\[INFO (RSZ-003[0-9]|RSZ-0051|GRT-0018|DRT-0199)\])' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
 top-floorplan: $(TOP_BUILD)/2_4_scan_swap.odb
@@ -116,7 +118,7 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_keepout.odb $(TOP_STAMPS)/pdn
 $(TOP_BUILD)/2_4_scan_swap.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_STAMPS)/scan_swap
 	$(call top_stage,top_scan_swap.tcl,2_4_scan_swap)
 
-top-place: $(TOP_BUILD)/3_3_place.odb
+top-place: $(TOP_BUILD)/3_4_place.odb
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan_swap.odb $(TOP_STAMPS)/global_place
 	$(call top_stage,top_global_place.tcl,3_1_global_place)
@@ -124,14 +126,18 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan_swap.odb $(TOP_STAMPS)/
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_STAMPS)/scan_stitch
 	$(call top_stage,top_scan_stitch.tcl,3_2_scan_stitch)
 
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_STAMPS)/place
-	$(call top_stage,top_place.tcl,3_3_place)
+# spare cells after the chains are stitched, so that they join none
+$(TOP_BUILD)/3_3_spares.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_STAMPS)/spares
+	$(call top_stage,top_spares.tcl,3_3_spares)
+
+$(TOP_BUILD)/3_4_place.odb: $(TOP_BUILD)/3_3_spares.odb $(TOP_STAMPS)/place
+	$(call top_stage,top_place.tcl,3_4_place)
 
 # clock tree with the slow corner and the chains ordered by leaf group, then
 # repair at both corners
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(TOP_STAMPS)/cts
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place.odb $(TOP_STAMPS)/cts
 	$(call top_stage,top_cts.tcl,4_1_cts)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_STAMPS)/repair
@@ -209,7 +215,7 @@ top-image: $(TOP_BUILD)/6_final.gds $(TOP_SCRIPTS)/layout_image.py
 	  -rd size=1200x400 -r $(TOP_SCRIPTS)/layout_image.py
 
 # floorplan rules on the placed database
-top-check: $(TOP_BUILD)/3_3_place.odb
+top-check: $(TOP_BUILD)/3_4_place.odb
 	CHECK_DB=$< CHECK_SETTINGS=$(TOP_CONFIG) \
 	  openroad -no_init -no_splash -exit -threads 1 $(TOP_SCRIPTS)/check_floorplan.tcl
 
@@ -219,7 +225,7 @@ top-check-strip: $(TOP_HOME)/build/lde_strip/3_place.odb
 	  openroad -no_init -no_splash -exit -threads 1 $(TOP_SCRIPTS)/check_floorplan.tcl
 
 # every bad case must make the check fail on the rule that it breaks
-top-check-cases: $(TOP_BUILD)/3_3_place.odb
+top-check-cases: $(TOP_BUILD)/3_4_place.odb
 	CHECK_DB=$< bash $(TOP_HOME)/tests/cases/check_floorplan/run.sh
 
 top-clean:

@@ -79,6 +79,7 @@ export TOP_SPARE_PLAN = column 3 bottom 12 right 2
 export TOP_SPARE_DENSE = u_reg_control.* 2 u_output.* 2
 export TOP_SPARE_CLUSTERS = 21
 export TOP_SPARE_SEARCH = 12
+export TOP_SPARE_HALO = 2.16
 export TOP_SPARE_REACH = 45
 
 # placement

@@ -156,7 +156,7 @@ proc place_spare_clusters {points mix flavour tie clock_port halo_um extra_boxes
       incr cell_x [$master getWidth]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         if {$kind eq $tie} {
           if {[$mterm getIoType] eq "OUTPUT"} {
             $iterm connect $tie_net
@@ -169,13 +169,9 @@ proc place_spare_clusters {points mix flavour tie clock_port halo_um extra_boxes
           }
         }
       }
-      # flip-flops are held only once the tree is built
-      if {![spare_is_flop $master]} {
-        $inst setDoNotTouch 1
-      }
       incr made
     }
-    $tie_net setDoNotTouch 1
+    lappend obstacles [list $origin_x $origin_y [expr {$origin_x + $row_width}] [expr {$origin_y + 2 * $row_height}]]
     puts [format "spare cluster %s at %.3f %.3f um, %d um from its point" $label \
       [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] \
       [expr {round((abs($origin_x - $x) + abs($origin_y - $y)) / double($dbu))}]]
@@ -183,6 +179,25 @@ proc place_spare_clusters {points mix flavour tie clock_port halo_um extra_boxes
   }
   puts "spare cells: $made in $cluster clusters"
   return $made
+}
+
+# Spare gates, tie cells and tie nets are held once their supplies are
+# connected, since global_connect skips a dont_touch cell (ODB-0383).
+# Flip-flops are held only once the tree is built (ODB-0370).
+proc hold_spare_gates {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[spare_is_flop [$inst getMaster]]} continue
+    $inst setDoNotTouch 1
+    incr held
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_tie_lo [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "spare gates held: $held"
 }
 
 # after the tree: spare flip-flops held like the other spares

@@ -11,5 +11,6 @@ set points [spare_grid [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um
 place_spare_clusters $points $::env(STRIP_SPARE_MIX) $::env(STRIP_SPARE_FLAVOUR) $::env(STRIP_SPARE_TIE) clk \
   $::env(STRIP_MACRO_HALO) {} $::env(STRIP_SPARE_SEARCH)
 global_connect
+hold_spare_gates
 
 save_strip_stage 3_3_spares

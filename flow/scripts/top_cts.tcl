@@ -2,10 +2,11 @@ source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/clock_macros.tcl
 source [file dirname [info script]]/top_clock.tcl
 source [file dirname [info script]]/scan_reorder.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 # The tree is built with the slow corner alone, whose partition view gives
 # the insertion delay that the partitions' clock pins are balanced against.
-read_db $top_build/3_3_place.odb
+read_db $top_build/3_4_place.odb
 load_top_timing ss
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -130,5 +131,8 @@ report_partition_clocks
 # often hung from different leaf nets and most shift links took a hold
 # buffer. Each chain is now ordered leaf group by leaf group.
 scan_reorder [setting TOP_SCAN_SYNC_FIRST]
+
+# spare flip-flops are sinks of the tree, and held from here on
+hold_spare_flops
 
 write_stage 4_1_cts

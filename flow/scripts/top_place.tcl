@@ -1,6 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
 
-read_db $top_build/3_2_scan_stitch.odb
+read_db $top_build/3_3_spares.odb
 load_top_timing
 
 # The scan flip-flops have only QN, so synthesis puts an inverter behind
@@ -55,7 +55,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-write_stage 3_3_place
+write_stage 3_4_place
 
 # Setup against ideal clocks. The slow corner sets the worst setup slack and
 # the fast one the worst hold slack.
