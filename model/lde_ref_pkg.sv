@@ -246,6 +246,28 @@ package lde_ref_pkg;
     end
   endfunction
 
+  // The drive limit acts only on the words as they leave map_data, so the output buffers and the
+  // filter state keep the full levels and a raised limit needs no settling.
+  function automatic int unsigned limit_word(int unsigned word, int unsigned limit);
+    int unsigned limited;
+
+    limited = 0;
+    for (int i = 0; i < 4; i++) begin
+      int unsigned zone;
+
+      zone = (word >> (8 * i)) & 'hFF;
+      if (zone > limit) zone = limit;
+      limited |= zone << (8 * i);
+    end
+    return limited;
+  endfunction
+
+  // the words of one map as streamed, with the limit that the map took when it started streaming
+  function automatic void limit_words(input int unsigned words[144], input int unsigned limit,
+                                      output int unsigned limited[144]);
+    for (int k = 0; k < 144; k++) limited[k] = limit_word(words[k], limit);
+  endfunction
+
   // one map from raw levels, with the filter state carried by the caller
   function automatic void map_process(input int unsigned raw[18][32], input int unsigned step,
                                       input int unsigned rise_gain, input int unsigned fall_gain,

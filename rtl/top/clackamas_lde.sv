@@ -63,6 +63,7 @@ module clackamas_lde (
   logic [5:0]       spatial_step;
   logic [7:0]       rise_gain;
   logic [7:0]       fall_gain;
+  logic [7:0]       drive_limit;
   logic             frames_ready;
   logic [3:0]       partial_events;
   logic             raw_request;
@@ -292,6 +293,7 @@ module clackamas_lde (
     .spatial_step   (spatial_step),
     .rise_gain      (rise_gain),
     .fall_gain      (fall_gain),
+    .drive_limit    (drive_limit),
     .read_data      (top_read_data)
   );
 
@@ -426,6 +428,7 @@ module clackamas_lde (
     .out_address   (out_address),
     .out_data      (out_data),
     .map_ready     (map_ready),
+    .drive_limit   (drive_limit),
     .map_valid     (map_valid),
     .map_last      (map_last),
     .map_data      (map_data),

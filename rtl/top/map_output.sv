@@ -8,6 +8,7 @@ module map_output (
   input  logic [6:0]  out_address,
   input  logic [63:0] out_data,
   input  logic        map_ready,
+  input  logic [7:0]  drive_limit,
   output logic        map_valid,
   output logic        map_last,
   output logic [31:0] map_data,
@@ -40,6 +41,8 @@ module map_output (
   logic             sram_last;
   logic             stage_valid;
   logic [31:0]      stage_data;
+  logic [7:0]       stream_limit;
+  logic [31:0]      limited_data;
   logic             stage_last;
   logic [63:0]      front_read;
   logic             stage_clk;
@@ -168,6 +171,21 @@ module map_output (
     stage_last <= sram_last;
   end
 
+  // The limit is taken when a map starts streaming, so every word of a map
+  // is limited alike. The clamp sits after the stage register, off the SRAM
+  // read path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_limit <= 8'hFF;
+    end else if (swap) begin
+      stream_limit <= drive_limit;
+    end
+  end
+
+  for (genvar z = 0; z < 4; z++) begin : g_zone
+    assign limited_data[8*z+7:8*z] = (stage_data[8*z+7:8*z] > stream_limit) ? stream_limit : stage_data[8*z+7:8*z];
+  end
+
   // skid entries, written whenever a word arrives and kept only when pushed
   for (genvar i = 0; i < 4; i++) begin : g_skid
     clock_gate u_skid_gate (
@@ -181,7 +199,7 @@ module map_output (
     logic [32:0] entry;
 
     always_ff @(posedge skid_clk[i]) begin
-      entry <= {stage_last, stage_data};
+      entry <= {stage_last, limited_data};
     end
 
     assign skid[i] = entry;
@@ -218,7 +236,7 @@ module map_output (
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      map_data <= skid_empty ? stage_data : skid_head[31:0];
+      map_data <= skid_empty ? limited_data : skid_head[31:0];
     end
   end
 

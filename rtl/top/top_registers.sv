@@ -15,12 +15,14 @@ module top_registers (
   output logic [5:0]  spatial_step,
   output logic [7:0]  rise_gain,
   output logic [7:0]  fall_gain,
+  output logic [7:0]  drive_limit,
   output logic [31:0] read_data
 );
 
   localparam logic [7:0] AddrSpatialStep = 8'h00;
   localparam logic [7:0] AddrRiseGain = 8'h01;
   localparam logic [7:0] AddrFallGain = 8'h02;
+  localparam logic [7:0] AddrDriveLimit = 8'h18;
   localparam logic [7:0] AddrMapsDone = 8'h10;
   localparam logic [7:0] AddrMapsDropped = 8'h11;
   localparam logic [7:0] AddrPartialFrames = 8'h12;
@@ -53,11 +55,13 @@ module top_registers (
       spatial_step <= 6'd8;
       rise_gain <= 8'd128;
       fall_gain <= 8'd32;
+      drive_limit <= 8'hFF;
     end else begin
       case (bus_address)
         AddrSpatialStep: spatial_step <= bus_write_data[5:0];
         AddrRiseGain: rise_gain <= bus_write_data[7:0];
         AddrFallGain: fall_gain <= bus_write_data[7:0];
+        AddrDriveLimit: drive_limit <= bus_write_data[7:0];
         default: ;
       endcase
     end
@@ -110,6 +114,7 @@ module top_registers (
       AddrSpatialStep: read_data <= {26'd0, spatial_step};
       AddrRiseGain: read_data <= {24'd0, rise_gain};
       AddrFallGain: read_data <= {24'd0, fall_gain};
+      AddrDriveLimit: read_data <= {24'd0, drive_limit};
       AddrMapsDone: read_data <= {16'd0, maps_done};
       AddrMapsDropped: read_data <= {16'd0, maps_dropped};
       AddrPartialFrames: read_data <= {16'd0, partial_frames};
