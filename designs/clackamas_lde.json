@@ -53,7 +53,7 @@
       "+test=core_reset",
       "+test=port_reset",
       "+test=both_reset",
-      "+test=registers",
+      "+test=registers +drive_limit",
       "+test=counters"
     ]
   },
