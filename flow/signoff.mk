@@ -11,12 +11,10 @@ HANDOFF := $(SIGNOFF_BUILD)/handoff
 # and the failures are listed together. Only SIGNOFF PASS at both levels and
 # every own check passing sign the design off. Sign-off compares its figures
 # with runs/signoff.csv and the views it is given with those under views/.
-# The drive-limit ECO of release 1.2 is built on the routed top and signed
-# off under its own configuration, clackamas_lde_eco.
 # RECORD names the configurations whose record is rewritten from the run
 # instead (RECORD="lde_strip clackamas_lde"), which only a release run does,
 # and the record is then committed.
-signoff: signoff-strip signoff-top signoff-eco signoff-own
+signoff: signoff-strip signoff-top signoff-own
 
 RECORD ?=
 ifeq ($(strip $(RECORD)),1)
@@ -33,15 +31,12 @@ define signoff_verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/signoff_$(1).log
 endef
 
-.PHONY: signoff-strip-run signoff-top-run signoff-eco-run signoff-eco
+.PHONY: signoff-strip-run signoff-top-run
 signoff-strip: signoff-strip-run
 	$(call signoff_verdict,lde_strip)
 
 signoff-top: signoff-top-run
 	$(call signoff_verdict,clackamas_lde)
-
-signoff-eco: signoff-eco-run
-	$(call signoff_verdict,clackamas_lde_eco)
 
 # each level with the views that it hands off, which the rebuilt check
 # compares with the committed ones
@@ -52,11 +47,7 @@ signoff-strip-run: strip-views strip-sdc strip-gds
 signoff-top-run: top-final top-gds top-views top-sdc | signoff-strip-run
 	$(call signoff_run,clackamas_lde)
 
-# the ECO top with its views, after the frozen top's run
-signoff-eco-run: eco-final eco-views eco-sdc | signoff-strip-run signoff-top-run
-	$(call signoff_run,clackamas_lde_eco)
-
-signoff-own: signoff-strip-own signoff-top-own signoff-eco-own
+signoff-own: signoff-strip-own signoff-top-own
 
 # scan shift through the partition's chains and its floorplan rules, routed
 signoff-strip-own: strip-check-final
@@ -89,45 +80,6 @@ signoff-latency:
 signoff-cells: top-final strip-views
 	$(MAKE) cell-count
 
-# The same checks on the ECO top, the reset simulation and the latency test
-# on the patched copy, and the release 1.1 testbench on the ECO's RTL and
-# netlists.
-.PHONY: signoff-eco-own eco-check-final signoff-eco-scan signoff-eco-flat signoff-eco-bus signoff-eco-reset \
-        signoff-eco-latency signoff-eco-cells signoff-eco-released-bench
-signoff-eco-own: eco-check-final signoff-eco-scan signoff-eco-flat signoff-eco-bus signoff-eco-reset signoff-eco-latency \
-                 signoff-eco-cells signoff-eco-released-bench
-
-eco-check-final: $(SIGNOFF_BUILD)/eco/6_final.odb
-	CHECK_DB=$< CHECK_SETTINGS=$(SIGNOFF_HOME)/flow/clackamas_lde/config.mk \
-	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
-
-signoff-eco-scan: eco-final
-	bash tests/scan/run.sh top build/eco/6_final.v build/lde_strip/6_final.v build/scan/eco
-
-ECO_FLAT = FLAT_BUILD=$(SIGNOFF_BUILD)/flat_timing_eco FLAT_TOP_NETLIST=$(SIGNOFF_BUILD)/eco/6_final.v \
-           FLAT_TOP_SPEF=$(SIGNOFF_BUILD)/eco/6_final.spef
-signoff-eco-flat: eco-final
-	$(MAKE) flat-timing $(ECO_FLAT)
-
-signoff-eco-bus: eco-final | signoff-eco-flat
-	$(MAKE) bus-plan-check $(ECO_FLAT) BUS_PLAN_DB=$(SIGNOFF_BUILD)/eco/6_final.odb
-
-signoff-eco-reset: eco-src
-	bash build/eco/src/tests/reset/run.sh build/eco/reset
-
-signoff-eco-latency: eco-src
-	bash build/eco/src/tests/latency/run.sh build/eco/latency build/eco/src
-
-signoff-eco-cells: eco-final
-	CELLS_DB=$(SIGNOFF_BUILD)/eco/6_final.odb openroad -no_init -no_splash -exit -threads 1 \
-	  $(SIGNOFF_HOME)/flow/scripts/report_cells.tcl | grep '^cells'
-
-# sign-off's bench and gate simulation with the release 1.1 testbench
-signoff-eco-released-bench: eco-final
-	signoff run signoff/clackamas_lde_eco.toml -D bench=clackamas_lde_eco_released --only design,bench,gatesim \
-	  --out build/signoff/clackamas_lde_eco_released | tee build/signoff_clackamas_lde_eco_released.log
-	for check in design bench gatesim; do grep -q "^PASS  $$check " build/signoff_clackamas_lde_eco_released.log || exit 1; done
-
 strip-check-final: $(SIGNOFF_BUILD)/lde_strip/6_final.odb
 	CHECK_DB=$< CHECK_SETTINGS="$(SIGNOFF_HOME)/flow/lde_strip.mk $(SIGNOFF_HOME)/flow/lde_strip/config.mk" \
 	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
@@ -139,8 +91,8 @@ top-check-final: $(SIGNOFF_BUILD)/clackamas_lde/6_final.odb
 # Hand-off views of both levels: GDS, abstract, one Liberty view a corner,
 # netlist, SPEF and the SDC of each mode, copied from the levels' builds, then
 # every view read back into the tools. The read-back compares its
-# unconstrained endpoints with the flat timing reports of the same build, so
-# it follows make signoff. The summary for the release record is
+# unconstrained endpoints with the flat timing reports of the same build,
+# which it runs first. The summary for the release record is
 # build/handoff/readback.txt.
 HANDOFF_LEVELS = lde_strip clackamas_lde
 HANDOFF_MODES = func shift
@@ -151,36 +103,29 @@ small_views = $(SIGNOFF_BUILD)/$(1)/$(1).lef \
               $(foreach mode,$(HANDOFF_MODES),$(SIGNOFF_BUILD)/$(1)/$(1)_$(mode).sdc)
 HANDOFF_SMALL = $(foreach level,$(HANDOFF_LEVELS),$(call small_views,$(level)))
 
-# From release 1.2 the top of the hand-off is the drive-limit ECO's, which
-# keeps the module name clackamas_lde, so its views are read back against
-# the flat timing of the ECO top.
-HANDOFF_BUILDS = lde_strip:$(SIGNOFF_BUILD)/lde_strip clackamas_lde:$(SIGNOFF_BUILD)/eco
-handoff: strip-views strip-sdc strip-gds eco-final eco-views eco-sdc | signoff-eco-flat
+handoff: strip-views strip-sdc strip-gds top-final top-views top-sdc top-gds | signoff-top-flat
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	cp $(call small_views,lde_strip) $(subst /clackamas_lde/,/eco/,$(call small_views,clackamas_lde)) $(HANDOFF)/
-	for entry in $(HANDOFF_BUILDS); do \
-	  level=$${entry%%:*}; build=$${entry#*:}; \
-	  cp $$build/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$build/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$build/6_final.spef $(HANDOFF)/$$level.spef; \
+	cp $(HANDOFF_SMALL) $(HANDOFF)/
+	for level in $(HANDOFF_LEVELS); do \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(SIGNOFF_BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(SIGNOFF_BUILD)/flat_timing_eco bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(FLAT_BUILD) bash $(SIGNOFF_HOME)/flow/scripts/handoff_readback.sh $(HANDOFF)
 
 # The committed views of the configurations that RECORD names renewed from
 # the build, in a release run together with their record (make -k
 # renew-views signoff RECORD=...), and then committed. GDS, netlists and
 # SPEF stay in the build.
 renew-views: $(if $(filter lde_strip,$(RECORD)),strip-views strip-sdc) \
-             $(if $(filter clackamas_lde,$(RECORD)),top-views top-sdc) \
-             $(if $(filter clackamas_lde_eco,$(RECORD)),eco-views eco-sdc)
+             $(if $(filter clackamas_lde,$(RECORD)),top-views top-sdc)
 	$(if $(strip $(RECORD)),,$(error renew-views needs RECORD))
 	$(if $(filter $(HANDOFF_LEVELS),$(RECORD)),cp $(foreach level,$(filter $(HANDOFF_LEVELS),$(RECORD)),$(call small_views,$(level))) $(SIGNOFF_HOME)/views/)
-	$(if $(filter clackamas_lde_eco,$(RECORD)),mkdir -p $(SIGNOFF_HOME)/views/eco && cp $(subst /clackamas_lde/,/eco/,$(call small_views,clackamas_lde)) $(SIGNOFF_HOME)/views/eco/)
 
 # every bad view must make the readback fail for its own reason
 handoff-cases: handoff
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(SIGNOFF_BUILD)/flat_timing_eco bash $(SIGNOFF_HOME)/tests/handoff/run.sh $(HANDOFF) $(SIGNOFF_BUILD)/handoff_cases
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_FLAT=$(FLAT_BUILD) bash $(SIGNOFF_HOME)/tests/handoff/run.sh $(HANDOFF) $(SIGNOFF_BUILD)/handoff_cases
 
 # placed instances of both routed levels by kind
 cell-count:

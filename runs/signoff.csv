@@ -13,20 +13,6 @@ clackamas_lde,setup_slack_ns,0.031613
 clackamas_lde,synth_cells,16109
 clackamas_lde,timed_endpoints,15324
 clackamas_lde,wire_length_um,189412
-clackamas_lde_eco,bench_map_cycles,2876
-clackamas_lde_eco,cell_area_um2,3015.64
-clackamas_lde_eco,core_area_um2,62908.6
-clackamas_lde_eco,die_area_um2,63144.2
-clackamas_lde_eco,excepted_endpoints,324
-clackamas_lde_eco,exceptions,15
-clackamas_lde_eco,hold_slack_ns,0.009401
-clackamas_lde_eco,max_delays_ns,1
-clackamas_lde_eco,period_ns,1
-clackamas_lde_eco,power_mw,237.242
-clackamas_lde_eco,setup_slack_ns,0.037267
-clackamas_lde_eco,synth_cells,16675
-clackamas_lde_eco,timed_endpoints,15388
-clackamas_lde_eco,wire_length_um,196640
 lde_strip,bench_zone_cycles,16
 lde_strip,cell_area_um2,4037.76
 lde_strip,core_area_um2,8695.51

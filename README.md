@@ -45,10 +45,27 @@ SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 | scan | 21 chains | scan shift simulation passes through all 21 on the frozen and the ECO top (and the partition's 4 alone) |
 | top abstract | the ECO changes no pin | the ECO top's LEF is byte for byte release 1.1's |
 
+## Release 1.3
+
+Release 1.3 is in progress. Its RTL, model, top testbench and tests hold
+the drive limit of release 1.2 as part of the design: they are what make
+built from `eco/drive_limit.patch` under `build/eco/src`, copied back with
+nothing else changed, and the partition's RTL is unchanged. The top's
+register run takes `+test=registers +drive_limit`, so the base
+configuration's bench, gate simulation, coverage and mutants run the
+drive-limit tests. The ECO's patch, stage, configurations, views and make
+and CI targets are removed, and `make signoff` and `make handoff` take the
+base top again. The committed views under `views/` and the top's rows of
+`runs/signoff.csv` are still those of release 1.2's frozen top, so the top's
+`rebuilt` and `record` checks stand in `signoff/pending` until the release
+run of 1.3 renews them.
+
 ## Release 1.2
 
-Release 1.2 is commit 7b67677. It adds the register `DRIVE_LIMIT` as a
-functional ECO on the routed top, and makes the rebuild of both levels
+Release 1.2 is commit 7b67677, and it still builds from a clone of that
+commit (`make -k signoff handoff NUM_CORES=8`, with its ECO). The ECO's
+files and targets named below exist only there. It adds the register
+`DRIVE_LIMIT` as a functional ECO on the routed top, and makes the rebuild of both levels
 repeat on any host of the machine kind. Its release run, release_1_3, ran
 `make -k renew-views signoff handoff-cases RECORD=clackamas_lde_eco
 NUM_CORES=8` once in a fresh clone of commit b22e18f with an empty
@@ -245,9 +262,10 @@ Runs at a fixed thread count repeat exactly.
 ### Hand-off views
 
 `make handoff` writes these into `build/handoff` and reads each back
-(`build/handoff/readback.txt`). From release 1.2 on, the top's views are
-those of the ECO top, which keeps the module name `clackamas_lde`. The
-figures here come from run release_1_3.
+(`build/handoff/readback.txt`), after flat timing of the same build. In
+release 1.2 the top's views were those of the ECO top, which keeps the
+module name `clackamas_lde`. From release 1.3 they are the base top's again.
+The figures here come from run release_1_3.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
@@ -271,9 +289,10 @@ of hold at FF in mode `func` and +9.3 ps in mode `shift` (the top alone
 over the partition's Liberty views; flat timing reads +11.3 ps).
 `doc/integration.rst` tells the SoC what the block needs.
 
-The abstracts, Liberty views and SDC files are also committed, those of
-the frozen levels in `views/` (build A of run host_repeat_1) and the ECO
-top's in `views/eco/` (run release_1_3). Sign-off's rebuilt check compares
+The abstracts, Liberty views and SDC files are also committed in `views/`,
+those of release 1.2's frozen levels (build A of run host_repeat_1). Release
+1.2 also committed the ECO top's under `views/eco/` (run release_1_3), which
+release 1.3 removes with the ECO. Sign-off's rebuilt check compares
 every rebuild with them, and only a release run renews them (`make
 renew-views`), together with the sign-off record in `runs/signoff.csv`, for
 the configurations that `RECORD` names.
@@ -327,9 +346,10 @@ decision collection with its per-strip staging words another 2,496. The top
 is 4,109 cells over its estimate, and these two units hold 12,487 of its
 cells.
 
-The RTL is frozen at commit 295a8f6 (the last RTL change keeps one reset
-register per strip station). A later RTL change needs a reason from a report,
-a review or a failing test, recorded in `runs/`.
+The RTL was frozen at commit 295a8f6 (the last RTL change keeps one reset
+register per strip station), and release 1.3 changes the top's RTL only by
+folding in the drive limit of release 1.2. A later RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
 ## Tools
 
@@ -341,11 +361,10 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the ECO configuration's lock, design, bench and mutants on the patched copy, a stale ECO patch that must fail, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
+| `make ci` | the test command: sign-off's function groups with coverage and mutants at both levels, the latency test and the four-state reset simulation, then the partition through placement with the flow's checks, sign-off's early checks at both levels and the floorplan rules |
 | `make strip-views strip-gds`, `make top-final top-gds` | a level to GDS, a database after each stage under `build/` |
-| `make -k signoff` | both levels from the checkout to GDS and the drive-limit ECO on the routed top, `signoff run` for `lde_strip`, `clackamas_lde` and `clackamas_lde_eco` (each even when another fails), and the project's own checks on the frozen and the ECO top: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation, the latencies and the cell counts, and the release 1.1 testbench on the ECO. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` and `views/eco/` |
-| `make -k renew-views signoff RECORD=clackamas_lde_eco` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
-| `make eco-final eco-views eco-sdc` | the drive-limit ECO: the patched copy under `build/eco/src`, its resynthesis, the ECO stage on the routed top and the ECO top's views, under `build/eco/` |
+| `make -k signoff` | both levels from the checkout to GDS, `signoff run` for `lde_strip` and `clackamas_lde` (the top's even when the partition's fails), and the project's own checks: scan shift through all 21 chains, flat timing, the bus plan, the floorplan rules on the routed databases, the reset simulation, the latencies and the cell counts. Sign-off compares its figures with `runs/signoff.csv` and the rebuilt views with `views/` |
+| `make -k renew-views signoff RECORD="lde_strip clackamas_lde"` | a release run: the committed views of the named configurations renewed from the build and their record rewritten (`--record`) instead of compared, both then committed; the other configurations are compared |
 | `make strip-views strip-sdc`, `make top-views top-sdc` | a level's abstract, its Liberty view of each corner and its SDC of each mode, under `build/lde_strip/` and `build/clackamas_lde/` |
 | `make handoff`, `make handoff-cases` | GDS, LEF, one Liberty view a corner, netlist, SPEF and SDC of each mode for both levels in `build/handoff`, each read back into OpenROAD, OpenSTA and KLayout after flat timing of the same build; the bad views that the read-back must fail |
 | `make cell-count`, `make top-count` | placed instances of both routed levels by kind, and the top's cells by unit |
