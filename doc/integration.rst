@@ -19,8 +19,9 @@ release 1.2's base only in its clock tree (below). The partition passes its
 sign-off in release_1_3. The frozen top
 and the ECO top pass every check of their sign-off except DRC, which stays
 open because the sign-off command leaves the regfiles inside the
-partition's GDS undrawn at the top (see Open items). The hand-off's top is
-the ECO top. Figures that rest on the abstract SRAM views are estimates and
+partition's GDS undrawn at the top (see Open items). The hand-off's top in
+release 1.2 is the ECO top. From release 1.3 the drive limit is part of the
+base design's RTL, and the hand-off takes the base top again. Figures that rest on the abstract SRAM views are estimates and
 are marked as such.
 
 Release 1.2's base differs from release 1.1 in the clock-tree stage alone,
@@ -28,8 +29,8 @@ which now takes the SRAMs in order of name so that a rebuild repeats on any
 host of the machine kind (run host_repeat_1). Its layout therefore differs a
 little from release 1.1's, and the abstracts are unchanged. The views under
 ``views/`` come from build A of that run, whose databases run release_1_3
-built again exactly, and the ECO top's views under ``views/eco/`` from run
-release_1_3.
+built again exactly. Release 1.2 also committed the ECO top's views under
+``views/eco/`` from run release_1_3.
 
 Outline and layers
 ------------------
@@ -567,6 +568,11 @@ cycles. The ECO is signed off under its own configuration,
 ``signoff/clackamas_lde_eco.toml``, with the top's limits and a frozen table
 that holds ports, pins, pin order, outline, placement and clock tree to the
 released layout. Its views are committed under ``views/eco/``.
+
+Release 1.3 folds the drive limit into the RTL, model, testbench and tests
+of the base design, as the patch gave them, and removes the ECO's patch,
+stage, configuration, views and make targets. They remain in commit 7b67677,
+from which release 1.2 still builds.
 
 Hand-off views
 --------------

@@ -65,8 +65,8 @@ column ``c`` is ``8*strip + zone column``. ``map_last`` is high with word 143.
 each leaves the output register 3 cycles after its SRAM read address is
 registered. A map only reaches the port once all its words are computed.
 Maps are dropped, never mixed, when the bridge holds ``map_ready`` low for
-longer than a map takes to compute. From release 1.2 each zone field is
-limited by ``DRIVE_LIMIT`` (see *Top registers*).
+longer than a map takes to compute. Each zone field is limited by
+``DRIVE_LIMIT`` (see *Top registers*).
 
 Register port
 ~~~~~~~~~~~~~
@@ -142,11 +142,11 @@ address    name                bits   reset        function
 0x018      ``DRIVE_LIMIT``     7:0    255          ceiling on each zone's drive in ``map_data``
 =========  ==================  =====  ===========  ==========================================
 
-``DRIVE_LIMIT`` was added in release 1.2 by a functional ECO. A map takes its
-value at the edge where the map starts streaming (``MAP_STATUS`` bit 1 rises),
-and each 8-bit zone field of its words leaves as the smaller of the zone's
-drive and that value. Addresses 0x003 to 0x00F, 0x014 to 0x017, 0x019 to
-0x0FF read as zero and ignore writes, as before.
+``DRIVE_LIMIT`` was added in release 1.2. A map takes its value at the edge
+where the map starts streaming (``MAP_STATUS`` bit 1 rises), and each 8-bit
+zone field of its words leaves as the smaller of the zone's drive and that
+value. Addresses 0x003 to 0x00F, 0x014 to 0x017 and 0x019 to 0x0FF read as
+zero and ignore writes.
 
 Strip registers
 ---------------

@@ -296,9 +296,9 @@ high (the limit is 4).
 Drive limit
 ~~~~~~~~~~~
 
-The drive limit was added in release 1.2 by a functional ECO on the routed
-top (see *Clackamas-LDE integration*, Release 1.2 ECO). The SoC's
-backlight power limiter uses it as a ceiling on every zone's drive.
+The drive limit is part of the top's map output. It was added in release
+1.2, and the SoC's backlight power limiter uses it as a ceiling on every
+zone's drive.
 
 Each map takes the value of ``DRIVE_LIMIT`` once, at the edge where it starts
 streaming (the buffer swap, where ``MAP_STATUS`` bit 1 rises), and every word
@@ -308,8 +308,8 @@ or at the edge where a map starts streaming, acts from the next map that
 starts streaming. The clamp is applied between the read stage and the output
 register, so the output buffers, the raw map and the filter state keep the
 unlimited values. Raising the limit restores the filtered drive with the next
-map, with no transient in the filter. The drive-map latency stays 3 cycles
-and ``map_ready`` is used as before.
+map, with no transient in the filter. The clamp adds no cycle to the
+drive-map latency of 3 cycles and does not change how ``map_ready`` is used.
 
 Seen at the ports, a map starts streaming at the fourth ``clk`` edge before
 its first ``map_valid``. A write to ``DRIVE_LIMIT`` whose ``cfg_ack`` rose
@@ -324,10 +324,10 @@ that the core performed before the reset is lost, even though its
 acknowledge may come during or after the reset, so software writes
 ``DRIVE_LIMIT`` again after every core reset.
 
-With the reset value every port behaves in mode ``func`` exactly as in
-release 1.1, and a read of 0x018 is the only difference. In mode ``shift``
-the top's ``clk`` chains hold the 16 new flip-flops, which the integration
-notes give by chain.
+At the reset value no zone is limited, so in mode ``func`` every port
+behaves as it did in release 1.1, and a read of 0x018 is the only
+difference. In mode ``shift`` the top's ``clk`` chains also hold the 16
+flip-flops of ``DRIVE_LIMIT`` and of the limit that the streaming map took.
 
 Clocks and resets
 -----------------

@@ -51,12 +51,14 @@ run                      what it checks
 Top testbench
 -------------
 
-``clackamas_lde_tb`` checks every map word against the model. In every cycle
+``clackamas_lde_tb`` checks every map word against the model, clamped by
+the drive limit that the map took. In every cycle
 it checks that ``map_valid`` is low when no complete map is due, that
 ``map_data`` and ``map_last`` hold while stalled, that ``cfg_ack`` rises only
 for an outstanding request, and that ``cfg_rdata`` changes only on a read
 acknowledge. ``cfg_clk`` runs at 5.0 ns with a phase that is not a multiple of
-the core period. All 12 runs take about 9 s.
+the core period. All 12 runs take 12.1 s of simulation (run fold_bench),
+4.8 s of it in the register run.
 
 =========================================  ==================================================
 run                                        what it checks
@@ -80,8 +82,10 @@ run                                        what it checks
 ``core_reset``, ``port_reset``,            each reset alone and both together in
 ``both_reset``                             mid-traffic, swept over each cycle of a transfer,
                                            with an access in the first cycle after reset
-``registers``, ``counters``                every register, broadcast and strip addresses,
-                                           clamping, saturation, overruns counted at the top
+``registers +drive_limit``                 every register, broadcast and strip addresses,
+                                           clamping, then the drive-limit tests (see Drive
+                                           limit)
+``counters``                               saturation, clearing, overruns counted at the top
 =========================================  ==================================================
 
 Latency test
@@ -114,8 +118,9 @@ partition netlist (one scan input moved, one scan enable tied low) and on a
 missing netlist, and each of them fails.
 
 The partition's chains hold 1,145 flip-flops (1,146 for chain 3), the top's
-own 834 on ``clk`` and 84 on ``cfg_clk``. On the ECO top the 16 new flip-flops
-lengthen chains 17 and 18 to 842 each. The run has no delays, so
+own 834 on ``clk`` and 84 on ``cfg_clk`` in release 1.2's frozen top. In
+release 1.2's ECO top the 16 drive-limit flip-flops lengthened chains 17 and
+18 to 842 each (run release_1_3). The run has no delays, so
 shift timing is left to sign-off's timing in mode ``shift``. Capture is not
 simulated, and every Vt flavour is simulated with the RVT model. The first
 run on the placed top found ``scan_out[16]`` shorted to a constant in the
@@ -197,18 +202,18 @@ Two mutants survive and have no test:
   search, zone rows ending 1 to 156 cycles apart, cut-off searches, three
   frames at the minimum zone size) showed no difference.
 
-Drive-limit ECO
----------------
+Drive limit
+-----------
 
-The ECO of release 1.2 (*Clackamas-LDE specification*, Drive limit) patches
-the model and the top testbench in ``eco/drive_limit.patch`` with the RTL, so
-the released files stay as they are. The patched model clamps the streamed
-words alone and keeps the filter state as before. The patched bench keeps
-every released run and check, and its map checker compares each word with
-the model's word clamped by one limit: for each map it finds every value
-that ``DRIVE_LIMIT`` could hold at that map's swap, and every word of the map
-must match one and the same of them. The run ``registers +drive_limit``
-adds, after the register test and a core reset:
+``DRIVE_LIMIT`` (*Clackamas-LDE specification*, Drive limit) was added in
+release 1.2 as an ECO whose RTL, model and top testbench changes were a
+patch. Release 1.3 holds them in the base design. The model clamps the
+streamed words alone and keeps the filter state unlimited. The map checker
+compares each word with the model's word clamped by one limit: for each map
+it finds every value that ``DRIVE_LIMIT`` could hold at that map's swap, and
+every word of the map must match one and the same of them. The drive-limit
+tests run only with the plusarg ``+drive_limit``, which the register run
+takes, after the register test and a core reset:
 
 * the reset value and read-back of ``DRIVE_LIMIT``, the unmapped addresses
   around it and the addresses that share its low byte;
@@ -226,18 +231,35 @@ adds, after the register test and a core reset:
 * a sustained run with random ``map_ready`` and the limit below the peak
   drive.
 
-The bench's ``FIGURE`` values are those of release 1.1 (``map_cycles`` 2876).
-All 12 runs take about 15 s on a loaded machine. The configured mutant draw
-of the ECO configuration holds no mutant in the new logic, so five faults
-were written by hand into a copy of the patched RTL: zone 2 not clamped, the
-limit followed live instead of held from the swap, a reset value of 0x7F,
-the skid entries not clamped, and the limit taken one cycle after the swap.
-The bench failed on each. The release 1.1 bench, unchanged, passes on the
-patched RTL (all 12 runs) and, through sign-off's gate simulation with
-``-D bench=clackamas_lde_eco_released``, on the resynthesized netlist and on
-the routed netlist of trial eco_drive_limit_3 (24 of 24 runs), and again
-in run release_1_3 on that run's own netlists (bench 16 of 16, gate
-simulation 24 of 24).
+In run fold_bench the register run streamed 47 maps, each matching the
+model at its limit, and printed for instance::
+
+  the swap takes a limit written 13 cycles before the first word, not 12
+  limit writes cut by a port reset: 9 performed, 1 not
+  limit writes across a core reset: 14 performed after it, 34 cleared by it
+
+The drive-limit logic is ``rtl/top/top_registers.sv`` lines 58, 64 and 117
+(reset, write and read-back of ``DRIVE_LIMIT``) and
+``rtl/top/map_output.sv`` lines 177 to 187, 202 and 239 (the limit held at
+the swap, the clamp of each zone and its use in the skid entries and the
+output register). In run fold_cov coverage reached every one of these lines
+and both arms of each of their branches. Coverage left 10 of 940 lines and
+5 of 350 branches of the design unreached (98.9 % and 98.6 %), none of them
+in the drive-limit logic. They lie in the top's event counters and in the
+decision collection's frame start.
+
+No mutant of the base configuration's configured draw falls in the
+drive-limit logic. In run fold_cov the bench caught 30 of 30 and 19 of 20,
+with one mutant of each draw set aside and survivor 107 alone, as listed
+under Mutants. Five faults were therefore written by hand into a copy of
+the RTL in release 1.2: zone 2
+not clamped, the limit followed live instead of held from the swap, a reset
+value of 0x7F, the skid entries not clamped, and the limit taken one cycle
+after the swap. The bench failed on each. In release 1.2 the release 1.1
+bench, unchanged, passed on the RTL with the drive limit and on its
+resynthesized and routed netlists (run release_1_3: bench 16 of 16, gate
+simulation 24 of 24). The bench's ``FIGURE`` values are those of release
+1.1 (``map_cycles`` 2876).
 
 Found while the tests were written, and not fixed by the specification:
 ``MAP_STATUS`` shows bit 2 (a map waits) for a few cycles before a map that

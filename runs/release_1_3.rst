@@ -99,8 +99,10 @@ No cone was copied, because the clamp and the new registers sit ahead of the
 existing output select. The four resized start cells are the registers
 ``u_reg_control.bus_address[5]``, ``[6]``, ``u_reg_control.bus_write_data[5]``
 and ``[6]``, each SDFHx1 to SDFHx2, sized by the slew repair because they
-now also drive the new logic. They are the ``except`` entries of the
-configuration's frozen placement. No start cell was moved or removed.
+now also drive the new logic. They are not among the configuration's
+``except`` entries, which name only the 16 new flip-flops. The frozen
+``placement`` check compares places, so a cell resized in place passes
+without an entry. No start cell was moved or removed.
 
 Hold by class at FF after the reroute, and the worst shift of an endpoint
 from the start::
@@ -150,8 +152,9 @@ IR drop (estimate)              1.63 %            1.63 %            2 %
 
 Sign-off counts 6,671 nets whose routing changed, of the 19,996 whose
 wires the stage removed. The frozen check found 0 changes of ports, pins,
-pin order, outline, placement and clock tree, with the 16 new flip-flops on
-the clock tree and the 4 resized flip-flops allowed by ``except``. The
+pin order, outline, placement and clock tree. Its ``except`` names only the
+16 new flip-flops on the clock tree, and the 4 flip-flops resized in place
+passed ``placement`` without an entry. The
 mutants drawn in the configuration were caught (30 of 30 and 19 of 20, as
 in CI), none of them in the new logic, and the gate-level runs of the
 patched bench passed on the resynthesized and the routed netlist. The top's

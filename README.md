@@ -47,18 +47,20 @@ SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 
 ## Release 1.3
 
-Release 1.3 is in progress. Its RTL, model, top testbench and tests hold
-the drive limit of release 1.2 as part of the design: they are what make
-built from `eco/drive_limit.patch` under `build/eco/src`, copied back with
-nothing else changed, and the partition's RTL is unchanged. The top's
-register run takes `+test=registers +drive_limit`, so the base
-configuration's bench, gate simulation, coverage and mutants run the
-drive-limit tests. The ECO's patch, stage, configurations, views and make
-and CI targets are removed, and `make signoff` and `make handoff` take the
-base top again. The committed views under `views/` and the top's rows of
-`runs/signoff.csv` are still those of release 1.2's frozen top, so the top's
-`rebuilt` and `record` checks stand in `signoff/pending` until the release
-run of 1.3 renews them.
+Release 1.3 is in progress. Its RTL, model, top testbench and tests hold the
+drive limit of release 1.2 as part of the design: they are what make built
+from `eco/drive_limit.patch` under `build/eco/src`, copied back with nothing
+else changed, and the partition's RTL is unchanged. The top's register run
+takes `+test=registers +drive_limit`, so the base configuration's bench,
+gate simulation, coverage and mutants run the drive-limit tests. In runs
+fold_bench and fold_cov (`runs/fold_1.rst`) the bench passed with them,
+coverage reached every line of the drive-limit logic, and 30 of 30 and 19 of
+20 mutants were caught, none drawn in that logic. The ECO's patch, stage,
+configurations, views and make and CI targets are removed, and `make
+signoff` and `make handoff` take the base top again. The committed views
+under `views/` and the top's rows of `runs/signoff.csv` are still those of
+release 1.2's frozen top, so the top's `rebuilt` and `record` checks stand
+in `signoff/pending` until the release run of 1.3 renews them.
 
 ## Release 1.2
 
