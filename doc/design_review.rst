@@ -234,3 +234,147 @@ the ECO plan and the RTL patch.
      - ``make signoff`` runs the floorplan rules, scan, flat timing, the bus
        plan and the cell counts on the ECO top too.
      - ``make -k signoff``, target ``eco-check-final``
+
+Release 1.3
+-----------
+
+Release 1.3 builds the block again with spare cells at both levels, folds
+``DRIVE_LIMIT`` into the base RTL, and then adds the register
+``MAP_STALLED`` at 0x01A by a metal-only ECO on the routed top. The change
+touches the architecture, so its work order was read in the same way before
+its RTL and flow work began. S1 to S5 are the findings on the work order,
+and S6 onwards come from cases worked through the repository as the fold
+was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The drive-limit tests of the top bench run only under the plusarg
+       ``+drive_limit``, which only the drive-limit ECO's configuration
+       passed. With the base's register run left at ``+test=registers`` and
+       the bench already at its 12 runs, the base's bench, gate simulation,
+       coverage and mutants would never exercise ``DRIVE_LIMIT``.
+     - high
+     - The base's register run takes ``+test=registers +drive_limit``.
+     - top bench run ``test=registers,drive_limit`` (run fold_bench); the
+       base's ``bench`` and ``gatesim`` in the release run
+   * - S2
+     - Spare cells set ``dont_touch`` at their own stage include spare
+       flip-flops that are sinks of the ``clk`` tree, and the tree builder
+       stops on them (ODB-0370). The ECO's disconnection of a spare's
+       inputs from a ``dont_touch`` tie net stops in the same way.
+     - high
+     - Spare gates and their tie nets are ``dont_touch`` from placement on,
+       spare flip-flops only after the clock tree. The ECO clears
+       ``dont_touch`` on exactly the cells and nets that it changes and sets
+       it again afterwards.
+     - the base's clock-tree stage log; the metal ECO's stage log
+   * - S3
+     - The scan shift simulation fails when a scan flip-flop is on no chain
+       (``off every chain``), so the base top with its unchained spare
+       flip-flops fails a project check that must pass.
+     - medium
+     - The check leaves out spares by their name pattern and checks that
+       their D, SI and SE inputs are tied low. On the metal top the used
+       spare must be on a chain. The new bad case is seen to fail.
+     - scan shift simulation on the base and the metal top, and its bad
+       case
+   * - S4
+     - Stitching the used spare into the nearest chain repeats the scan-link
+       hold failure of the drive-limit ECO's first trial, where a new
+       flip-flop on a clock leaf 70 ps later than its chain predecessor read
+       -13.2 ps of hold at FF on its SI pin (trial eco_drive_limit_1).
+       Release 1.2 repaired such links with hold cells, which a metal-only
+       change cannot add.
+     - medium
+     - The used spare is stitched just ahead of the nearest chained register
+       on its own ungated ``clk`` leaf, and the stage reports hold at FF on
+       both of its scan links before routing.
+     - the metal ECO's stage report; sign-off timing of the metal
+       configuration in mode ``shift``
+   * - S5
+     - The drive-limit ECO's reroute along the global routes took up to
+       4.9 ps of hold at FF from untouched scan endpoints and 20.9 ps from
+       ``u_top_registers.read_data[8]``, whose D logic shares the address
+       decode that the read-back of ``MAP_STALLED`` will share (run
+       release_1_3). The base top closed at +7.6 ps, so such a shift leaves
+       about +2.7 ps against the goal of +5 ps, and no hold cell can be
+       added.
+     - medium
+     - Hold-delay spares in each cluster, sized from those losses. The base
+       top is closed with the hold margin that the ECO's reroute needs. The
+       DEF splice that holds every other wire is tried first, and after
+       routing every endpoint under the goal is repaired with spares and
+       listed.
+     - the metal ECO's run record: hold by class, shift of untouched
+       endpoints, list of spare repairs
+   * - S6
+     - A metal-only change keeps every cell in its place, fill included
+       (sign-off's frozen ``base_layers``). The drive-limit ECO's stage
+       removed 596,134 fill cells and placed 594,900 again (run
+       release_1_3), so a metal stage built on that stage fails its frozen
+       check.
+     - medium
+     - The metal stage removes and places no cell, fill included. It only
+       connects spares and routes. Its configuration keeps
+       ``base_layers``.
+     - the metal configuration's ``frozen`` check
+   * - S7
+     - The drive-limit ECO's slew repair resized four start flip-flops,
+       ``u_reg_control.bus_address[5]``, ``[6]``,
+       ``u_reg_control.bus_write_data[5]`` and ``[6]``, from SDFHx1 to SDFHx2,
+       because they also drove the new decode (run release_1_3). The decode
+       of 0x01A loads the same address bits again, and a resized cell is a
+       change of the base layers.
+     - medium
+     - The metal stage resizes nothing. A changed net over its slew limit is
+       repaired with a spare buffer, so the spares next to
+       ``u_reg_control`` and ``u_top_registers`` include buffers.
+     - the metal configuration's ``frozen`` check (no cell resized) and its
+       ``electrical`` check
+   * - S8
+     - The drive-limit ECO's configuration ran in CI without coverage, so
+       the coverage of the drive-limit logic was never measured in
+       release 1.2.
+     - low
+     - The fold puts that logic under the base configuration's coverage.
+     - sign-off ``coverage`` of the base (run fold_cov: every drive-limit
+       line reached)
+   * - S9
+     - After the fold the rebuilt base top no longer matches the views and
+       record committed for release 1.2's frozen top. Its SDC of mode
+       ``shift`` holds ``scan_en`` at the SE pins of 16 more flip-flops, as
+       the ECO top's did, and its cell counts change, so ``make signoff``
+       fails ``rebuilt`` and ``record`` at the top.
+     - low
+     - ``clackamas_lde:rebuilt`` and ``clackamas_lde:record`` stand in
+       ``signoff/pending`` until the release run of 1.3 renews the top's
+       views and record (``RECORD`` naming ``clackamas_lde``), and are then
+       removed.
+     - the release run of 1.3
+   * - S10
+     - Retiring the drive-limit ECO removes the make target that copies the
+       RTL, model, testbench and tests and patches the copy, and its case
+       with a stale patch. The metal ECO's RTL change for ``MAP_STALLED``
+       needs both, because an ECO's RTL change is a patch that make applies
+       to a copy.
+     - low
+     - The metal ECO brings back the copy-and-patch target with its
+       stale-patch case in CI.
+     - ``make ci``, the metal ECO's stale-patch case
+
+Checked and found sound:
+
+* The pending key ``clackamas_lde*:drc`` covers a configuration named
+  ``clackamas_lde_metal``.
+* No bench run reads or writes 0x01A, and the bench reads 0x019 and 0x020
+  as unmapped.
+* The target of at most 130,000 placed cells leaves about 3,700 for spares
+  and ties over release 1.2's 126,263.
