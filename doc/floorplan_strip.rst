@@ -235,6 +235,67 @@ static drop VDD / VSS (estimate)   0.65 % / 0.62 %
 
 The closest paths run from the search's group counts to the high and low
 halves of the products, 21 to 23 cells deep, with about 52 ps to spare.
+Spare cells
+-----------
+
+Each partition carries spare cells, so that a late fix of its logic can be
+made in the metal layers alone. They are placed after the chains are
+stitched (``flow/scripts/strip_spares.tcl``, stage ``3_3_spares``) in 20
+clusters on a grid of 5 columns and 4 rows over the core, each moved to the
+nearest place clear of the macros' halo. A cluster takes two rows, about
+3.9 um wide.
+
+A cluster holds what a change of the register decode and read-back, the
+control state, the counters or the output registers most often needs.
+
+=============  =====  ============  ==================================================
+cell (LVT)     count  area (um2)    use
+=============  =====  ============  ==================================================
+INVx1          2      0.087         polarity, an inverted enable
+NAND2x1        2      0.175         decode, enable
+NOR2x1         2      0.175         decode, clear
+AOI21x1        1      0.117         set or hold, with a clear
+OAI21x1        1      0.117         the same in the other polarity
+AOI22x1        1      0.146         two-way select
+OAI22x1        1      0.146         two-way select
+XNOR2x1        1      0.175         compare, counter bit
+BUFx4f         1      0.117         a long net
+HB2xp67        2      0.146         hold delay
+SDFHx1         1      0.365         a state bit
+TIELOx1        1      0.044         holds every input of the cluster low
+total          16     1.808
+=============  =====  ============  ==================================================
+
+Every input of a spare is on its cluster's tie net, except the flip-flop's
+clock pin. The flip-flop is a sink of the ``clk`` tree, so that a fix needs
+no change to the tree, and its D, SI and SE are tied low. It is on no scan
+chain. Outputs are open. Spare gates, tie cells and tie nets are
+dont_touch once their supplies are connected, so that no repair sizes,
+buffers or removes them. The flip-flops are made dont_touch only once the
+tree is built, because the tree builder stops on a dont_touch sink
+(ODB-0370).
+
+The count follows from the usual budget of about 1 % of the standard-cell
+area. The partition held 4,038 um2 of cells in run validation_1, so the
+budget is 40 um2, or 22 clusters. The grid gives 20 (36.2 um2, 0.9 %).
+
+The pitch follows from the wire that a fix needs. A spare's output at SS in
+LVT, from the kit's Liberty with the platform's wire capacitance of
+0.173 fF per um, slows by 0.88 ps per um of wire behind an x1 gate (18.5 ps
+unloaded, 89.8 ps at 80 um) and by 0.2 ps per um behind the BUFx4f. A fix
+that reaches a cluster at a distance d and comes back adds about 2d of
+wire. The grid's pitch of 18.4 by 23.6 um leaves every point of the core
+within 21 um of a cluster point, and the floorplan rules require every
+register within 25 um of a cluster. A fix through one x1 gate then adds at
+most 45 ps at SS, which paths of the register decode, control and output
+stages can take. A fix on the search's accumulate-and-compare loop, which
+closes with about 35 ps to spare, cannot.
+
+Each cluster holds two hold-delay buffers, since a metal-only change can add
+no hold cell. An HB2xp67 delays 22 ps at FF (35 ps for an HB4xp67, 15 ps for
+an HB1xp67, at 1 fF), enough for one endpoint of a changed net that loses
+up to 17 ps to its new wire, and two in series give 44 ps.
+
 Clock tree and routing
 ----------------------
 

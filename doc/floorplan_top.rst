@@ -376,7 +376,8 @@ database               script                      stage
 ``2_4_scan_swap``      ``top_scan_swap.tcl``       every flip-flop to its scan twin
 ``3_1_global_place``   ``top_global_place.tcl``    port buffers, global placement, gathering
 ``3_2_scan_stitch``    ``top_scan_stitch.tcl``     four ``clk`` chains and one ``cfg_clk`` chain
-``3_3_place``          ``top_place.tcl``           repair, detailed placement, results
+``3_3_spares``         ``top_spares.tcl``          spare cell clusters
+``3_4_place``          ``top_place.tcl``           repair, detailed placement, results
 ``4_1_cts``            ``top_cts.tcl``             clock tree, group balancing, SRAM and
                                                    partition clock pins, chains ordered by
                                                    leaf group

@@ -106,8 +106,11 @@ export TOP_CLOCK_BOTTOM_BINS = 6
 # and leaf buffers further than the next from their registers' centre are moved
 export TOP_LEAF_SPLIT_UM = 20
 export TOP_LEAF_GATHER_UM = 10
-# slew (ps) over which the flow lists clock pins, the kit's limit at TT
+# slew (ps) over which the flow lists clock pins, the kit's limit at TT,
+# which the tree also meets at SS. A clock net of this many loads or more
+# whose slowest pin passes it at SS is split in two.
 export TOP_CLOCK_SLEW_PS = 60
+export TOP_CLOCK_SPLIT_LOADS = 3
 # delay cell and its delay at SS for balancing the register groups
 export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_STEP_PS = 16
@@ -134,11 +137,14 @@ export TOP_REPAIR_DONT_USE = BUFx2_* BUFx3_*
 # database
 export TOP_ECO_SETUP_MARGIN = 10
 # Hold margin (ps) of the routed-database stage for classes not listed, and
-# by class of the hold record: the target of 5 ps and the largest loss that
+# by class of the hold record: the target of 10 ps and the largest loss that
 # the stage's reroute gave an endpoint of the class that it did not repair
-# (run closing_2, endpoints from 0 to 30 ps before the stage).
-export TOP_ECO_HOLD_MARGIN = 12
-export TOP_ECO_HOLD_MARGINS = {scan shift, within a region} 11 {functional, within a region} 14 {from input ports} 8 {into srams} 8 {functional, between regions} 8 {scan shift, off the trunk} 7 {into partitions} 7 {from partitions} 6 {functional, off the trunk} 6
+# (run closing_2, endpoints from 0 to 30 ps before the stage). The target
+# leaves a metal-only ECO, which can add no hold cell, the goal of 5 ps
+# over the 5.0 ps that release 1.2's reroute took from endpoints it did not
+# touch.
+export TOP_ECO_HOLD_MARGIN = 17
+export TOP_ECO_HOLD_MARGINS = {scan shift, within a region} 16 {functional, within a region} 19 {from input ports} 13 {into srams} 13 {functional, between regions} 13 {scan shift, off the trunk} 12 {into partitions} 12 {from partitions} 11 {functional, off the trunk} 11
 # the constraints' hold uncertainty, which the margins by class are added to
 export TOP_HOLD_UNCERTAINTY_PS = 8
 # Endpoints up to this many ps above the widest margin get their class's
