@@ -13,6 +13,10 @@ proc cell_kind {inst} {
   if {[$master isBlock]} {
     return macro
   }
+  # spare clusters, tie cells included
+  if {[string match spare_* $inst_name]} {
+    return spare
+  }
   if {[string match FILLER* $name] || [string match DECAP* $name]} {
     return fill
   }
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 set total 0
 set without 0
-foreach kind {register "clock gate" logic "netlist inverter" tie "other buffer" "clock buffer" "hold buffer" tap fill macro} {
+foreach kind {register "clock gate" logic "netlist inverter" tie "other buffer" "clock buffer" "hold buffer" spare tap fill macro} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   puts [format "cells %-16s %7d" $kind $count]
   incr total $count
