@@ -167,7 +167,7 @@ awk -v log_file="$out"/sim.log '
   }
   /^#/ {
     notes = notes "\n" $0
-    if ($0 ~ /off every chain/)
+    if ($0 ~ /off every chain|not tied low/)
       failed = 1
     next
   }

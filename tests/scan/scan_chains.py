@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -176,15 +177,23 @@ def kind_of(cell):
         return "inverter"
     if base.startswith("ICG"):
         return "gate"
+    if base.startswith("TIELO"):
+        return "tie low"
     return "other"
 
 
+def constant_low(number):
+    digits = re.sub(r"^\d*'[sS]?[bBoOdDhH]", "", number).replace("_", "")
+    return bool(digits) and set(digits) == {"0"}
+
+
 class Tracer:
-    def __init__(self, modules, directions, scan_in, scan_out):
+    def __init__(self, modules, directions, scan_in, scan_out, spare_pattern):
         self.modules = modules
         self.directions = directions
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.spare_pattern = spare_pattern
         self.results = {}
 
     def pin_direction(self, cell, pin):
@@ -336,8 +345,40 @@ class Tracer:
             records[index] = {"length": length, "inversions": inversions, "clocks": sorted(str(c) for c in clocks),
                               "start": start, "error": error}
 
-        # every flop and every chain of a block on exactly one chain
-        off_chain = [instance for instance in flops if instance not in used_flops]
+        # what holds a spare flip-flop's input, or None when it is tied low
+        def untied(instance, pin):
+            net = connections.get((instance, pin))
+            if net is None:
+                return f"{pin} open"
+            net = resolve(net)
+            if net.startswith("const:"):
+                return None if constant_low(net[6:]) else f"{pin} tied to {net[6:]}"
+            if module.direction.get(re.sub(r"\[\d+\]$", "", net)) == "input":
+                return f"{pin} on port {net}"
+            found = drivers.get(net, [])
+            if len(found) == 1 and kind_of(found[0][0]) == "tie low":
+                return None
+            if not found:
+                return f"{pin} on net {net} with no driver"
+            cells = ", ".join(f"{cell} {instance}" for cell, instance, _ in found)
+            return f"{pin} on net {net} driven by {cells}"
+
+        # Spare flip-flops are left out of the chains until an ECO uses one,
+        # so one on no chain must hold D, SI and SE low. A spare on a chain
+        # is a member like any other.
+        spares = [instance for instance in flops if fnmatch.fnmatchcase(instance, self.spare_pattern)]
+        spares_off = [instance for instance in spares if instance not in used_flops]
+        spares_untied = []
+        for instance in spares_off:
+            problems = [problem for pin in ("D", "SI", "SE") if (problem := untied(instance, pin))]
+            if problems:
+                spares_untied.append(f"{instance} ({', '.join(problems)})")
+        module.spare_count = len(spares)
+        module.spares_off = len(spares_off)
+        module.spares_untied = spares_untied
+
+        # every other flop and every chain of a block on exactly one chain
+        off_chain = [instance for instance in flops if instance not in used_flops and instance not in spares_off]
         for cell, instance, _ in module.instances:
             if cell in self.modules:
                 for sub_index in self.results[cell]:
@@ -355,6 +396,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spares", default="spare_*")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -363,7 +405,7 @@ def main():
         parse_netlist(path, modules)
     if args.top not in modules:
         sys.exit(f"module {args.top} is not in {' '.join(args.netlists)}")
-    tracer = Tracer(modules, model_directions(args.models), args.scan_in, args.scan_out)
+    tracer = Tracer(modules, model_directions(args.models), args.scan_in, args.scan_out, args.spares)
     records = tracer.chains(args.top)
 
     failed = False
@@ -374,9 +416,18 @@ def main():
         failed |= record["error"] is not None
         print(f"{index} {clock} {record['length']} {record['inversions'] % 2} {status}")
     for name, module in modules.items():
-        if hasattr(module, "off_chain") and module.off_chain:
+        if not hasattr(module, "off_chain"):
+            continue
+        if module.off_chain:
             failed = True
             print(f"# {name}: {len(module.off_chain)} off every chain, first {module.off_chain[0]}")
+        print(f"# {name}: {module.spare_count} spare flip-flops checked, "
+              f"{module.spares_off - len(module.spares_untied)} on no chain with D, SI and SE tied low, "
+              f"{module.spare_count - module.spares_off} on a chain")
+        if module.spares_untied:
+            failed = True
+            print(f"# {name}: spare flip-flops on no chain and not tied low: {len(module.spares_untied)}, "
+                  f"first {module.spares_untied[0]}")
     total = sum(record["length"] for record in records.values())
     print(f"# {len(records)} chains, {total} flip-flops")
     return 3 if failed else 0

@@ -20,25 +20,45 @@ verdict() {
   fi
 }
 
-# edit, column of the chain table that must fail (shift or trace)
-while read -r edit column; do
+# edit, and where it must show: a chain failing in the trace or shift column
+# of the table, a failing note under it, or a pass
+while read -r edit expected; do
   python3 "$here/edit_netlist.py" "$edit" "$good" "$work/$edit.v" > "$work/$edit.edit.log" 2>&1 \
-    || { verdict miss "$edit: the bad netlist was not made"; continue; }
+    || { verdict miss "$edit: the edited netlist was not made"; continue; }
   bash "$root/tests/scan/run.sh" strip "$work/$edit.v" "$work/$edit" > "$work/$edit.log" 2>&1
   status=$?
-  if [ "$column" = trace ]; then
-    broken=$(awk '$1 ~ /^[0-9]+$/ && $6 == "FAIL" && $7 != "ok"' "$work/$edit.log")
+  case $expected in
+    trace)
+      shown=$(awk '$1 ~ /^[0-9]+$/ && $6 == "FAIL" && $7 != "ok"' "$work/$edit.log")
+      ;;
+    shift)
+      shown=$(awk '$1 ~ /^[0-9]+$/ && $5 == "FAIL" && $7 == "ok"' "$work/$edit.log")
+      ;;
+    note)
+      shown=$(grep -E '^# .*(off every chain|not tied low)' "$work/$edit.log")
+      ;;
+    pass)
+      shown=$(grep -E '^# .* [1-9][0-9]* on a chain$' "$work/$edit.log")
+      ;;
+  esac
+  if [ "$expected" = pass ]; then
+    if [ $status -eq 0 ] && [ -n "$shown" ]; then
+      verdict ok "$edit ($(cat "$work/$edit.edit.log")) passes: $shown"
+    else
+      verdict miss "$edit: exit $status, $(grep '^SCAN FAIL' "$work/$edit.log")"
+    fi
+  elif [ $status -ne 0 ] && [ -n "$shown" ]; then
+    verdict ok "$edit ($(cat "$work/$edit.edit.log")) fails in $expected: $shown"
   else
-    broken=$(awk '$1 ~ /^[0-9]+$/ && $5 == "FAIL" && $7 == "ok"' "$work/$edit.log")
-  fi
-  if [ $status -ne 0 ] && [ -n "$broken" ]; then
-    verdict ok "$edit ($(cat "$work/$edit.edit.log")) fails in $column: $broken"
-  else
-    verdict miss "$edit: exit $status, no chain failed in $column"
+    verdict miss "$edit: exit $status, nothing failed in $expected"
   fi
 done <<'CASES'
 si_moved trace
 se_low shift
+spare_d_driven note
+spare_si_driven note
+spare_renamed note
+spare_chained pass
 CASES
 
 # a netlist that isn't there
