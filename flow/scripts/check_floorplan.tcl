@@ -495,6 +495,241 @@ rule slvt {
   list [expr {$percent <= 25.0}] [format "%d of %d cells SLVT, %.1f %%, at most 25 %%" $slvt $total $percent]
 }
 
+# Spare clusters against the level's plan: the mix of every cluster with its
+# one tie cell, supplies, inputs on the cluster's tie net, the flip-flop
+# clocked from the ungated clk tree, dont_touch on spare gates and tie nets,
+# none in the keep-out or a channel, and every register within reach of a
+# cluster.
+rule spares {
+  set prefix [expr {$level eq "lde_strip" ? "STRIP" : "TOP"}]
+  set mix [setting ${prefix}_SPARE_MIX]
+  set tie [setting ${prefix}_SPARE_TIE]
+  set flavour [setting ${prefix}_SPARE_FLAVOUR]
+  set planned_clusters [setting ${prefix}_SPARE_CLUSTERS]
+  set reach [setting ${prefix}_SPARE_REACH]
+  if {[llength $mix] % 2 || ![string is integer -strict $planned_clusters] || ![string is double -strict $reach]} {
+    error "${prefix}_SPARE_MIX, ${prefix}_SPARE_CLUSTERS or ${prefix}_SPARE_REACH is not as planned"
+  }
+  set plan [dict create $tie 1]
+  foreach {kind count} $mix {
+    if {![string is integer -strict $count]} {
+      error "${prefix}_SPARE_MIX gives $kind the count $count"
+    }
+    dict incr plan $kind $count
+  }
+  set wrong {}
+
+  # spares by name and master
+  set members {}
+  set totals {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^spare_([0-9][0-9])_(tie|([a-z0-9]+)_[0-9]+)$} $name -> cluster suffix named]
+        || ![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master -> kind cell_flavour]} {
+      lappend wrong "$name ($master) is not named as a spare"
+      continue
+    }
+    if {($suffix eq "tie" && $kind ne $tie) || ($suffix ne "tie" && [string tolower $kind] ne $named)} {
+      lappend wrong "$name is $master"
+    }
+    if {$cell_flavour ne $flavour} {
+      lappend wrong "$name is $master, planned flavour $flavour"
+    }
+    if {![$inst isPlaced]} {
+      lappend wrong "$name is not placed"
+    }
+    dict lappend members $cluster $inst
+    dict incr totals $kind
+  }
+
+  # the mix of each cluster
+  set clusters [lsort [dict keys $members]]
+  set numbered {}
+  for {set index 0} {$index < $planned_clusters} {incr index} {
+    lappend numbered [format %02d $index]
+  }
+  if {$clusters ne $numbered} {
+    lappend wrong "[llength $clusters] clusters, planned $planned_clusters (spare_00 to spare_[lindex $numbered end])"
+  }
+  dict for {cluster insts} $members {
+    set counts {}
+    foreach inst $insts {
+      regexp {^(.+)_ASAP7_75t_} [[$inst getMaster] getName] -> kind
+      dict incr counts $kind
+    }
+    dict for {kind count} $plan {
+      set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$found != $count} {
+        lappend wrong "spare_$cluster has $found $kind, planned $count"
+      }
+    }
+    dict for {kind count} $counts {
+      if {![dict exists $plan $kind]} {
+        lappend wrong "spare_$cluster has $count $kind, not in the plan"
+      }
+    }
+  }
+
+  # connections and dont_touch
+  dict for {cluster insts} $members {
+    set tie_net [$block findNet spare_${cluster}_tie_lo]
+    if {$tie_net eq "NULL"} {
+      lappend wrong "spare_$cluster has no net spare_${cluster}_tie_lo"
+      continue
+    }
+    if {![$tie_net isDoNotTouch]} {
+      lappend wrong "spare_${cluster}_tie_lo is not dont_touch"
+    }
+    set tie_drivers {}
+    foreach inst $insts {
+      if {[string match *_tie [$inst getName]]} {
+        lappend tie_drivers {*}[lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      }
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {[lsearch -exact $insts [$iterm getInst]] < 0} {
+        lappend wrong "spare_${cluster}_tie_lo reaches [$iterm getName]"
+      } elseif {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "${tie}_ASAP7_75t_$flavour"} {
+        lappend wrong "spare_${cluster}_tie_lo is driven by [$iterm getName]"
+      }
+    }
+    foreach inst $insts {
+      set flop [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+      if {!$flop && ![$inst isDoNotTouch]} {
+        lappend wrong "[$inst getName] is not dont_touch"
+      }
+      # a spare that an ECO has used drives a net, and its inputs are its own
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $iterm ni $tie_drivers} {
+          set used 1
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          if {$net eq "NULL"} {
+            lappend wrong "[$iterm getName] has no supply"
+          }
+          continue
+        }
+        if {![$iterm isInputSignal] && $iterm ni $tie_drivers} continue
+        if {$used && !($flop && $pin eq "CLK")} continue
+        if {$flop && $pin eq "CLK"} {
+          # back through buffers and inverters to the clk port
+          set root ""
+          for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
+            set port [lsearch -inline -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk]
+            if {$port ne ""} {
+              set root $port
+              break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+              set root [expr {$driver eq "NULL" ? "no driver" : [[[$driver getInst] getMaster] getName]}]
+              break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+          }
+          if {$root ne "clk"} {
+            lappend wrong "[$iterm getName] is not on the ungated clk tree ([expr {$net eq "NULL" ? "open" : $root}])"
+          }
+        } elseif {$net eq "NULL" || $net ne $tie_net} {
+          lappend wrong "[$iterm getName] is [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+        }
+      }
+    }
+  }
+
+  # clear of the keep-out and the channels between partitions
+  if {$level eq "clackamas_lde"} {
+    set forbidden [list "the pll keep-out" $keepout]
+    set spans {}
+    set partition_bottom [$die yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "lde_strip"} {
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+        set partition_bottom [expr {min($partition_bottom, [$box yMin])}]
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+      lappend forbidden "a channel" [list [lindex $left 1] $partition_bottom [lindex $right 0] [$die yMax]]
+    }
+    dict for {cluster insts} $members {
+      foreach inst $insts {
+        foreach {place box} $forbidden {
+          if {[overlaps [$inst getBBox] {*}$box]} {
+            lappend wrong "[$inst getName] is in $place"
+          }
+        }
+      }
+    }
+  }
+
+  # every register within reach of a cluster's centre
+  set centres {}
+  dict for {cluster insts} $members {
+    set x1 {}
+    set y1 {}
+    set x2 {}
+    set y2 {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend x1 [$box xMin]
+      lappend y1 [$box yMin]
+      lappend x2 [$box xMax]
+      lappend y2 [$box yMax]
+    }
+    lappend centres [list [expr {([tcl::mathfunc::min {*}$x1] + [tcl::mathfunc::max {*}$x2]) / 2.0}] \
+                          [expr {([tcl::mathfunc::min {*}$y1] + [tcl::mathfunc::max {*}$y2]) / 2.0}] spare_$cluster]
+  }
+  set worst -1
+  set worst_register ""
+  set registers 0
+  if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest ""
+      foreach centre $centres {
+        lassign $centre centre_x centre_y cluster
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $cluster
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register "[$inst getName] (nearest $nearest_cluster)"
+      }
+      incr registers
+    }
+  }
+  if {!$registers} {
+    lappend wrong "no register measured against a cluster"
+  } elseif {[um $worst] > $reach} {
+    lappend wrong [format "register %s is %.1f um from a cluster, reach %g um" $worst_register [um $worst] $reach]
+  }
+
+  set kinds [join [lmap kind [dict keys $plan] {
+    format "%s %d" $kind [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]}] ", "]
+  set cells [tcl::mathop::+ 0 {*}[dict values $totals]]
+  set summary [format "%d spare cells in %d clusters (%s); worst of %d registers %.1f um from a cluster, reach %g um, at %s" \
+    $cells [llength $clusters] $kinds $registers [um [expr {max($worst, 0)}]] $reach $worst_register]
+  if {[llength $wrong] > 5} {
+    set wrong [concat [lrange $wrong 0 4] [list "[expr {[llength $wrong] - 5}] more"]]
+  }
+  list [expr {![llength $wrong]}] [expr {[llength $wrong] ? "[join $wrong {, }]; $summary" : $summary}]
+}
+
 if {$failures} {
   puts "floorplan check of $level: $failures rules failed"
   exit 1

@@ -2,9 +2,26 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-good=${CHECK_DB:?CHECK_DB must name a placed database of the top}
-settings=$root/flow/clackamas_lde/config.mk
-work=$root/build/clackamas_lde/check_cases
+good=${CHECK_DB:?CHECK_DB must name a placed database of the top, or of the partition with CHECK_LEVEL=lde_strip}
+level=${CHECK_LEVEL:-clackamas_lde}
+# CHECK_RULE runs the cases of one rule alone, and judges only that rule on
+# the good database
+only=${CHECK_RULE:-}
+case $level in
+  clackamas_lde)
+    settings=$root/flow/clackamas_lde/config.mk
+    side=top
+    ;;
+  lde_strip)
+    settings="$root/flow/lde_strip.mk $root/flow/lde_strip/config.mk"
+    side=strip
+    ;;
+  *)
+    echo "MISS CHECK_LEVEL is $level, neither clackamas_lde nor lde_strip"
+    exit 1
+    ;;
+esac
+work=$root/build/$level/check_cases
 mkdir -p "$work"
 
 check() {
@@ -24,8 +41,10 @@ verdict() {
   fi
 }
 
-# case file, rule that must fail
-while read -r name rule; do
+# level (top, strip or both), case file, rule that must fail
+while read -r levels name rule; do
+  [ "$levels" = both ] || [ "$levels" = "$side" ] || continue
+  [ -z "$only" ] || [ "$rule" = "$only" ] || continue
   log=$work/${name%.*}.log
   case $name in
     *.tcl)
@@ -41,24 +60,30 @@ while read -r name rule; do
   status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL $rule:" "$log"; then
     verdict ok "$name fails $rule"
+    grep "^FAIL $rule:" "$log" | cut -c1-400 | sed 's/^/       /'
   else
     verdict miss "$name: exit $status, $(grep -c '^FAIL' "$log") rules failed, none of them $rule"
   fi
 done <<'CASES'
-keepout_cell.tcl keepout
-keepout_wire.tcl keepout
-keepout_pin.tcl keepout
-pin_side.tcl pin_sides
-sram_rotated.tcl macros
-sram_order.tcl macros
-channel_wide.tcl channels
-scan_break.tcl scan_chains
-scan_merged.tcl scan_chains
-utilization_high.tcl utilization
-slvt_high.tcl slvt
-routing_layers.mk routing_layers
-missing_setting.mk routing_layers
-unparsed_setting.mk routing_layers
+top keepout_cell.tcl keepout
+top keepout_wire.tcl keepout
+top keepout_pin.tcl keepout
+top pin_side.tcl pin_sides
+top sram_rotated.tcl macros
+top sram_order.tcl macros
+top channel_wide.tcl channels
+top scan_break.tcl scan_chains
+top scan_merged.tcl scan_chains
+top utilization_high.tcl utilization
+top slvt_high.tcl slvt
+top routing_layers.mk routing_layers
+top missing_setting.mk routing_layers
+top unparsed_setting.mk routing_layers
+both spare_removed.tcl spares
+both spare_clusters_raised.tcl spares
+both spare_touchable.tcl spares
+top spare_keepout.tcl spares
+top spare_channel.tcl spares
 CASES
 
 # a database that isn't there
@@ -71,11 +96,19 @@ fi
 
 # and the good database passes
 check "$good" "$settings" "$work/good.log"
-if [ $? -eq 0 ] && ! grep -q "^FAIL" "$work/good.log"; then
+status=$?
+if [ -n "$only" ]; then
+  if grep -q "^PASS $only:" "$work/good.log"; then
+    verdict ok "the good database passes $only"
+  else
+    verdict miss "the good database fails $only: $(grep "^FAIL $only:" "$work/good.log" | cut -c1-300)"
+  fi
+elif [ $status -eq 0 ] && ! grep -q "^FAIL" "$work/good.log"; then
   verdict ok "the good database passes"
 else
   verdict miss "the good database fails: $(grep '^FAIL' "$work/good.log" | head -3)"
 fi
+grep -E "^PASS ${only:-spares}:" "$work/good.log" | sed 's/^/       /'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
