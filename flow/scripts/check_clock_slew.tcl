@@ -110,7 +110,7 @@ foreach port $ports {
   lappend nets [$bterm getNet]
 }
 set pins {}
-set drivers {}
+set drivers $ports
 set visited {}
 while {[llength $nets]} {
   set net [lindex $nets 0]
