@@ -3,14 +3,14 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${1:?the level's build folder, with 6_final.odb and 6_final.spef}
+build=${1:?a build folder with 6_final.odb and 6_final.spef}
 work=${2:?an output folder}
-limit=${CLOCK_SLEW_LIMIT_PS:?CLOCK_SLEW_LIMIT_PS must give the settings' limit}
+limit=${CLOCK_SLEW_LIMIT_PS:?CLOCK_SLEW_LIMIT_PS must give the limit of the settings}
 mkdir -p "$work"
 
-# one run at SS in func
+# one run in func, at the typical corner as sign-off's own clock slew check
 check() {
-  CLOCK_SLEW_DB=$1 CLOCK_SLEW_SPEF=$2 CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=SS CLOCK_SLEW_LIMIT_PS=$limit \
+  CLOCK_SLEW_DB=$1 CLOCK_SLEW_SPEF=$2 CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=TT CLOCK_SLEW_LIMIT_PS=$limit \
     openroad -no_init -no_splash -exit -threads 1 "$root/flow/scripts/check_clock_slew.tcl" > "$3" 2>&1
 }
 

@@ -2,7 +2,7 @@ read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
 # the clock buffer with the most register clock pins becomes the kit's
-# smallest buffer, so its leaf net slews far past the limit
+# weakest hold cell, so its leaf net slews far past the limit
 set best ""
 set most 0
 foreach inst [$block getInsts] {
@@ -15,6 +15,6 @@ foreach inst [$block getInsts] {
     set best $inst
   }
 }
-puts "[$best getName] ([[$best getMaster] getName], $most clock pins) becomes BUFx2_ASAP7_75t_L"
-$best swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+puts "[$best getName] ([[$best getMaster] getName], $most clock pins) becomes HB1xp67_ASAP7_75t_L"
+$best swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 write_db $::env(CASE_OUTPUT)
