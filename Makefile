@@ -70,6 +70,7 @@ ci-flow:
 	$(MAKE) strip-report
 	! grep -E 'WARNING STA-[0-9]+\].*not found' build/lde_strip/logs/3_5_report.log
 	signoff run signoff/lde_strip.toml --early build/lde_strip/3_place.odb --out $(CI_OUT)/lde_strip_early
+	$(MAKE) strip-check-cases top-check-spare-cases
 	$(MAKE) top-check-strip
 	$(MAKE) top-synth
 	signoff run signoff/clackamas_lde.toml --early build/clackamas_lde/1_synth.v --out $(CI_OUT)/clackamas_lde_early

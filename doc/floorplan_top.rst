@@ -166,6 +166,54 @@ stage stops if one of these pins would fall in the keep-out. The top's own
 chains stay on the left edge with the clocks, since they are stitched by
 location over the whole die and no edge is nearer.
 
+Spare cells
+-----------
+
+The top carries 21 clusters of spare cells, of the same mix as the
+partition's (*Strip partition floorplan and clocking*, Spare cells), so that
+a late fix of the register block, the map processing or the output stage
+can be made in the metal layers alone. They are placed after the chains are
+stitched (``flow/scripts/top_spares.tcl``, stage ``3_3_spares``), each at
+the free place nearest to its point, clear of the partitions, the SRAMs'
+halo, the PLL keep-out with its halo and the channels.
+
+==================  ========  ===============================================
+area                clusters  points
+==================  ========  ===============================================
+left column         3         on its centre line above the bottom strip,
+                              31.7 um apart
+bottom strip        12        on its centre line, 36.4 um apart
+right margin        2         on its centre line above the bottom strip
+register block      2         at the centre of the 138 registers of
+                              ``u_reg_control``
+output stage        2         at the centre of the 244 registers of
+                              ``u_output``
+==================  ========  ===============================================
+
+The top's cells covered 2,977 um2 in run validation_1, so the budget of
+about 1 % is 30 um2, or 16 clusters. The cells lie in a band along the left,
+bottom and right edges, about 580 um long. Seventeen clusters spread along
+it at about 36 um, and the four beside the register block and the output
+stage, where changes come, give 21 (38.0 um2, 1.3 %).
+
+Every register outside the channels lies within 50 um of a cluster, which
+costs a fix through one x1 gate at most 90 ps at SS, and 40 ps through the
+cluster's BUFx4f (the wire figures are the partition's). The worst register
+in trial top_spares_1 was ``u_reg_return3.read_data[23]`` at 44.8 um. No
+spare may stand in a channel, so the pixel and register stations there have
+a reach of 110 um, the channel's length, and a fix there drives the channel
+through the BUFx4f (trial top_spares_1: 106.2 um at
+``u_pix_station1.strip_data[2]``).
+
+A metal-only change can add no hold cell. The base top is therefore closed
+at a hold target of 10 ps at FF, the ECO goal of 5 ps over the 5.0 ps that
+release 1.2's reroute took from endpoints that it did not touch (run
+release_1_3). A changed endpoint is repaired with the clusters' HB2xp67
+buffers, 22 ps each at FF. The read-back endpoint that shares the register
+decode lost 20.5 ps in that reroute, which one such buffer covers, and the
+six in the three clusters beside the register block cover three such
+endpoints twice over.
+
 Clocking
 --------
 

@@ -52,6 +52,11 @@ STRIP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 # clock tree, and the repair after it and after global routing (ps)
 STRIP_CTS_ROOT = BUFx12f_ASAP7_75t_L
 STRIP_CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+# A clock net of this many loads or more whose slowest pin passes this slew
+# (ps) at SS on the placement estimate is split in two, 5 ps under the
+# limit of 60 ps for the routed wires.
+STRIP_CLOCK_SPLIT_PS = 55
+STRIP_CLOCK_SPLIT_LOADS = 3
 STRIP_SETUP_MARGIN = 20
 STRIP_HOLD_MARGIN = 15
 # Hold repair alone may use the kit's hold cells. One whose output slew at SS
@@ -92,7 +97,7 @@ STRIP_ENV = FLOW_HOME=$(FLOW_HOME) STRIP_BUILD=$(STRIP_BUILD) STRIP_SDC=$(STRIP_
             STRIP_SPARE_FLAVOUR=$(STRIP_SPARE_FLAVOUR) STRIP_SPARE_GRID="$(STRIP_SPARE_GRID)" \
             STRIP_SPARE_SEARCH=$(STRIP_SPARE_SEARCH) \
             STRIP_DONT_USE="$(STRIP_DONT_USE)" STRIP_CTS_ROOT=$(STRIP_CTS_ROOT) \
-            STRIP_CTS_BUFFERS="$(STRIP_CTS_BUFFERS)" STRIP_SETUP_MARGIN=$(STRIP_SETUP_MARGIN) \
+            STRIP_CTS_BUFFERS="$(STRIP_CTS_BUFFERS)" STRIP_CLOCK_SPLIT_PS=$(STRIP_CLOCK_SPLIT_PS) STRIP_CLOCK_SPLIT_LOADS=$(STRIP_CLOCK_SPLIT_LOADS) STRIP_SETUP_MARGIN=$(STRIP_SETUP_MARGIN) \
             STRIP_HOLD_MARGIN=$(STRIP_HOLD_MARGIN) STRIP_HOLD_CELLS="$(STRIP_HOLD_CELLS)" \
             STRIP_HOLD_BUFFER=$(STRIP_HOLD_BUFFER) STRIP_HOLD_CELL_SLEW_PS=$(STRIP_HOLD_CELL_SLEW_PS) \
             STRIP_SIGNAL_LAYERS=$(STRIP_SIGNAL_LAYERS) \
@@ -115,7 +120,7 @@ $(eval $(call strip_settings,scan,$(STRIP_SCAN_PLAN) $(STRIP_SCAN_SYNC_FIRST)))
 $(eval $(call strip_settings,spares,$(STRIP_SPARE_MIX) $(STRIP_SPARE_TIE) $(STRIP_SPARE_FLAVOUR) $(STRIP_SPARE_GRID) \
   $(STRIP_SPARE_SEARCH)))
 $(eval $(call strip_settings,place,$(STRIP_PLACE_DENSITY) $(STRIP_DONT_USE)))
-$(eval $(call strip_settings,cts,$(STRIP_CTS_ROOT) $(STRIP_CTS_BUFFERS)))
+$(eval $(call strip_settings,cts,$(STRIP_CTS_ROOT) $(STRIP_CTS_BUFFERS) $(STRIP_CLOCK_SPLIT_PS) $(STRIP_CLOCK_SPLIT_LOADS)))
 $(eval $(call strip_settings,repair,$(STRIP_SETUP_MARGIN) $(STRIP_HOLD_MARGIN) $(STRIP_HOLD_CELLS) $(STRIP_HOLD_BUFFER) \
   $(STRIP_HOLD_CELL_SLEW_PS)))
 $(eval $(call strip_settings,route,$(STRIP_SIGNAL_LAYERS) $(STRIP_CLOCK_LAYERS) $(STRIP_GRT_ADJUSTMENT)))

@@ -2,7 +2,7 @@ OWN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OWN_BUILD := $(OWN_HOME)/build
 OWN_SCRIPTS := $(OWN_HOME)/flow/scripts
 
-.PHONY: strip-clock-slew top-clock-slew clock-slew-cases strip-check-cases top-check-spare-cases scan-cases
+.PHONY: strip-own-cases strip-clock-slew top-clock-slew clock-slew-cases strip-check-cases top-check-spare-cases scan-cases
 
 # Clock pin slew on the routed layout, both modes at SS and TT. The limit
 # (ps) is sign-off's typical-corner limit for the kit, held at SS as well,
@@ -50,3 +50,6 @@ top-check-spare-cases:
 # the scan check's bad cases on the routed partition's netlist
 scan-cases: $(OWN_BUILD)/lde_strip/6_final.odb
 	bash $(OWN_HOME)/tests/cases/scan/run.sh $(OWN_BUILD)/lde_strip/6_final.v $(OWN_BUILD)/scan/cases
+
+# the bad cases of the checks above that need the routed partition
+strip-own-cases: clock-slew-cases scan-cases strip-check-cases

@@ -49,15 +49,16 @@ signoff-top-run: top-final top-gds top-views top-sdc | signoff-strip-run
 
 signoff-own: signoff-strip-own signoff-top-own
 
-# scan shift through the partition's chains and its floorplan rules, routed
-signoff-strip-own: strip-check-final
+# scan shift through the partition's chains, its floorplan rules and clock
+# slew, routed, and the bad cases of these checks
+signoff-strip-own: strip-check-final strip-clock-slew strip-own-cases
 	bash tests/scan/run.sh strip build/lde_strip/6_final.v build/scan/lde_strip
 
 # scan shift through all 21 chains, flat timing across both levels, the bus
 # plan, the floorplan rules on the routed top, the reset simulation, the
 # latencies and the cell counts. Each is a target of its own, so that make -k
 # runs the others when one fails.
-signoff-top-own: top-check-final signoff-top-scan signoff-top-flat signoff-top-bus signoff-reset signoff-latency signoff-cells
+signoff-top-own: top-check-final top-clock-slew signoff-top-scan signoff-top-flat signoff-top-bus signoff-reset signoff-latency signoff-cells
 
 signoff-top-scan: top-final
 	bash tests/scan/run.sh top build/clackamas_lde/6_final.v build/lde_strip/6_final.v build/scan/clackamas_lde

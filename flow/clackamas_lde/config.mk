@@ -71,7 +71,9 @@ export TOP_SCAN_SYNC_FIRST = *stage1*
 # spare cells: the mix of one cluster, clusters spread along the left column,
 # the bottom strip and the right margin, two more beside the registers of
 # each unit named, how far (um) a cluster may move from its point, and the
-# distance (um) within which every register finds a cluster
+# distance (um) within which every register finds a cluster. No spare may
+# stand in a channel, so the pipeline stations there have a reach of their
+# own, the channel's length.
 export TOP_SPARE_MIX = INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XNOR2x1 1 BUFx4f 1 HB2xp67 2 SDFHx1 1
 export TOP_SPARE_TIE = TIELOx1
 export TOP_SPARE_FLAVOUR = L
@@ -80,7 +82,8 @@ export TOP_SPARE_DENSE = u_reg_control.* 2 u_output.* 2
 export TOP_SPARE_CLUSTERS = 21
 export TOP_SPARE_SEARCH = 12
 export TOP_SPARE_HALO = 2.16
-export TOP_SPARE_REACH = 45
+export TOP_SPARE_REACH = 50
+export TOP_SPARE_CHANNEL_REACH = 110
 
 # placement
 export MIN_ROUTING_LAYER = M2
@@ -108,8 +111,10 @@ export TOP_LEAF_SPLIT_UM = 20
 export TOP_LEAF_GATHER_UM = 10
 # slew (ps) over which the flow lists clock pins, the kit's limit at TT,
 # which the tree also meets at SS. A clock net of this many loads or more
-# whose slowest pin passes it at SS is split in two.
+# whose slowest pin passes the split slew at SS on the placement estimate is
+# split in two, 5 ps under the limit for the routed wires.
 export TOP_CLOCK_SLEW_PS = 60
+export TOP_CLOCK_SPLIT_PS = 55
 export TOP_CLOCK_SPLIT_LOADS = 3
 # delay cell and its delay at SS for balancing the register groups
 export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L

@@ -645,6 +645,7 @@ rule spares {
   }
 
   # clear of the keep-out and the channels between partitions
+  set channels {}
   if {$level eq "clackamas_lde"} {
     set forbidden [list "the pll keep-out" $keepout]
     set spans {}
@@ -659,6 +660,7 @@ rule spares {
     set spans [lsort -integer -index 0 $spans]
     foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
       lappend forbidden "a channel" [list [lindex $left 1] $partition_bottom [lindex $right 0] [$die yMax]]
+      lappend channels [list [lindex $left 1] $partition_bottom [lindex $right 0] [$die yMax]]
     }
     dict for {cluster insts} $members {
       foreach inst $insts {
@@ -688,8 +690,16 @@ rule spares {
     lappend centres [list [expr {([tcl::mathfunc::min {*}$x1] + [tcl::mathfunc::max {*}$x2]) / 2.0}] \
                           [expr {([tcl::mathfunc::min {*}$y1] + [tcl::mathfunc::max {*}$y2]) / 2.0}] spare_$cluster]
   }
+  # the stations in the channels, where no spare may go, have a reach of
+  # their own
+  set channel_reach $reach
+  if {[llength $channels]} {
+    set channel_reach [setting ${prefix}_SPARE_CHANNEL_REACH]
+  }
   set worst -1
   set worst_register ""
+  set channel_worst -1
+  set channel_register ""
   set registers 0
   if {[llength $centres]} {
     foreach inst [$block getInsts] {
@@ -706,7 +716,19 @@ rule spares {
           set nearest_cluster $cluster
         }
       }
-      if {$nearest > $worst} {
+      set in_channel 0
+      foreach channel $channels {
+        lassign $channel channel_x1 channel_y1 channel_x2 channel_y2
+        if {$x >= $channel_x1 && $x <= $channel_x2 && $y >= $channel_y1 && $y <= $channel_y2} {
+          set in_channel 1
+        }
+      }
+      if {$in_channel} {
+        if {$nearest > $channel_worst} {
+          set channel_worst $nearest
+          set channel_register "[$inst getName] (nearest $nearest_cluster)"
+        }
+      } elseif {$nearest > $worst} {
         set worst $nearest
         set worst_register "[$inst getName] (nearest $nearest_cluster)"
       }
@@ -718,12 +740,19 @@ rule spares {
   } elseif {[um $worst] > $reach} {
     lappend wrong [format "register %s is %.1f um from a cluster, reach %g um" $worst_register [um $worst] $reach]
   }
+  if {$channel_worst >= 0 && [um $channel_worst] > $channel_reach} {
+    lappend wrong [format "channel register %s is %.1f um from a cluster, reach %g um" $channel_register \
+      [um $channel_worst] $channel_reach]
+  }
 
   set kinds [join [lmap kind [dict keys $plan] {
     format "%s %d" $kind [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]}] ", "]
   set cells [tcl::mathop::+ 0 {*}[dict values $totals]]
   set summary [format "%d spare cells in %d clusters (%s); worst of %d registers %.1f um from a cluster, reach %g um, at %s" \
     $cells [llength $clusters] $kinds $registers [um [expr {max($worst, 0)}]] $reach $worst_register]
+  if {$channel_worst >= 0} {
+    append summary [format "; in the channels %.1f um, reach %g um, at %s" [um $channel_worst] $channel_reach $channel_register]
+  }
   if {[llength $wrong] > 5} {
     set wrong [concat [lrange $wrong 0 4] [list "[expr {[llength $wrong] - 5}] more"]]
   }

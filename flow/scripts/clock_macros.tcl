@@ -167,3 +167,71 @@ proc report_clock_groups {port label} {
   puts [format "clock groups %s %s: %d groups, %d pins, means %.1f to %.1f ps" $port $label \
     [llength $means] $count [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
+
+# A clock net whose slowest pin passes limit_ps at SS on the placement
+# estimate gets a second buffer of its driver's cell, fed from the driver's
+# input net, which takes the farther half of the loads along the net's long
+# side. Both halves keep the same depth, so the groups stay balanced. The
+# root of one gated tree (16 pins) read 70 ps at SS on the routed top of
+# release 1.2, and the leaf buffers behind the partition's search clock gate
+# 64.4 ps on its first routed build with spares.
+proc split_clock_nets {limit_ps min_loads round} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < $min_loads} continue
+    set worst 0
+    foreach iterm $loads {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    if {$worst > $limit_ps} {
+      lappend found [list [$net getName] $worst]
+    }
+  }
+
+  set index 0
+  foreach entry [lsort -index 0 $found] {
+    lassign $entry name worst
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set loads [lsort -integer -index $axis [lsort -dictionary -index 2 $loads]]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${round}_$index]
+    set half [odb::dbNet_create $block clknet_split_${round}_$index]
+    $half setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $half
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y inst pin
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect $half
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock net %s split: %.1f ps at SS, %d of %d loads to %s" $name $worst \
+      [llength $moved] [llength $loads] [$buffer getName]]
+    incr index
+  }
+  puts "clock nets split in round $round: $index"
+}

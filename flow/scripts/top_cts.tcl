@@ -115,7 +115,7 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length [setting TOP_CLOCK_WIRE_UM]
 foreach round {1 2} {
   estimate_parasitics -placement
-  split_clock_nets [setting TOP_CLOCK_SLEW_PS] [setting TOP_CLOCK_SPLIT_LOADS] $round
+  split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] $round
 }
 
 # The builder puts some buffers of the gates' tree over the partitions, the

@@ -84,6 +84,7 @@ both spare_clusters_raised.tcl spares
 both spare_touchable.tcl spares
 top spare_keepout.tcl spares
 top spare_channel.tcl spares
+top spare_channel_far.tcl spares
 CASES
 
 # a database that isn't there
