@@ -116,6 +116,8 @@ export TOP_LEAF_GATHER_UM = 10
 export TOP_CLOCK_SLEW_PS = 60
 export TOP_CLOCK_SPLIT_PS = 55
 export TOP_CLOCK_SPLIT_LOADS = 3
+# a clock gate over that slew becomes this cell
+export TOP_CLOCK_GATE_STRONG = ICGx4
 # delay cell and its delay at SS for balancing the register groups
 export TOP_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_STEP_PS = 16

@@ -174,8 +174,9 @@ proc report_clock_groups {port label} {
 # side. Both halves keep the same depth, so the groups stay balanced. The
 # root of one gated tree (16 pins) read 70 ps at SS on the routed top of
 # release 1.2, and the leaf buffers behind the partition's search clock gate
-# 64.4 ps on its first routed build with spares.
-proc split_clock_nets {limit_ps min_loads round} {
+# 64.4 ps on its first routed build with spares. One round only: a second
+# one split the new halves again and loaded the nets above them (75.9 ps).
+proc split_clock_nets {limit_ps min_loads} {
   set block [ord::get_db_block]
   set found {}
   foreach net [$block getNets] {
@@ -184,13 +185,7 @@ proc split_clock_nets {limit_ps min_loads round} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] < $min_loads} continue
-    set worst 0
-    foreach iterm $loads {
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin ne ""} {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-      }
-    }
+    set worst [clock_net_slew $net]
     if {$worst > $limit_ps} {
       lappend found [list [$net getName] $worst]
     }
@@ -213,8 +208,8 @@ proc split_clock_nets {limit_ps min_loads round} {
     set loads [lsort -integer -index $axis [lsort -dictionary -index 2 $loads]]
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${round}_$index]
-    set half [odb::dbNet_create $block clknet_split_${round}_$index]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+    set half [odb::dbNet_create $block clknet_split_$index]
     $half setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $half
@@ -233,5 +228,42 @@ proc split_clock_nets {limit_ps min_loads round} {
       [llength $moved] [llength $loads] [$buffer getName]]
     incr index
   }
-  puts "clock nets split in round $round: $index"
+  puts "clock nets split: $index"
+}
+
+# slowest input pin of a net at SS
+proc clock_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+# A clock gate whose output net passes limit_ps at SS becomes the stronger
+# cell named, of its own flavour. The gate of one top tree drove its root
+# buffer and the split's second one at 87.6 ps with ICGx2, and at 48.6 ps
+# with ICGx4 (trial top_spares_1).
+proc strengthen_clock_gates {limit_ps strong} {
+  set db [ord::get_db]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG[^_]*_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> flavour]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst [clock_net_slew $net]
+    if {$worst <= $limit_ps} continue
+    set master [$db findMaster ${strong}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      error "no ${strong}_ASAP7_75t_$flavour"
+    }
+    puts [format "clock gate %s: %.1f ps at SS, now %s" [$inst getName] $worst [$master getName]]
+    $inst swapMaster $master
+    incr changed
+  }
+  puts "clock gates strengthened: $changed"
 }

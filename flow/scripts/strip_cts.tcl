@@ -36,12 +36,12 @@ clock_tree_synthesis -root_buf $::env(STRIP_CTS_ROOT) -buf_list $::env(STRIP_CTS
 
 hang_macro_clocks $macro_pins clk
 
-# clock nets over the slew limit at SS split in two
+# clock nets and gates over the slew limit at SS
 set_propagated_clock [all_clocks]
-foreach round {1 2} {
-  estimate_parasitics -placement
-  split_clock_nets $::env(STRIP_CLOCK_SPLIT_PS) $::env(STRIP_CLOCK_SPLIT_LOADS) $round
-}
+estimate_parasitics -placement
+split_clock_nets $::env(STRIP_CLOCK_SPLIT_PS) $::env(STRIP_CLOCK_SPLIT_LOADS)
+estimate_parasitics -placement
+strengthen_clock_gates $::env(STRIP_CLOCK_SPLIT_PS) $::env(STRIP_CLOCK_GATE_STRONG)
 
 # spare flip-flops are sinks of the tree, and held from here on
 hold_spare_flops

@@ -113,10 +113,10 @@ estimate_parasitics -placement
 # Trunk nets of 110 um with 19 loads reached 280 ps of slew at global
 # routing, so long clock wires get repeaters.
 repair_clock_nets -max_wire_length [setting TOP_CLOCK_WIRE_UM]
-foreach round {1 2} {
-  estimate_parasitics -placement
-  split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] $round
-}
+estimate_parasitics -placement
+split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS]
+estimate_parasitics -placement
+strengthen_clock_gates [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_GATE_STRONG]
 
 # The builder puts some buffers of the gates' tree over the partitions, the
 # farthest 45 um from a row, so they may move further than the default.
