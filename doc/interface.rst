@@ -66,7 +66,8 @@ each leaves the output register 3 cycles after its SRAM read address is
 registered. A map only reaches the port once all its words are computed.
 Maps are dropped, never mixed, when the bridge holds ``map_ready`` low for
 longer than a map takes to compute. Each zone field is limited by
-``DRIVE_LIMIT`` (see *Top registers*).
+``DRIVE_LIMIT`` (see *Top registers*). From release 1.3 every cycle with
+``map_valid`` high and ``map_ready`` low sets ``MAP_STALLED``.
 
 Register port
 ~~~~~~~~~~~~~
@@ -140,12 +141,21 @@ address    name                bits   reset        function
 0x012      ``PARTIAL_FRAMES``  15:0   0            strip frames restarted before they were complete
 0x013      ``MAP_STATUS``      2:0    0            bit 0 processing, bit 1 streaming, bit 2 a map waits
 0x018      ``DRIVE_LIMIT``     7:0    255          ceiling on each zone's drive in ``map_data``
+0x01A      ``MAP_STALLED``     0      0            a stall cycle since the last clear
 =========  ==================  =====  ===========  ==========================================
 
 ``DRIVE_LIMIT`` was added in release 1.2. A map takes its value at the edge
 where the map starts streaming (``MAP_STATUS`` bit 1 rises), and each 8-bit
 zone field of its words leaves as the smaller of the zone's drive and that
-value. Addresses 0x003 to 0x00F, 0x014 to 0x017 and 0x019 to 0x0FF read as
+value.
+
+``MAP_STALLED`` was added in release 1.3 by a metal-only ECO. Bit 0 is set
+after every cycle in which ``map_valid`` is high and ``map_ready`` is low, and
+holds until a write of any value to 0x01A clears it. Bits 31:1 read as zero.
+The cycle from which a read returns the bit set is given in *Clackamas-LDE
+specification*, Map stall flag.
+
+Addresses 0x003 to 0x00F, 0x014 to 0x017, 0x019 and 0x01B to 0x0FF read as
 zero and ignore writes.
 
 Strip registers
@@ -204,4 +214,10 @@ processing starts while a complete map waits                waiting map dropped 
 ``DRIVE_LIMIT`` write across a core reset                   255 after the reset if the core had performed the write, else the written value
 register port reset during a ``DRIVE_LIMIT`` write          ``DRIVE_LIMIT`` is not reset, the write may or may not be performed
 map dropped while ``DRIVE_LIMIT`` changes                   the dropped map is never streamed, the newer map takes the limit at its own start
+stall in cycle ``n`` and a read of ``MAP_STALLED``          set if the core performs the read in cycle ``n+1`` or later, else the earlier value
+stall and clearing write of 0x01A in one cycle              the bit stays set, so no stall is lost
+read requested while a clear of 0x01A is in progress        taken after the clear, set only if a stall fell in the clear's cycle or later
+``MAP_STALLED`` read near a stall, seen at the port         set if ``cfg_req`` rose after the stall's edge, earlier value if ``cfg_ack`` rose before it, else either
+``MAP_STALLED`` clear near a stall, seen at the port        set if ``cfg_ack`` rose before the stall's edge, cleared if ``cfg_req`` rose after it, else either
+stall and core reset in one cycle                           the reset wins, ``MAP_STALLED`` reads 0 after the reset
 ==========================================================  =====================================================================

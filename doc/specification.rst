@@ -329,6 +329,47 @@ behaves as it did in release 1.1, and a read of 0x018 is the only
 difference. In mode ``shift`` the top's ``clk`` chains also hold the 16
 flip-flops of ``DRIVE_LIMIT`` and of the limit that the streaming map took.
 
+Map stall flag
+~~~~~~~~~~~~~~
+
+``MAP_STALLED`` was added in release 1.3 by a metal-only ECO on the routed
+base top. The ECO changes only metal. It wires up spare cells that the base
+top already holds, and every cell keeps its place. The flag tells software
+whether the LED driver bridge has held back the drive map since the flag was
+last cleared.
+
+A stall cycle is a ``clk`` cycle in which ``map_valid`` is high and
+``map_ready`` is low. The flag is one flip-flop in the top's register block.
+It is set at the edge that ends every stall cycle and holds until a write to
+0x01A clears it, whatever the written value. When a stall cycle and the
+clearing write fall in the same cycle, the flag stays set, so no stall is
+lost. A core reset clears the flag and wins over a stall in the same cycle.
+The register port reset does not change it.
+
+The core performs each access to a top register in one ``clk`` cycle. A
+write acts at the edge that ends that cycle, and a read returns the value
+that the register holds during that cycle. After a stall in cycle ``n``, a
+read returns the flag set when the core performs it in cycle ``n+1`` or
+later, and a read performed in cycle ``n`` returns the earlier value. The
+register port carries one access at a time, so a read can never be performed
+in the cycle of a clearing write. A read requested while the clear is in
+progress is taken only after the write is acknowledged. It returns the flag
+set exactly when a stall cycle fell between the clear's cycle, included, and
+the read's cycle. These outcomes are listed in *Clackamas-LDE interface*,
+Requests that meet.
+
+Seen at the ports, for a stall in cycle ``n`` and no clear after it, a read
+whose ``cfg_req`` rose after edge ``n`` returns the flag set, and one whose
+``cfg_ack`` rose before edge ``n`` returns the earlier value. A clearing write
+whose ``cfg_ack`` rose before edge ``n`` leaves the flag set by that stall,
+and one whose ``cfg_req`` rose after edge ``n`` clears it. For an access in
+between, either may happen, because the request crosses into ``clk`` through
+a synchronizer.
+
+Every port behaves in mode ``func`` exactly as in the base design, and a
+read of 0x01A is the only difference. In mode ``shift`` the flag's flip-flop
+is one more bit on one of the top's ``clk`` chains.
+
 Clocks and resets
 -----------------
 
