@@ -29,6 +29,7 @@ help:
 	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-check-cases top-cts top-grt top-route"
 	@echo "                       top-final top-gds top-views top-sdc top-image top-clean"
 	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff handoff-cases"
+	@echo "metal-only ECO:        eco-src eco-synth eco-clean"
 	@echo "release run:           renew-views signoff RECORD=\"NAME ...\" (renews the named configurations' views and record), and commit both"
 	@echo "checks on a landing:   ci"
 
