@@ -34,20 +34,31 @@ help:
 	@echo "checks on a landing:   ci"
 
 # checks on every landing: sign-off's function groups with coverage at both
-# levels, the latency test and the reset simulation, side by side, then the
-# partition through placement with the flow's own checks, sign-off's early
-# checks on the placed partition and the synthesized top, and the floorplan
-# rules on the placed partition
+# levels, the metal ECO configuration's on the patched copy, the latency test
+# and the reset simulation, side by side, then the partition through
+# placement with the flow's own checks, sign-off's early checks on the placed
+# partition and the synthesized top, and the floorplan rules on the placed
+# partition
 CI_OUT := build/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
+# the metal ECO's configuration on its patched copy
+CI_FUNCTION_METAL = lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-function-strip ci-function-top ci-latency ci-reset ci-flow
+.PHONY: ci ci-function ci-function-strip ci-function-top ci-function-metal ci-eco-cases ci-latency ci-reset ci-flow
 ci:
-	$(MAKE) -j4 --output-sync=target ci-function-strip ci-function-top ci-latency ci-reset
+	$(MAKE) eco-src
+	$(MAKE) -j4 --output-sync=target ci-function-strip ci-function-top ci-function-metal ci-latency ci-reset ci-eco-cases
 	$(MAKE) ci-flow
-	@echo "ci passed: function, coverage and mutants at both levels, latency, reset, partition flow, early checks"
+	@echo "ci passed: function, coverage and mutants at both levels and of the metal ECO, latency, reset, partition flow, early checks"
 
-ci-function: ci-function-strip ci-function-top ci-latency
+ci-function: ci-function-strip ci-function-top ci-function-metal ci-latency
+
+# a patch that no longer applies must stop the ECO's copy
+ci-eco-cases:
+	bash tests/cases/eco/run.sh $(CI_OUT)/eco_cases
+
+ci-function-metal: eco-src
+	signoff run signoff/clackamas_lde_metal.toml --only $(CI_FUNCTION_METAL) --out $(CI_OUT)/clackamas_lde_metal_function
 
 ci-function-strip:
 	signoff run signoff/lde_strip.toml --only $(CI_FUNCTION) --out $(CI_OUT)/lde_strip_function
