@@ -307,6 +307,15 @@ with the 71 clock gates, spread over the whole partition, with 120 ps of slew
 at the macros. Each macro then gets a buffer of its own beside its pins, fed
 from the net that feeds the leaf buffer of the nearest ungated flip-flop.
 
+The tree is then held to the clock slew limit of 60 ps at SS as well as at
+TT. A clock net whose slowest pin passes 55 ps at SS on the placement
+estimate gets a second buffer of its driver's cell, fed from the same net,
+for the farther half of its loads, so that both halves keep their depth. A
+second round of splits loaded the nets above the first ones, so only one is
+made. A clock gate whose output passes the same slew becomes ICGx4. Each
+macro clock pin has its own buffer, because a regfile's two clock pins of
+25 fF on one buffer read 64.2 ps at SS (run spares_2).
+
 Setup and hold are repaired after the tree and again after global routing,
 at SS and FF, with the scan enable freed so that shift paths get their hold
 buffers too. The hold margin is 15 ps, because hold inside a block reads a

@@ -465,6 +465,11 @@ scan_chains     the count of chains from ``scan_in[k]`` to ``scan_out[k]`` is no
                 partitions (top)
 slvt            more than 25 % of the level's standard cells (taps, fill and macros
                 aside) are SLVT
+spares          a cluster's cells differ from the plan's mix, a spare input is off its
+                cluster's tie net, a spare gate or tie net is not dont_touch, a spare
+                lies in the keep-out or a channel, or a register lies beyond the
+                plan's reach of a cluster (50 um, 110 um in a channel; 25 um in the
+                partition)
 ==============  ==========================================================================
 
 A setting that is missing or that cannot be read fails its rule, as does a

@@ -71,3 +71,6 @@ lde_strip,release_1_3 (commit b22e18f),signoff,0.0349,0,0.0110,0,0,4037.8
 clackamas_lde,release_1_3 (commit b22e18f),signoff,0.0316,0,0.0076,0,980,2978.7
 clackamas_lde_eco,release_1_3 (commit b22e18f),eco,0.0373,0,0.0078,,0,
 clackamas_lde_eco,release_1_3 (commit b22e18f),signoff,0.0373,0,0.0094,0,980,3015.6
+lde_strip,spares_1 (folded RTL with spares),signoff,0.0473,0,0.0119,,0,4068.0
+lde_strip,spares_2 (one round of clock net splits),signoff,0.0437,0,0.0117,,0,4063.9
+clackamas_lde,top_spares_1 (trial over spares_1's views),final,0.0198,0,0.0106,,,

@@ -59,18 +59,22 @@ proc hang_macro_clocks {macro_pins prefix} {
     }
     set feed [[$nearest findITerm A] getNet]
 
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_${prefix}_macro_$index]
-    set net [odb::dbNet_create $block clknet_${prefix}_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    # one buffer a clock pin: a regfile's two clock pins of 25 fF each on
+    # one buffer read 64.2 ps at SS
+    set pins [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $pins]
     foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_${prefix}_macro_$index]
+      set net [odb::dbNet_create $block clknet_${prefix}_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
       $iterm connect $net
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      incr index
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     puts [format "macro %s clocked from %s, beside leaf %s" [$macro getName] [$feed getName] [$nearest getName]]
-    incr index
   }
 }
 

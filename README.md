@@ -47,20 +47,52 @@ SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 
 ## Release 1.3
 
-Release 1.3 is in progress. Its RTL, model, top testbench and tests hold the
-drive limit of release 1.2 as part of the design: they are what make built
-from `eco/drive_limit.patch` under `build/eco/src`, copied back with nothing
-else changed, and the partition's RTL is unchanged. The top's register run
-takes `+test=registers +drive_limit`, so the base configuration's bench,
-gate simulation, coverage and mutants run the drive-limit tests. In runs
+Release 1.3 is in progress, and the figures of the table above are still
+release 1.2's. It folds the drive limit into the design, adds spare cells
+to both levels so that a late fix needs only metal masks, and will add the
+register `MAP_STALLED` as a metal-only ECO on the routed top.
+
+The RTL, model, top testbench and tests hold the drive limit of release 1.2
+as part of the design: they are what make built from
+`eco/drive_limit.patch` under `build/eco/src`, copied back with nothing else
+changed, and the partition's RTL is unchanged. The top's register run takes
+`+test=registers +drive_limit`, so the base configuration's bench, gate
+simulation, coverage and mutants run the drive-limit tests. In runs
 fold_bench and fold_cov (`runs/fold_1.rst`) the bench passed with them,
-coverage reached every line of the drive-limit logic, and 30 of 30 and 19 of
-20 mutants were caught, none drawn in that logic. The ECO's patch, stage,
-configurations, views and make and CI targets are removed, and `make
-signoff` and `make handoff` take the base top again. The committed views
-under `views/` and the top's rows of `runs/signoff.csv` are still those of
-release 1.2's frozen top, so the top's `rebuilt` and `record` checks stand
-in `signoff/pending` until the release run of 1.3 renews them.
+coverage reached every line of the drive-limit logic, and 30 of 30 and 19
+of 20 mutants were caught, none drawn in that logic. The drive-limit ECO's
+patch, stage, configurations, views and make and CI targets are removed,
+and `make signoff` and `make handoff` take the base top again.
+
+Spare cells are placed by a stage of each level's flow after the chains are
+stitched: 20 clusters of 16 cells in the partition and 21 at the top,
+with the mix, count, pitch and reach derived in *Strip partition floorplan
+and clocking* and *Top floorplan*, Spare cells. The floorplan rules hold
+them to that plan, and the scan check leaves unchained spare flip-flops out
+only when their D, SI and SE are tied low. The top's routed-database stage
+closes hold at a target of 10 ps at FF, which the metal ECO needs, and both
+tree stages now aim at 60 ps of clock slew at SS, which the project's own
+clock slew check on the routed layout (`make strip-clock-slew
+top-clock-slew`) holds at SS and TT in both modes.
+
+The partition with spares signed off with every check passing but
+`rebuilt`, which stands in `signoff/pending` until the release run renews
+the views (run spares_2, `runs/spares_1.rst`: setup +43.7 ps, hold
++11.7 ps). Its abstract keeps its pins and outline, and its obstruction
+rectangles end 0.042 um lower than release 1.2's, so the LEF is not byte for
+byte release 1.2's. The top has been built only as a trial over an earlier
+partition (top_spares_1), where hold met the new target (+10.6 ps in the
+flow) and clock slew at SS did not (87.4 ps on a partition's clock tap
+wire, 82.7 ps at a clock gate), which stands in `signoff/pending`.
+
+The metal ECO is specified in *Clackamas-LDE specification*, Map stall
+flag, and *Clackamas-LDE interface*. Its RTL and model change is
+`eco/map_stalled.patch`, which `make eco-src` applies to a copy under
+`build/eco/src` and `make eco-synth` resynthesizes with the top's settings,
+and its sign-off configuration is `signoff/clackamas_lde_metal.toml`. The
+base testbench passes unchanged on the patched RTL (variant
+`clackamas_lde_metal_base`). The stage that connects the spares on the
+routed top, and the release run, are still to come.
 
 ## Release 1.2
 
