@@ -108,14 +108,19 @@ buffers, inverters and scan flip-flops, and into each ``lde_strip`` instance.
 The trace gives each chain's clock, its length and whether it inverts, since
 ``SDFH`` has only ``QN``. A chain fails when it does not start at its own
 ``scan_in`` bit, mixes clocks or meets a net with two drivers, and the run
-fails when a scan flip-flop is on no chain. Icarus then simulates the netlist
+fails when a scan flip-flop is on no chain. A spare flip-flop (``spare_*``)
+may stay off every chain only with its D, SI and SE tied low, and one that a
+metal fix has stitched into a chain counts as a member. Icarus then simulates the netlist
 with ``scan_en`` high and both clocks at 200 MHz, from unknown flip-flops, with
 the kit's models of the combinational cells and the project's own models of
 ``SDFH`` and ``ICG`` (``tests/scan/scan_cells.v``). Each ``scan_out`` must show
 the bits that entered its ``scan_in`` exactly one chain length later, over at
 least 256 bits. ``tests/cases/scan/run.sh`` runs it on two bad copies of the
 partition netlist (one scan input moved, one scan enable tied low) and on a
-missing netlist, and each of them fails.
+missing netlist, and each of them fails. Its spare cases, a spare
+flip-flop with D or SI driven by logic and a flip-flop outside the pattern
+left off every chain, fail too, and a spare stitched into a chain passes
+(run on run spares_1's partition netlist).
 
 The partition's chains hold 1,145 flip-flops (1,146 for chain 3), the top's
 own 834 on ``clk`` and 84 on ``cfg_clk`` in release 1.2's frozen top. In
@@ -126,6 +131,20 @@ simulated, and every Vt flavour is simulated with the RVT model. The first
 run on the placed top found ``scan_out[16]`` shorted to a constant in the
 written netlist: the scan stitching left synthesis's constant net with the
 port's name. The stitching now renames that net.
+
+Clock slew on the routed layout
+-------------------------------
+
+``flow/scripts/check_clock_slew.tcl`` reads a level's routed database with
+its extracted parasitics and, at SS and TT in both modes, the slew at every
+pin of the clock network from each clock port: tree buffers and gates,
+every register's and macro's clock pin and, at the top, the partitions'
+clock pins. It fails where one passes 60 ps, where a register or macro clock
+pin is on no tree, and where an input cannot be read. ``make signoff`` runs
+it at both levels (``strip-clock-slew``, ``top-clock-slew``), and
+``tests/cases/clock_slew`` holds its bad cases (a leaf buffer made an
+HB1xp67, an added register with an open clock pin, a missing SPEF), each of
+which fails at TT on the routed partition.
 
 Reset simulation
 ----------------
