@@ -288,6 +288,67 @@ and ``map_data`` while ``map_valid`` is low is not specified, so a fault that
 changes it only there, such as the map's limit losing its reset, is not
 caught.
 
+Map stall flag
+--------------
+
+``MAP_STALLED`` (*Clackamas-LDE specification*, Map stall flag) is added by
+release 1.3's metal-only ECO, so the base testbench stays without its tests.
+They are a second patch to the top testbench, which make applies after the
+ECO's RTL and model patch, and they run with the plusarg ``+map_stalled``
+after the map-drop test and a core reset. The metal ECO's configuration
+passes it in its ``map_drop`` run. The base testbench, unpatched, still passes
+on the ECO's RTL.
+
+The testbench records ``map_valid``, ``map_ready`` and the core reset in every
+cycle and runs the model's stall-flag function over them. The core can
+perform an access in any cycle from its request to its acknowledge, so a read
+is checked against every value that the model gives over those cycles and
+over the cycles in which the last clear can have been performed. Where the
+test knows the core's cycle, one value is expected. The tests cover:
+
+* the reset value, bits 31:1 and the unmapped 0x019 and 0x01B read as zero,
+  writes to 0x01A that never set the flag, and ``map_ready`` low with
+  ``map_valid`` low or a map streamed with ``map_ready`` high, which are no
+  stall;
+* one stall cycle in mid-map, on the first word and on the last word, 40 stall
+  cycles and two apart, the flag held across a map without a stall, and
+  cleared by writes of 0, 1, all ones, all ones but bit 0 and bit 31 alone;
+* writes to 0x019, 0x01B and the eleven addresses that differ from 0x01A in
+  one bit, which leave the flag set and read back as their own registers;
+* the read and clear timing. The core's cycle of an access is found from
+  ``MAP_STATUS`` bit 1 against the swap, by bisection over lone frames. One
+  stall cycle is then placed in each cycle around a read's request, its core
+  cycle and its acknowledge, and around a clear's, with a read requested as
+  soon as the clear is done;
+* random stalls (``map_ready`` low in 20 % of cycles) with clears and reads;
+* a register-port reset alone and during a read of 0x01A, which leave the
+  flag, and a core reset with the flag set and one that stall cycles run
+  into, with a read requested in the reset that must return zero.
+
+In run metal_function the ``map_drop +map_stalled`` run printed::
+
+  an access requested in cycle r is performed in cycle r+7, cfg_ack rises in cycle r+23
+  a read requested as soon as a write is done follows it by 30 cycles, cfg_ack 28 cycles after it
+  stall cycles swept from -3 to 24 cycles after a read's request and from -3 to 59 after a clear's
+  reads in random stalls: 205 clear, 16 set, 3 either
+  stall cycles ran on until 3 cycles after rst_n fell
+
+A read requested in cycle ``r`` sees a stall in cycle ``r+6`` and not one in
+``r+7``, and a clear requested in cycle ``r`` clears a stall in ``r+6`` and
+keeps one in ``r+7``, as the specification gives for an access performed in
+cycle ``r+7``. The run takes 5.4 s of the 19.0 s of simulation of all 12 runs.
+No mutant of the configured draw falls in the flag's logic. The bench caught
+30 of 30 and 19 of 20, with survivor 107 alone, as listed under Mutants.
+
+The swap is taken as the fourth edge before the edge at which ``map_valid``
+rises. Read as the fourth edge before the edge that samples ``map_valid``
+high, the same results would put the core's cycle at ``r+8`` and every
+outcome of the flag one cycle late. A core reset that meets a stall in one
+cycle cannot be told from one that does not, because the later cycles of the
+reset clear the flag. The port never takes a read while a clear is in
+progress, so the nearest case, a read requested as soon as the clear is done,
+stands for it.
+
 Known weaknesses
 ----------------
 
