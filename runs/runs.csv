@@ -74,3 +74,4 @@ clackamas_lde_eco,release_1_3 (commit b22e18f),signoff,0.0373,0,0.0094,0,980,301
 lde_strip,spares_1 (folded RTL with spares),signoff,0.0473,0,0.0119,,0,4068.0
 lde_strip,spares_2 (one round of clock net splits),signoff,0.0437,0,0.0117,,0,4063.9
 clackamas_lde,top_spares_1 (trial over spares_1's views),final,0.0198,0,0.0106,,,
+lde_strip,spares_3 (one clock buffer a macro clock pin),signoff,0.0418,0,0.0124,,0,4065.0

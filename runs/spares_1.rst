@@ -39,19 +39,23 @@ Run spares_2 (the same partition with one round of splits) signed off with
 29 checks passing and ``rebuilt`` open on its pending row (SIGNOFF OPEN),
 and read at SS 64.2 ps on four pins, the outputs of the macro clock
 buffers, each of which drove a regfile's two clock pins of 25 fF. Each
-macro clock pin now gets a buffer of its own (run spares_3).
+macro clock pin now gets a buffer of its own. Run spares_3, built with
+that change, passed the clock slew check at SS (50.9 ps at worst, behind
+the search clock gate) and at TT (42.4 ps) in both modes, the floorplan
+rules and the scan shift simulation, and signed off with 29 checks passing
+and ``rebuilt`` open on its pending row (SIGNOFF OPEN).
 
-================================  ================  ================
-figure                            spares_1          spares_2
-================================  ================  ================
-setup at SS (sign-off)            +47.3 ps          +43.7 ps
-hold at FF (sign-off)             +11.9 ps          +11.7 ps
-cell area                         4,068.0 um2       4,063.9 um2
-placed cells (spares)             26,943 (320)      26,896 (320)
-worst register to a cluster       21.2 um           21.2 um
-clock pins over 60 ps at SS       17, 64.4 ps       4, 64.2 ps
-clock slew at TT (own check)      50.5 ps           44.1 ps
-================================  ================  ================
+================================  ================  ================  ================
+figure                            spares_1          spares_2          spares_3
+================================  ================  ================  ================
+setup at SS (sign-off)            +47.3 ps          +43.7 ps          +41.8 ps
+hold at FF (sign-off)             +11.9 ps          +11.7 ps          +12.4 ps
+cell area                         4,068.0 um2       4,063.9 um2       4,065.0 um2
+placed cells (spares)             26,943 (320)      26,896 (320)      26,900 (320)
+worst register to a cluster       21.2 um           21.2 um           21.2 um
+clock pins over 60 ps at SS       17, 64.4 ps       4, 64.2 ps        none, 50.9 ps
+clock slew at TT (own check)      50.5 ps           44.1 ps           42.4 ps
+================================  ================  ================  ================
 
 Top trial top_spares_1
 ----------------------

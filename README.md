@@ -77,8 +77,8 @@ top-clock-slew`) holds at SS and TT in both modes.
 
 The partition with spares signed off with every check passing but
 `rebuilt`, which stands in `signoff/pending` until the release run renews
-the views (run spares_2, `runs/spares_1.rst`: setup +43.7 ps, hold
-+11.7 ps). Its abstract keeps its pins and outline, and its obstruction
+the views (run spares_3, `runs/spares_1.rst`: setup +41.8 ps, hold
++12.4 ps, clock slew at SS 50.9 ps), and its own checks passed. Its abstract keeps its pins and outline, and its obstruction
 rectangles end 0.042 um lower than release 1.2's, so the LEF is not byte for
 byte release 1.2's. The top has been built only as a trial over an earlier
 partition (top_spares_1), where hold met the new target (+10.6 ps in the
