@@ -337,8 +337,10 @@ A read requested in cycle ``r`` sees a stall in cycle ``r+6`` and not one in
 ``r+7``, and a clear requested in cycle ``r`` clears a stall in ``r+6`` and
 keeps one in ``r+7``, as the specification gives for an access performed in
 cycle ``r+7``. The run takes 5.4 s of the 19.0 s of simulation of all 12 runs.
-No mutant of the configured draw falls in the flag's logic. The bench caught
-30 of 30 and 19 of 20, with survivor 107 alone, as listed under Mutants.
+No mutant of the configured draw falls in the flag's logic, and none of two
+further draws (``--seed 2`` and ``--seed 3``) does. In the configured draw
+the bench caught 30 of 30 and 19 of 20, with survivor 107 alone, as listed
+under Mutants.
 
 The swap is taken as the fourth edge before the edge at which ``map_valid``
 rises. Read as the fourth edge before the edge that samples ``map_valid``
@@ -356,6 +358,15 @@ These survive the benches, or are not checked, and are listed here because
 no test yet shows them:
 
 * The two surviving mutants above.
+* A review draw of the metal configuration's mutants with ``--seed 2`` (not
+  the configured draw) caught 25 of 30, with survivors 5, 15, 18, 20, 32,
+  107 and 108 in the strip logic, the top's ``maps_done`` count and the
+  register control. They were not worked on.
+* The specification's "the fourth clk edge before its first map_valid" can
+  be read as the edge before the one at which ``map_valid`` rises or before
+  the one that samples it high. The design and the MAP_STALLED tests take
+  the first, and the second puts every outcome one cycle late. The wording
+  is not yet made exact.
 * The histogram's word-valid reset value and a staging word's open flag are
   overwritten before they can be seen at the ports.
 * ``dec_row``, ``dec_col`` and ``dec_level`` while ``dec_valid`` is low, and
