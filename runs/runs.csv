@@ -75,3 +75,4 @@ lde_strip,spares_1 (folded RTL with spares),signoff,0.0473,0,0.0119,,0,4068.0
 lde_strip,spares_2 (one round of clock net splits),signoff,0.0437,0,0.0117,,0,4063.9
 clackamas_lde,top_spares_1 (trial over spares_1's views),final,0.0198,0,0.0106,,,
 lde_strip,spares_3 (one clock buffer a macro clock pin),signoff,0.0418,0,0.0124,,0,4065.0
+clackamas_lde_metal,metal_function (patched RTL and bench),function,,,,,,

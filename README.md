@@ -18,6 +18,11 @@ release run of release 1.2 from a clean checkout of commit b22e18f. The
 frozen levels are release 1.2's base, and the ECO top is the hand-off's top.
 Release 1.1's figures are in `runs/release_1_2.rst`. Figures from abstract
 SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
+The table describes release 1.2 (commit 7b67677), not this commit: here the
+drive limit is folded into the base design, the ECO configuration
+`clackamas_lde_eco` is retired, and both levels carry spare cells. What this
+commit has met and what it has not is given under Release 1.3 below and in
+`signoff/pending`.
 
 | target | specification | measured in release_1_3 |
 |---|---|---|
