@@ -170,9 +170,10 @@ export TOP_ECO_LONG_NET_UM = 40
 export TOP_ECO_REROUTE_SLEW_GROWTH = 1.6
 export TOP_SLEW_LIMIT_PS = 320
 # delay estimates for choosing each partition's clock tap: its own buffer,
-# and the wire from the tap per um
+# and a leg of wire per square um. The four tap wires of trial top_spares_1
+# (78 to 110 um) took 0.0015 to 0.0023 ps per square um at SS.
 export TOP_PARTITION_BUFFER_PS = 20
-export TOP_PARTITION_WIRE_PS_UM = 0.3
+export TOP_PARTITION_WIRE_PS_UM2 = 0.002
 # the partitions are tapped within this distance (um)
 export TOP_PARTITION_TAP_UM = 120
 # longest clock wire (um) before a repeater

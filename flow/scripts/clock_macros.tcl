@@ -180,7 +180,7 @@ proc report_clock_groups {port label} {
 # release 1.2, and the leaf buffers behind the partition's search clock gate
 # 64.4 ps on its first routed build with spares. One round only: a second
 # one split the new halves again and loaded the nets above them (75.9 ps).
-proc split_clock_nets {limit_ps min_loads} {
+proc split_clock_nets {limit_ps min_loads {prefix split}} {
   set block [ord::get_db_block]
   set found {}
   foreach net [$block getNets] {
@@ -212,8 +212,8 @@ proc split_clock_nets {limit_ps min_loads} {
     set loads [lsort -integer -index $axis [lsort -dictionary -index 2 $loads]]
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
-    set half [odb::dbNet_create $block clknet_split_$index]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_${prefix}_$index]
+    set half [odb::dbNet_create $block clknet_${prefix}_$index]
     $half setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $half

@@ -276,14 +276,19 @@ proc delay_clock_group {entry count cell} {
   $entry connect $feed
 }
 
-# Each partition's clock buffer is fed by a tap buffer of its own beside the
-# driver of an ungated tree net within max_um, so that the wire to the
-# partition loads the tree with one buffer input only. The net is the one
-# whose arrival, with both buffers and the wire, comes nearest the registers'
-# mean arrival less the partition's insertion delay, and delay buffers make
-# up the rest. Nets that reach registers are left out,
-# because the global router takes such a leaf net on the signal layers.
-proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um max_um cell step_ps} {
+# Each partition's clock buffer is fed by a tap buffer of its own, fed in
+# turn from an ungated tree net within max_um. The tap buffer stands at the
+# corner of the route, below the partition's buffer on the tree net's line,
+# so that neither leg is much longer than half the distance. One wire of
+# 110 um from a tap beside the tree net's driver read 87.4 ps of slew at SS
+# at the partition's buffer (trial top_spares_1), and a repeater in it
+# made that partition 36 ps late. The net is the one whose arrival, with
+# both buffers and both legs, comes nearest the registers' mean arrival less
+# the partition's insertion delay, and delay buffers make up the rest. A
+# leg's delay grows with the square of its length. Nets that reach
+# registers are left out, because the global router takes such a leaf net
+# on the signal layers.
+proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um2 max_um cell step_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
@@ -320,9 +325,10 @@ proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um max_um 
     set best_error 1e30
     foreach tap $taps {
       lassign $tap net arrival x y
-      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-      if {$distance > $max_um} continue
-      set estimate [expr {$arrival + 2 * $buffer_ps + $distance * $wire_ps_um}]
+      set across [expr {abs($x - $buffer_x) / double($dbu)}]
+      set up [expr {abs($y - $buffer_y) / double($dbu)}]
+      if {$across + $up > $max_um} continue
+      set estimate [expr {$arrival + 2 * $buffer_ps + $wire_ps_um2 * ($across * $across + $up * $up)}]
       # a late tap cannot be made up, an early one can
       set error [expr {$estimate > $target ? 4 * ($estimate - $target) : $target - $estimate}]
       if {$error < $best_error} {
@@ -340,7 +346,15 @@ proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um max_um 
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $tap_net
     [$buffer findITerm A] connect $tap_net
-    $tap setLocation $x $y
+    # the corner rises out of a placement blockage (the PLL keep-out)
+    set corner_y $y
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$buffer_x >= [$box xMin] && $buffer_x <= [$box xMax] && $corner_y >= [$box yMin] && $corner_y <= [$box yMax]} {
+        set corner_y [expr {[$box yMax] + 1}]
+      }
+    }
+    $tap setLocation $buffer_x $corner_y
     $tap setPlacementStatus PLACED
     set steps [expr {int(round(($target - $estimate) / $step_ps))}]
     if {$steps > 0} {

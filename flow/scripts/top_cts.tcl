@@ -106,7 +106,7 @@ foreach iterm $strip_pins {
   incr index
 }
 tap_partition_clocks clk ss [view_insertion_delay $::env(STRIP_LIB_SS)] \
-  [setting TOP_PARTITION_BUFFER_PS] [setting TOP_PARTITION_WIRE_PS_UM] [setting TOP_PARTITION_TAP_UM] \
+  [setting TOP_PARTITION_BUFFER_PS] [setting TOP_PARTITION_WIRE_PS_UM2] [setting TOP_PARTITION_TAP_UM] \
   [lindex [setting TOP_CTS_BUFFERS] 0] [setting TOP_BALANCE_STEP_PS]
 estimate_parasitics -placement
 

@@ -30,6 +30,13 @@ report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 unset_case_analysis [get_ports scan_en]
 report_hold_classes routed [setting TOP_HOLD_MARGIN] [clock_regions]
 global_route -start_incremental
+
+# Clock nets that pass the split slew on the global routes are split once
+# more. One leaf net of rows_clk with 12 loads over 15 x 21 um read 62.7 ps
+# at SS here, which the tree stage's placement estimate had left under the
+# split slew.
+split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] split_routed
+strengthen_clock_gates [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_GATE_STRONG]
 set_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_design
 unset_dont_use [setting TOP_REPAIR_DONT_USE]
