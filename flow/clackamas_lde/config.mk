@@ -174,8 +174,9 @@ export TOP_SLEW_LIMIT_PS = 320
 # (78 to 110 um) took 0.0015 to 0.0023 ps per square um at SS.
 export TOP_PARTITION_BUFFER_PS = 20
 export TOP_PARTITION_WIRE_PS_UM2 = 0.002
-# the partitions are tapped within this distance (um)
-export TOP_PARTITION_TAP_UM = 120
+# longest leg (um) of the wire from a partition's clock tap, the clock
+# wire's repeater step, under the 92 um between two channels
+export TOP_PARTITION_TAP_UM = 60
 # longest clock wire (um) before a repeater
 export TOP_CLOCK_WIRE_UM = 60
 

@@ -277,17 +277,16 @@ proc delay_clock_group {entry count cell} {
 }
 
 # Each partition's clock buffer is fed by a tap buffer of its own, fed in
-# turn from an ungated tree net within max_um. The tap buffer stands at the
-# corner of the route, below the partition's buffer on the tree net's line,
-# so that neither leg is much longer than half the distance. One wire of
-# 110 um from a tap beside the tree net's driver read 87.4 ps of slew at SS
-# at the partition's buffer (trial top_spares_1), and a repeater in it
+# turn from an ungated tree net. The tap buffer stands at the corner of the
+# route, below the partition's buffer on the tree net's line, and neither
+# leg may pass max_um, which also keeps a leg from crossing a partition. One
+# wire of 110 um from a tap beside the tree net's driver read 87.4 ps of slew
+# at SS at the partition's buffer (trial top_spares_1), and a repeater in it
 # made that partition 36 ps late. The net is the one whose arrival, with
 # both buffers and both legs, comes nearest the registers' mean arrival less
-# the partition's insertion delay, and delay buffers make up the rest. A
-# leg's delay grows with the square of its length. Nets that reach
-# registers are left out, because the global router takes such a leaf net
-# on the signal layers.
+# the partition's insertion delay. A leg's delay grows with the square of
+# its length. Nets that reach registers are left out, because the global
+# router takes such a leaf net on the signal layers.
 proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um2 max_um cell step_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -327,7 +326,7 @@ proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um2 max_um
       lassign $tap net arrival x y
       set across [expr {abs($x - $buffer_x) / double($dbu)}]
       set up [expr {abs($y - $buffer_y) / double($dbu)}]
-      if {$across + $up > $max_um} continue
+      if {$across > $max_um || $up > $max_um} continue
       set estimate [expr {$arrival + 2 * $buffer_ps + $wire_ps_um2 * ($across * $across + $up * $up)}]
       # a late tap cannot be made up, an early one can
       set error [expr {$estimate > $target ? 4 * ($estimate - $target) : $target - $estimate}]
@@ -337,7 +336,7 @@ proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um2 max_um
       }
     }
     if {$best eq ""} {
-      error "no clock tap within $max_um um of [$buffer getName]"
+      error "no clock tap with legs within $max_um um of [$buffer getName]"
     }
     lassign $best net arrival x y estimate
     set tap [odb::dbInst_create $block $master clkbuf_partition_tap_$index]
@@ -356,12 +355,29 @@ proc tap_partition_clocks {port corner insertion_ps buffer_ps wire_ps_um2 max_um
     }
     $tap setLocation $buffer_x $corner_y
     $tap setPlacementStatus PLACED
-    set steps [expr {int(round(($target - $estimate) / $step_ps))}]
-    if {$steps > 0} {
-      delay_clock_group [$buffer findITerm A] $steps [setting TOP_BALANCE_CELL]
+    puts [format "partition buffer %s clocked from %s, estimate %.1f ps early" \
+      [$buffer getName] [$net getName] [expr {$target - $estimate}]]
+  }
+
+  # Delay buffers make up what the partition's clock pin is found early once
+  # the taps are in, rounded down. On the estimate alone, one partition got a
+  # buffer for 18.1 ps and came out 20 ps late.
+  estimate_parasitics -placement
+  foreach buffer [$block getInsts] {
+    if {![regexp {^clkbuf_partition_[0-9]+$} [$buffer getName]]} continue
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      # reading a property first brings the new pin's arrivals up to date
+      set pin [get_pins [$iterm getName]]
+      get_property $pin arrival_max_rise
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set early [expr {$target - [sta::time_sta_ui [dict get $arrivals $port $corner]]}]
+      set steps [expr {max(int(floor($early / $step_ps)), 0)}]
+      if {$steps > 0} {
+        delay_clock_group [$buffer findITerm A] $steps [setting TOP_BALANCE_CELL]
+      }
+      puts [format "partition clock %s %.1f ps early, %d delay buffers" [$iterm getName] $early $steps]
     }
-    puts [format "partition buffer %s clocked from %s, %.1f ps early, %d delay buffers" \
-      [$buffer getName] [$net getName] [expr {$target - $estimate}] [expr {max($steps, 0)}]]
   }
 }
 
