@@ -161,8 +161,8 @@ partitions above M5. The spans follow from the sizes in *Top floorplan*:
   under the partition to the partition's left edge, 105 um up and about
   50 um across (154 um in closing_2). Sign-off found no pin over the slew
   limit on these wires in closing_2.
-* Clock: 120 um, the distance within which the tap buffer that feeds a
-  partition's clock buffer is chosen (*Top floorplan*, Clocking).
+* Clock: 60 um, the longest leg of the wire from the tap buffer that feeds
+  a partition's clock buffer (*Top floorplan*, Clocking).
 
 The slack floors are 0 ps, since the requirements ask for positive slack at
 every station. No margin is added, because flat timing already carries the

@@ -258,16 +258,29 @@ The clock tree is built after placement, at the slow corner
    front of its gate or leaf buffer towards the latest group, in two rounds
    with the delays measured in between.
 5. Each partition's clock pin gets a buffer of its own in the channel beside
-   it, fed by a tap buffer beside the driver of an ungated tree net within
-   120 um. The net is chosen so that its arrival, with both buffers and the
-   wire, comes nearest the mean arrival at the top's registers less the
-   partition's mean insertion delay, and delay buffers in front of the
-   partition's buffer make up an early tap. The insertion delay is read from
-   the partition's slow timing view, midway between its shortest and longest
-   clock path. The partition's flip-flops are then clocked with the top's
-   registers, which the port budgets of both levels assume, and flat timing
-   across both levels checks it.
+   it, fed by a tap buffer from an ungated tree net. The tap buffer stands at
+   the corner of the route, on the tree net's line below the partition's
+   buffer, and neither leg may be longer than 60 um, which also keeps a leg
+   from crossing a partition. The net is chosen so that its arrival, with
+   both buffers and both legs, comes nearest the mean arrival at the top's
+   registers less the partition's mean insertion delay. A leg's delay is
+   taken as 0.002 ps per square um at SS, from the four tap wires of trial
+   top_spares_1 (0.0015 to 0.0023). Once the taps are in, delay buffers in
+   front of the partition's buffer make up what its clock pin is measured
+   early. The insertion delay is read from the partition's slow timing view,
+   midway between its shortest and longest clock path. The partition's
+   flip-flops are then clocked with the top's registers, which the port
+   budgets of both levels assume, and flat timing across both levels checks
+   it.
 6. Clock wires longer than 60 um get repeaters.
+7. Every clock pin is held within 60 ps of slew at SS as well as at TT.
+   A clock net of three loads or more whose slowest pin passes 55 ps at SS
+   is split once, and half of its loads move to a copy of its driver. A
+   clock gate over 55 ps becomes an ICGx4. The global-route stage splits
+   once more the nets that pass 55 ps on the global routes.
+
+A single wire of 110 um from a tap beside the tree net's driver read
+87.4 ps of slew at SS at the partition's buffer in trial top_spares_1.
 
 The builder's own tree, from the port over the whole die, crossed the
 partitions with wires of about 100 um. The global router took many of them
