@@ -202,8 +202,9 @@ the ECO plan and the RTL patch.
        the previous map is taken can act on either map. The specification
        gave no window.
      - medium
-     - In port terms: a write whose ``cfg_ack`` rose before the fourth
-       ``clk`` edge ahead of the map's first ``map_valid`` acts on that map,
+     - In port terms: a write whose ``cfg_ack`` rose before the ``clk``
+       edge four edges ahead of the one at which the map's first
+       ``map_valid`` rises acts on that map,
        one whose ``cfg_req`` rose after it acts from the next, and either
        may happen in between.
      - top bench, a write at the start of a map

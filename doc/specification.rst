@@ -311,9 +311,10 @@ unlimited values. Raising the limit restores the filtered drive with the next
 map, with no transient in the filter. The clamp adds no cycle to the
 drive-map latency of 3 cycles and does not change how ``map_ready`` is used.
 
-Seen at the ports, a map starts streaming at the fourth ``clk`` edge before
-its first ``map_valid``. A write to ``DRIVE_LIMIT`` whose ``cfg_ack`` rose
-before that edge acts on that map, and one whose ``cfg_req`` rose after it
+Seen at the ports, ``map_valid`` rises for a map's first word at the fourth
+``clk`` edge after the edge where the map starts streaming. A write to
+``DRIVE_LIMIT`` whose ``cfg_ack`` rose before the edge where the map starts
+streaming acts on that map, and one whose ``cfg_req`` rose after it
 acts from the next map. For a write in between, either may happen, because
 the request crosses into ``clk`` through a synchronizer.
 

@@ -342,10 +342,10 @@ further draws (``--seed 2`` and ``--seed 3``) does. In the configured draw
 the bench caught 30 of 30 and 19 of 20, with survivor 107 alone, as listed
 under Mutants.
 
-The swap is taken as the fourth edge before the edge at which ``map_valid``
-rises. Read as the fourth edge before the edge that samples ``map_valid``
-high, the same results would put the core's cycle at ``r+8`` and every
-outcome of the flag one cycle late. A core reset that meets a stall in one
+The swap is the fourth edge before the edge at which ``map_valid`` rises,
+as the specification states it (Drive limit). Counted from the edge that
+samples ``map_valid`` high, the same results would put the core's cycle at
+``r+8`` and every outcome of the flag one cycle late. A core reset that meets a stall in one
 cycle cannot be told from one that does not, because the later cycles of the
 reset clear the flag. The port never takes a read while a clear is in
 progress, so the nearest case, a read requested as soon as the clear is done,
@@ -362,11 +362,6 @@ no test yet shows them:
   the configured draw) caught 25 of 30, with survivors 5, 15, 18, 20, 32,
   107 and 108 in the strip logic, the top's ``maps_done`` count and the
   register control. They were not worked on.
-* The specification's "the fourth clk edge before its first map_valid" can
-  be read as the edge before the one at which ``map_valid`` rises or before
-  the one that samples it high. The design and the MAP_STALLED tests take
-  the first, and the second puts every outcome one cycle late. The wording
-  is not yet made exact.
 * The histogram's word-valid reset value and a staging word's open flag are
   overwritten before they can be seen at the ports.
 * ``dec_row``, ``dec_col`` and ``dec_level`` while ``dec_valid`` is low, and
