@@ -37,6 +37,12 @@ global_route -start_incremental
 # split slew.
 split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] split_routed
 strengthen_clock_gates [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_GATE_STRONG]
+detailed_placement
+
+# the repair needs the new nets' routes (EST-0104 otherwise)
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 set_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_design
 unset_dont_use [setting TOP_REPAIR_DONT_USE]
