@@ -26,22 +26,25 @@ report_top_corners routed
 report_clock_groups clk routed
 report_clock_slew [setting TOP_CLOCK_SLEW_PS]
 
+# Clock nets that pass the split slew on the global routes are split once
+# more, and the design is routed again. One leaf net of rows_clk with 12
+# loads over 15 x 21 um read 62.7 ps at SS here, which the tree stage's
+# placement estimate had left under the split slew. The repair stopped with
+# EST-0104 after a split on the global routes' parasitics, and passed once
+# the placement estimate had been taken in between.
+split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] split_routed
+strengthen_clock_gates [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_GATE_STRONG]
+estimate_parasitics -placement
+detailed_placement
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $top_build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_top_corners "routed again"
+report_clock_slew [setting TOP_CLOCK_SLEW_PS]
+
 # repair with the routes' parasitics, scan enable freed as before the routes
 unset_case_analysis [get_ports scan_en]
 report_hold_classes routed [setting TOP_HOLD_MARGIN] [clock_regions]
-global_route -start_incremental
-
-# Clock nets that pass the split slew on the global routes are split once
-# more. One leaf net of rows_clk with 12 loads over 15 x 21 um read 62.7 ps
-# at SS here, which the tree stage's placement estimate had left under the
-# split slew.
-split_clock_nets [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_SPLIT_LOADS] split_routed
-strengthen_clock_gates [setting TOP_CLOCK_SPLIT_PS] [setting TOP_CLOCK_GATE_STRONG]
-detailed_placement
-
-# the repair needs the new nets' routes (EST-0104 otherwise)
-global_route -end_incremental
-estimate_parasitics -global_routing
 global_route -start_incremental
 set_dont_use [setting TOP_REPAIR_DONT_USE]
 repair_design
