@@ -510,6 +510,56 @@ outline (``fakeregfile_128x64`` 8.36 x 33.6 um, ``fakeram_256x64``
 16.72 x 42.0 um). Verification items that no test shows, such as two
 surviving mutants, are listed in *Verification*, Known weaknesses.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a late fix of the
+logic costs only metal masks. Each cluster holds the same 16 cells and one
+tie cell, all LVT, and every input is held low by the cluster's TIELOx1.
+Gates and tie nets are dont_touch. The spare flip-flop is a sink of the
+ungated ``clk`` tree and sits on no scan chain. The derivation of the mix,
+the pitch and the reach is in *Strip partition floorplan and clocking* and
+*Top floorplan*, Spare cells.
+
+=========  =====  ======================================================
+cell       count  use in a fix
+=========  =====  ======================================================
+INVx1      2      polarity of a register's QN or of a decode
+NAND2x1    2      decodes and enables
+NOR2x1     2      decodes and enables
+AOI21x1    1      set and hold terms of a flag, read-back merges
+OAI21x1    1      set and hold terms of a flag, read-back merges
+AOI22x1    1      two-way selects
+OAI22x1    1      two-way selects
+XNOR2x1    1      comparisons and counter bits
+BUFx4f     1      a long net's repeater
+HB2xp67    2      hold delay, 22 ps each at FF
+SDFHx1     1      a new register bit, stitched into a chain when used
+TIELOx1    1      holds every input of the cluster
+=========  =====  ======================================================
+
+Instances are named ``spare_NN_<cell>_<i>`` and the tie cell
+``spare_NN_tie``, with its net ``spare_NN_tie_lo``. The partition has 20
+clusters (320 cells, 0.9 % of its cell area) and the top 21 (336 cells,
+1.3 %). The cluster positions below are those that stage ``3_3_spares``
+printed for the partition of run spares_3 and the top of run top_spares_2
+(um from the level's origin).
+
+===========  ==============================  ====================================
+level        clusters                        positions
+===========  ==============================  ====================================
+partition    00 to 19, a 5 x 4 grid          x 10.8, 27.6, 45.8, 64.4 and 76.5 to
+                                             82.5 um, y 11.9, 35.4, 57.8 to 59.1
+                                             and 82.6 um
+top          00 to 02, left column           x 8.6 um, y 65.3, 96.9 and 128.5 um
+top          03 to 14, bottom strip          y 24.8 um (08 at 35.1 um, beside the
+                                             PLL keep-out), x 18.1 to 423.4 um
+                                             about 36 um apart
+top          15 and 16, right margin         x 427.7 um, y 73.2 and 120.4 um
+top          17 and 18, register block       x 6.9 um, y 28.1 and 28.6 um
+top          19 and 20, output stage         x 423.4 um, y 22.4 and 23.0 um
+===========  ==============================  ====================================
+
 Release 1.2 ECO
 ---------------
 
