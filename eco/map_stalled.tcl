@@ -728,7 +728,7 @@ report_classes patch
 # SS must keep the goal through it.
 set repairs {}
 proc repair_hold {label margin_ps {pins {}}} {
-  global block hold_goal_ps setup_goal_ps repairs signal_net held_cells
+  global block hold_goal_ps repairs signal_net held_cells
   unset_case_analysis [get_ports scan_en]
   set to [expr {[llength $pins] ? [list -to [lmap pin $pins {get_pins $pin}]] : {}}]
   set paths [find_timing_paths {*}$to -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
@@ -886,9 +886,13 @@ proc route_changed {label} {
 }
 
 proc extract_eco {name} {
-  global platform_dir eco_build
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $eco_build/$name.spef
+  global eco_build
+  set ::env(EXTRACT_DB) $eco_build/$name.odb
+  set ::env(EXTRACT_SPEF) $eco_build/$name.spef
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(ECO_THREADS) \
+                $::env(TOP_HOME)/eco/map_stalled_extract.tcl > $eco_build/logs/${name}_extract.log 2>@1} message]} {
+    error "$name: the extraction failed, see $eco_build/logs/${name}_extract.log ($message)"
+  }
   foreach corner [sta::scenes] {
     read_spef -corner $corner $eco_build/$name.spef
   }
@@ -962,3 +966,9 @@ puts "eco hold repairs: [llength $repairs]"
 foreach entry $repairs {
   puts "eco hold repair $entry"
 }
+unset_case_analysis [get_ports scan_en]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco goals: setup %.1f ps at SS against %.1f, hold %.1f ps at FF against %.1f" \
+  $setup $setup_goal_ps $hold $hold_goal_ps]
