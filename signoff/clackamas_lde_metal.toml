@@ -68,6 +68,20 @@ what = "unread_input"
 names = ["pix_data[62]", "pix_data[63]", "pix_data[126]", "pix_data[127]", "pix_data[190]", "pix_data[191]", "pix_data[254]", "pix_data[255]"]
 reason = "bits 63:62 of each strip's pixel word are reserved and not read, as the interface specifies"
 
+# hand-off views of the metal top, committed under views/eco by the release
+# run
+[[rebuilt]]
+committed = "views/eco/clackamas_lde.lef"
+built = "build/eco/clackamas_lde.lef"
+
+[[rebuilt]]
+committed = "views/eco/clackamas_lde_*.lib"
+built = "build/eco/clackamas_lde_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/clackamas_lde_*.sdc"
+built = "build/eco/clackamas_lde_*.sdc"
+
 # Against the routed base top, as make rebuilds it. Only metal may change:
 # the ECO wires up spare cells that are already placed, and the spare
 # flip-flops are sinks of the clk tree from the base top on.
