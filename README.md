@@ -9,7 +9,7 @@ the 576 zone decisions, raises each zone towards its neighbours, filters the
 map over time and streams it to the LED driver bridge. The block is built in
 ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
-![Routed ECO top clackamas_lde, release 1.2](runs/clackamas_lde_eco_layout.png)
+![Routed base top clackamas_lde with spare cells, run top_spares_2](runs/clackamas_lde_layout.png)
 
 ## Targets and results
 
@@ -83,21 +83,40 @@ top-clock-slew`) holds at SS and TT in both modes.
 The partition with spares signed off with every check passing but
 `rebuilt`, which stands in `signoff/pending` until the release run renews
 the views (run spares_3, `runs/spares_1.rst`: setup +41.8 ps, hold
-+12.4 ps, clock slew at SS 50.9 ps), and its own checks passed. Its abstract keeps its pins and outline, and its obstruction
-rectangles end 0.042 um lower than release 1.2's, so the LEF is not byte for
-byte release 1.2's. The top has been built only as a trial over an earlier
-partition (top_spares_1), where hold met the new target (+10.6 ps in the
-flow) and clock slew at SS did not (87.4 ps on a partition's clock tap
-wire, 82.7 ps at a clock gate), which stands in `signoff/pending`.
++12.4 ps, clock slew at SS 50.9 ps), and its own checks passed. Its
+abstract keeps its pins and outline, and its obstruction rectangles end
+0.042 um lower than release 1.2's, so the LEF is not byte for byte release
+1.2's.
+
+The rebuilt top (run top_spares_2, `runs/top_spares_2.rst`) feeds each
+partition's clock from a tap buffer at the corner of its route, with legs of
+at most 60 um, and splits once more the clock nets that global routing finds
+over 55 ps. Its worst clock pin reads 47.3 ps at SS and 43.6 ps at TT. It
+signs off OPEN with 27 checks passing: `drc` stands on its `tool:` row (914
+markers inside the partitions), `rebuilt` and `record` on their rows until
+the release run, and `levels` follows the partition's open `rebuilt`. Setup
+is +23.2 ps at SS and hold +8.2 ps at FF, under the routed-database stage's
+target of 10 ps but over the goal of 5 ps. Every own check passes. The
+block has 129,558 placed cells (1,616 spares) and 6,677 hold cells, and the
+top's LEF is byte for byte release 1.2's.
 
 The metal ECO is specified in *Clackamas-LDE specification*, Map stall
 flag, and *Clackamas-LDE interface*. Its RTL and model change is
 `eco/map_stalled.patch`, which `make eco-src` applies to a copy under
-`build/eco/src` and `make eco-synth` resynthesizes with the top's settings,
-and its sign-off configuration is `signoff/clackamas_lde_metal.toml`. The
-base testbench passes unchanged on the patched RTL (variant
-`clackamas_lde_metal_base`). The stage that connects the spares on the
-routed top, and the release run, are still to come.
+`build/eco/src` and `make eco-synth` resynthesizes with the top's settings.
+`make eco-final` runs the stage `eco/map_stalled.tcl` on the routed base top:
+it finds the signals by query, wires 15 spare cells (10 gates, 4 BUFx4f
+repeaters and the flag's SDFHx1 beside the output stage), stitches the
+flip-flop into a chain on its own clock leaf, routes the 32 changed nets with
+every other wire held, and repairs hold with spare hold buffers where needed
+(none were). Its sign-off configuration is `signoff/clackamas_lde_metal.toml`.
+Run metal_eco_1 (`runs/metal_eco_1.rst`) on top_spares_2 added, removed,
+moved and resized no cell, read setup +23.2 ps and hold +7.8 ps, and passed
+the metal top's own checks. The metal top's LEF is byte for byte the base
+top's.
+
+The release run of 1.3 has not been made, so the committed views and
+record are still release 1.2's.
 
 ## Release 1.2
 
