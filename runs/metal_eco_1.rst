@@ -91,3 +91,30 @@ clock slew at SS and TT in both modes, the scan shift simulation through all
 both modes at SS and FF. The stage ran in 7 minutes at 8 threads. The hold
 repair with spare hold buffers was not exercised, because no endpoint fell
 under the goal.
+
+Sign-off
+--------
+
+Sign-off of the metal configuration ended SIGNOFF FAIL with 27 checks
+passing, ``lock``, ``equiv``, ``rtl``, ``frozen``, ``goals``, ``bench``,
+``gatesim`` and ``mutants`` among them (``frozen``: cells added, removed,
+resized and moved 0; goals: setup +23.2 ps, hold +7.8 ps). The run was
+started before the configuration listed the views under ``views/eco``, so
+``rebuilt`` was not applicable. Two checks failed:
+
+::
+
+    FAIL  routing      5 of 10 items passed
+            fail rules/Corner_Spacing/M2: 4 ... _03872_ and spare_12_tie_lo at 346.457 24.507 um, _06458_ and net4497 at 259.909 30.339 um ...
+            fail rules/Corner_Spacing/M3: 3 ... _10131_ and u_output.limited_data[1] at 429.939 25.099 um ...
+            fail rules/Lef58EolKeepOut/M4: 3 ... _03325_ and net5083 at 424.159 29.664 um ...
+    ERROR record       runs/signoff.csv has no row for clackamas_lde_metal
+
+Every router marker lies between a net that the ECO changed and a
+neighbour, and ``drc`` finds 7 markers at the same places (M2.S.6 2,
+M3.S.6 3, M4.S.2 2) beside the partitions' 914 of M4.W.3. The scratch
+session held every other net as special wiring and its router reported no
+violation, so it did not check corner spacing and the end-of-line rules
+against the held wires. A repair of these places is still to be found, and
+until then they stand in ``signoff/pending`` with the missing record.
+``levels`` follows the partition's open ``rebuilt``.

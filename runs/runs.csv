@@ -78,3 +78,4 @@ lde_strip,spares_3 (one clock buffer a macro clock pin),signoff,0.0418,0,0.0124,
 clackamas_lde_metal,metal_function (patched RTL and bench),function,,,,,,
 lde_strip,spares_4 (tree stage again after clock_macros.tcl changed; same database as spares_3),signoff,0.0418,0,0.0124,,0,4065.0
 clackamas_lde,top_spares_2 (corner taps with legs of 60 um; clock splits at global route),signoff,0.0232,0,0.0082,,914,3259.3
+clackamas_lde_metal,metal_eco_1 (metal-only ECO on top_spares_2; DEF splice),signoff,0.0232,0,0.0078,,921,3259.3

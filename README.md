@@ -113,7 +113,12 @@ every other wire held, and repairs hold with spare hold buffers where needed
 Run metal_eco_1 (`runs/metal_eco_1.rst`) on top_spares_2 added, removed,
 moved and resized no cell, read setup +23.2 ps and hold +7.8 ps, and passed
 the metal top's own checks. The metal top's LEF is byte for byte the base
-top's.
+top's. Its sign-off failed on `routing`: 12 router markers (7 of them also
+DRC markers) lie between the changed nets and their neighbours, because the
+scratch session that routes the changed nets did not check corner spacing
+and end-of-line rules against the held wires. They stand in
+`signoff/pending` until a repair is found, so the metal top is not signed
+off.
 
 The release run of 1.3 has not been made, so the committed views and
 record are still release 1.2's.
