@@ -560,6 +560,39 @@ top          17 and 18, register block       x 6.9 um, y 28.1 and 28.6 um
 top          19 and 20, output stage         x 423.4 um, y 22.4 and 23.0 um
 ===========  ==============================  ====================================
 
+Metal-only ECO
+--------------
+
+A later fix that the spares can carry is made on the routed base top in the
+metal layers alone, as release 1.3 adds ``MAP_STALLED``:
+
+1. The RTL, model and test change goes into a patch under ``eco/``. ``make
+   eco-src`` applies every patch to a copy under ``build/eco/src`` and stops
+   on one that no longer applies, and ``make eco-synth`` resynthesizes the
+   copy with the base top's settings. That netlist is the one that
+   sign-off's ``equiv`` compares the ECO top with.
+2. A stage script in ``eco/`` reads ``build/clackamas_lde/6_final.odb``. It
+   finds registers by their RTL names and nets by the functions that they
+   carry, never by the netlist's generated names, takes spares from the
+   nearest clusters, clears dont_touch on exactly the cells and nets that it
+   changes, rewires them and sets dont_touch again. A used spare flip-flop
+   is stitched into the chain just ahead of the nearest chained register on
+   its own clock leaf.
+3. The changed nets are routed in a scratch session from the patched DEF,
+   in which every other net is held as special wiring, and their wiring is
+   spliced back. Extraction runs in a session of its own. Hold at FF is then
+   repaired with the clusters' HB2xp67 cells only.
+4. The ECO has its own sign-off configuration with the base's limits, a
+   ``[frozen]`` table that keeps ports, pins, pin order, outline, placement,
+   base layers and clock tree, and a goal of no cell added (for
+   ``MAP_STALLED``, ``signoff/clackamas_lde_metal.toml``). ``make signoff``
+   signs it off after the base top, with its own checks.
+
+The scratch route does not check corner spacing and end-of-line rules
+against the held wires. In run metal_eco_1 it left 12 router markers
+between changed nets and their neighbours, which sign-off's ``routing`` and
+``drc`` found, so the procedure is not yet complete.
+
 Release 1.2 ECO
 ---------------
 
