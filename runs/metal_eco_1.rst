@@ -118,3 +118,9 @@ violation, so it did not check corner spacing and the end-of-line rules
 against the held wires. A repair of these places is still to be found, and
 until then they stand in ``signoff/pending`` with the missing record.
 ``levels`` follows the partition's open ``rebuilt``.
+
+A trial in a separate clone, not landed, ran the stage with the changed
+nets routed at twice the minimum spacing (a non-default rule of the scratch
+session). Its router went from 105 violations to 0 in four passes, and the
+stage ended at setup +23.2 ps and hold +7.9 ps. Its layout was not signed
+off, so whether it clears the 12 markers is not known.

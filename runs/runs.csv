@@ -79,3 +79,4 @@ clackamas_lde_metal,metal_function (patched RTL and bench),function,,,,,,
 lde_strip,spares_4 (tree stage again after clock_macros.tcl changed; same database as spares_3),signoff,0.0418,0,0.0124,,0,4065.0
 clackamas_lde,top_spares_2 (corner taps with legs of 60 um; clock splits at global route),signoff,0.0232,0,0.0082,,914,3259.3
 clackamas_lde_metal,metal_eco_1 (metal-only ECO on top_spares_2; DEF splice),signoff,0.0232,0,0.0078,,921,3259.3
+clackamas_lde_metal,metal_eco_ndr (trial: changed nets at double spacing; not signed off),final,0.0232,0,0.0079,,,3259.3
