@@ -107,6 +107,7 @@ port              dir   width  function
 ``reg_wdata``     in    32     write data
 ``reg_rdata``     out   32     read data
 ``dec_valid``     out   1      one zone decided
+``dec_first``     out   1      first decision issued for its frame
 ``dec_row``       out   5      zone row, 0 to 17
 ``dec_col``       out   3      zone column, 0 to 7
 ``dec_level``     out   6      drive level, 0 to 63
@@ -126,6 +127,8 @@ Decisions. ``dec_valid`` is high for one cycle per decided zone. Decisions of a
 zone row come in zone column order, ``64 / BINS_PER_CYCLE`` cycles apart
 (16 cycles at the chosen ``BINS_PER_CYCLE`` of 4). Zone row ``r``'s decisions
 start after zone row ``r`` has ended and before zone row ``r+2`` can end.
+``dec_first`` is high with the first decision issued for each frame, as given
+in the specification's Decision section.
 
 Top registers
 -------------
@@ -138,7 +141,7 @@ address    name                bits   reset        function
 0x002      ``FALL_GAIN``       7:0    32           filter gain ``g/256`` otherwise
 0x010      ``MAPS_DONE``       15:0   0            maps completed by the processing
 0x011      ``MAPS_DROPPED``    15:0   0            complete maps dropped before streaming
-0x012      ``PARTIAL_FRAMES``  15:0   0            strip frames restarted before they were complete
+0x012      ``PARTIAL_FRAMES``  15:0   0            strip frames ended by a new frame before they were complete
 0x013      ``MAP_STATUS``      2:0    0            bit 0 processing, bit 1 streaming, bit 2 a map waits
 0x018      ``DRIVE_LIMIT``     7:0    255          ceiling on each zone's drive in ``map_data``
 0x01A      ``MAP_STALLED``     0      0            a stall cycle since the last clear

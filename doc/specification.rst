@@ -172,6 +172,12 @@ Decision
 ``dec_col`` and ``dec_level``. Decisions of a zone row are issued in zone
 column order.
 
+``dec_first`` marks the first decision issued for each frame. The search of
+zone row 0 carries the mark. A search that ends before its zone column 0 is
+read (an overrun) passes the mark on to the next search, even one of a later
+frame. A marked decision is therefore always of zone column 0, and it is of
+zone row 0 unless the frame's zone row 0 was never decided.
+
 Registers of a strip
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -235,18 +241,23 @@ The raw-map SRAM (``fakeram_256x64``) holds two halves, each with one frame of
   read by the map processing. When four strips complete a word in the same
   cycle, all four are written in the next four cycles, and the order is not
   visible at the outputs.
-* A decision of zone row 0 and zone column 0 starts a new frame for its strip.
-  The strip's presence bits and staging word are cleared, and a frame of that
-  strip that was complete but not yet processed is discarded. If the strip's
-  previous frame was not complete, ``PARTIAL_FRAMES`` counts one.
+* A marked decision (``dec_first``) of zone row 0 starts a new frame for its
+  strip. The strip's presence bits are cleared, and a frame of that strip that
+  was complete but not yet processed is discarded. If the strip's previous
+  frame was not complete, ``PARTIAL_FRAMES`` counts one.
+* A marked decision of any other zone row belongs to a frame whose zone row 0
+  was never decided. It ends the strip's open frame, which ``PARTIAL_FRAMES``
+  counts, and the words of that frame are dropped. A complete frame of the
+  strip that waits for the processing is kept, and when no frame of the strip
+  is open the words are dropped as well.
 * A strip's frame is complete when all 18 of its zone-row words of that frame
   are written. The map processing starts when the frames of all four strips
   are complete. Each strip writes its next frame into the half that the
   processing does not read.
 
-Because a strip's frame restarts only at zone row 0, column 0, a lost or
-aborted frame delays the map until every strip has delivered all of zone rows
-0 to 17 of one frame again, and a map never mixes two frames of one strip.
+Because every frame's first decision is marked, a lost or aborted frame
+delays the map until every strip has delivered all of zone rows 0 to 17 of one
+frame again, and a map never mixes two frames of one strip.
 
 Map processing
 ~~~~~~~~~~~~~~

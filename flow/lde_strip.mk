@@ -21,7 +21,7 @@ STRIP_MACROS_LEFT = lane\[0\]
 STRIP_MACROS_RIGHT = lane\[1\]
 STRIP_MACRO_HALO = 2.16
 STRIP_PINS_LEFT = pix_data* pix_valid clk rst_n reg_valid reg_write reg_addr* reg_wdata* scan_en scan_in*
-STRIP_PINS_BOTTOM = dec_valid dec_row* dec_col* dec_level* reg_rdata* scan_out*
+STRIP_PINS_BOTTOM = dec_valid dec_first dec_row* dec_col* dec_level* reg_rdata* scan_out*
 STRIP_PIN_TRACKS = 3
 
 # power grid

@@ -37,6 +37,7 @@ package lde_ref_pkg;
     int unsigned row;
     int unsigned col;
     int unsigned level;
+    bit first;
     longint row_end;
     int unsigned search_id;
   } decision_t;
@@ -308,6 +309,7 @@ package lde_ref_pkg;
     int unsigned fill[8][64];
 
     bit search_valid;
+    bit search_mark;
     longint search_row_end;
     int unsigned search_id;
     decision_t expected[$];
@@ -342,6 +344,7 @@ package lde_ref_pkg;
       row = 0;
       clear_fill();
       search_valid = 0;
+      search_mark = 0;
       search_row_end = 0;
       expected.delete();
       last_sof = -1000;
@@ -481,12 +484,19 @@ package lde_ref_pkg;
       return done;
     endfunction
 
+    // The first decision issued for a frame is marked. A search of zone row 0
+    // takes the mark, and a search that ends before zone column 0 is read
+    // passes it on to the next one.
     // once the bench has measured the search delay, swaps at any cycle of a search are predicted
     function void swap();
+      bit mark;
+
+      mark = (row == 0);
       if (search_valid) begin
         int unsigned done;
 
         done = zones_read(search_row_end, search_delay);
+        if (search_mark && done == 0) mark = 1;
         if (!search_delay_measured) begin
           if (zones_read(search_row_end, SEARCH_DELAY_MIN) != zones_read(search_row_end, SEARCH_DELAY_MAX)) begin
             flag("swap near a zone boundary of the running search");
@@ -511,11 +521,13 @@ package lde_ref_pkg;
         decision.level = zone_level(fill[c], search_copy.threshold, search_copy.clip_count_budget,
                                     search_copy.clip_luma_budget, search_copy.leak_budget,
                                     search_copy.dark_bin);
+        decision.first = mark && c == 0;
         decision.row_end = cycle;
         decision.search_id = search_id;
         expected.push_back(decision);
       end
       search_valid = 1;
+      search_mark = mark;
       search_row_end = cycle;
       clear_fill();
     endfunction

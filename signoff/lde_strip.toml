@@ -21,7 +21,7 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["reg_rdata", "dec_valid", "dec_row", "dec_col", "dec_level"]
+name = ["reg_rdata", "dec_valid", "dec_first", "dec_row", "dec_col", "dec_level"]
 modes = ["func"]
 output_ns = [-0.05, 0.6]
 
@@ -32,7 +32,7 @@ input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["reg_rdata", "dec_valid", "dec_row", "dec_col", "dec_level"]
+name = ["reg_rdata", "dec_valid", "dec_first", "dec_row", "dec_col", "dec_level"]
 modes = ["shift"]
 output_ns = [-0.05, 2.0]
 

@@ -11,6 +11,7 @@ interface lde_strip_pins (
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic dec_valid;
+  logic dec_first;
   logic [4:0] dec_row;
   logic [2:0] dec_col;
   logic [5:0] dec_level;

@@ -30,6 +30,7 @@ module lde_strip_tb;
     .reg_wdata (strip_pins.reg_wdata),
     .reg_rdata (strip_pins.reg_rdata),
     .dec_valid (strip_pins.dec_valid),
+    .dec_first (strip_pins.dec_first),
     .dec_row   (strip_pins.dec_row),
     .dec_col   (strip_pins.dec_col),
     .dec_level (strip_pins.dec_level),

@@ -34,7 +34,7 @@ set_input_delay {*}$clk_arrival -min 0 $inputs
 # Decision and read data outputs, straight from registers. Their capture
 # registers at the top may be clocked up to 50 ps after this partition's
 # registers, so each output holds its value for 50 ps after the clock.
-set outputs [get_ports {reg_rdata[*] dec_valid dec_row[*] dec_col[*] dec_level[*]}]
+set outputs [get_ports {reg_rdata[*] dec_valid dec_first dec_row[*] dec_col[*] dec_level[*]}]
 set_output_delay {*}$clk_arrival -max 600 $outputs
 set_output_delay {*}$clk_arrival -min -50 $outputs
 

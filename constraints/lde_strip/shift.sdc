@@ -34,7 +34,7 @@ set clk_arrival [at_mean_arrival clk]
 set inputs [get_ports {rst_n pix_valid pix_data[*] reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$clk_arrival -max 2000 $inputs
 set_input_delay {*}$clk_arrival -min 0 $inputs
-set outputs [get_ports {reg_rdata[*] dec_valid dec_row[*] dec_col[*] dec_level[*]}]
+set outputs [get_ports {reg_rdata[*] dec_valid dec_first dec_row[*] dec_col[*] dec_level[*]}]
 set_output_delay {*}$clk_arrival -max 2000 $outputs
 set_output_delay {*}$clk_arrival -min -50 $outputs
 set_input_delay {*}$clk_arrival -max 3000 [get_ports {scan_in[*]}]

@@ -344,14 +344,14 @@ proc port_budget {port direction} {
 # from the partition along the bus stops. Registers passed before it are the
 # bus's stations.
 set buses {
-  pixel       {pix_valid pix_data}                     u_pix_input
-  register    {reg_valid reg_write reg_addr reg_wdata} u_reg_control
-  read_data   {reg_rdata}                              logic
-  decision    {dec_valid dec_row dec_col dec_level}    u_collect
-  reset       {rst_n}                                  u_reset
-  clock       {clk}                                    port
-  scan_chain  {scan_in scan_out}                       port
-  scan_enable {scan_en}                                port
+  pixel       {pix_valid pix_data}                              u_pix_input
+  register    {reg_valid reg_write reg_addr reg_wdata}          u_reg_control
+  read_data   {reg_rdata}                                       logic
+  decision    {dec_valid dec_first dec_row dec_col dec_level}   u_collect
+  reset       {rst_n}                                           u_reset
+  clock       {clk}                                             port
+  scan_chain  {scan_in scan_out}                                port
+  scan_enable {scan_en}                                         port
 }
 
 proc port_name {pin} {

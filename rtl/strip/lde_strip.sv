@@ -11,6 +11,7 @@ module lde_strip #(
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
   output logic        dec_valid,
+  output logic        dec_first,
   output logic [4:0]  dec_row,
   output logic [2:0]  dec_col,
   output logic [5:0]  dec_level,
@@ -225,6 +226,7 @@ module lde_strip #(
   logic                            group_zone_first;
   logic                            group_zone_last;
   logic                            group_row_first;
+  logic                            group_frame_first;
   logic [4:0]                      group_row;
   logic [2:0]                      group_column;
   logic [BINS_PER_CYCLE-1:0][15:0] group_count;
@@ -251,6 +253,7 @@ module lde_strip #(
     .group_zone_first (group_zone_first),
     .group_zone_last  (group_zone_last),
     .group_row_first  (group_row_first),
+    .group_frame_first (group_frame_first),
     .group_row        (group_row),
     .group_column     (group_column),
     .group_count      (group_count),
@@ -261,6 +264,7 @@ module lde_strip #(
   logic                            dark_valid;
   logic                            dark_zone_first;
   logic                            dark_zone_last;
+  logic                            dark_frame_first;
   logic [4:0]                      dark_row;
   logic [2:0]                      dark_column;
   logic [15:0]                     dark_sum;
@@ -282,6 +286,7 @@ module lde_strip #(
     .group_zone_first  (group_zone_first),
     .group_zone_last   (group_zone_last),
     .group_row_first   (group_row_first),
+    .group_frame_first (group_frame_first),
     .group_row         (group_row),
     .group_column      (group_column),
     .group_count       (group_count),
@@ -293,6 +298,7 @@ module lde_strip #(
     .dark_valid        (dark_valid),
     .dark_zone_first   (dark_zone_first),
     .dark_zone_last    (dark_zone_last),
+    .dark_frame_first  (dark_frame_first),
     .dark_row          (dark_row),
     .dark_column       (dark_column),
     .dark_sum          (dark_sum),
@@ -332,6 +338,7 @@ module lde_strip #(
     .dark_valid      (dark_valid),
     .dark_zone_first (dark_zone_first),
     .dark_zone_last  (dark_zone_last),
+    .dark_frame_first (dark_frame_first),
     .dark_row        (dark_row),
     .dark_column     (dark_column),
     .dark_sum        (dark_sum),
@@ -339,6 +346,7 @@ module lde_strip #(
     .clip_valid      (clip_valid),
     .clip_level      (clip_level),
     .dec_valid       (dec_valid),
+    .dec_first       (dec_first),
     .dec_row         (dec_row),
     .dec_col         (dec_col),
     .dec_level       (dec_level)

@@ -4,6 +4,7 @@ module strip_decision (
   input  logic        dark_valid,
   input  logic        dark_zone_first,
   input  logic        dark_zone_last,
+  input  logic        dark_frame_first,
   input  logic [4:0]  dark_row,
   input  logic [2:0]  dark_column,
   input  logic [15:0] dark_sum,
@@ -11,6 +12,7 @@ module strip_decision (
   input  logic        clip_valid,
   input  logic [5:0]  clip_level,
   output logic        dec_valid,
+  output logic        dec_first,
   output logic [4:0]  dec_row,
   output logic [2:0]  dec_col,
   output logic [5:0]  dec_level
@@ -36,6 +38,7 @@ module strip_decision (
   logic [22:0] product;
   logic [21:0] budget;
   logic [5:0]  cap;
+  logic        zone_frame_first;
   logic [4:0]  zone_row;
   logic [2:0]  zone_column;
   logic [22:0] trial_product;
@@ -59,6 +62,7 @@ module strip_decision (
       product <= '0;
       budget <= row_leak_budget;
       cap <= '0;
+      zone_frame_first <= dark_frame_first;
       zone_row <= dark_row;
       zone_column <= dark_column;
     end else begin
@@ -82,12 +86,14 @@ module strip_decision (
   always_ff @(posedge clk) begin
     if (reset) begin
       dec_valid <= 1'b0;
+      dec_first <= 1'b0;
       dec_row <= '0;
       dec_col <= '0;
       dec_level <= '0;
     end else begin
       dec_valid <= probe[0];
       if (probe[0]) begin
+        dec_first <= zone_frame_first;
         dec_row <= zone_row;
         dec_col <= zone_column;
         dec_level <= (zone_clip < cap_next) ? zone_clip : cap_next;

@@ -18,6 +18,7 @@ module strip_search #(
   output logic                            group_zone_first,
   output logic                            group_zone_last,
   output logic                            group_row_first,
+  output logic                            group_frame_first,
   output logic [4:0]                      group_row,
   output logic [2:0]                      group_column,
   output logic [BINS_PER_CYCLE-1:0][15:0] group_count,
@@ -37,9 +38,29 @@ module strip_search #(
   logic                 buffer;
   logic                 last_step;
   logic                 busy;
+  logic                 frame_mark;
+  logic                 first_zone_read;
+  logic                 first_zone_done;
 
   assign last_step = step == LAST_STEP;
   assign busy = (|start_delay) | (reading & ~(last_step & column == 3'd7));
+  assign first_zone_done = first_zone_read | (reading & last_step & column == 3'd0);
+
+  // The first decision issued for a frame carries the frame mark. A search of
+  // zone row 0 takes it, and a search cut before zone column 0 was read
+  // passes it on to the next search, so the mark never depends on zone row 0
+  // being decided.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_mark <= 1'b0;
+      first_zone_read <= 1'b0;
+    end else if (swap) begin
+      frame_mark <= (swap_row == 5'd0) | (frame_mark & ~first_zone_done);
+      first_zone_read <= 1'b0;
+    end else if (first_zone_done) begin
+      first_zone_read <= 1'b1;
+    end
+  end
 
   // the first read waits four cycles after the swap, until the last write
   // of the zone row has reached the SRAM.
@@ -107,6 +128,7 @@ module strip_search #(
   logic                            issue_zone_first;
   logic                            issue_zone_last;
   logic                            issue_row_first;
+  logic                            issue_frame_first;
   logic [4:0]                      issue_row;
   logic [2:0]                      issue_column;
   logic                            issue_half;
@@ -129,6 +151,7 @@ module strip_search #(
     issue_zone_first <= step == '0;
     issue_zone_last <= last_step;
     issue_row_first <= step == '0 && column == '0;
+    issue_frame_first <= frame_mark && column == '0;
     issue_row <= row;
     issue_column <= column;
     issue_half <= half;
@@ -143,6 +166,7 @@ module strip_search #(
   logic                            fetch_zone_first;
   logic                            fetch_zone_last;
   logic                            fetch_row_first;
+  logic                            fetch_frame_first;
   logic [4:0]                      fetch_row;
   logic [2:0]                      fetch_column;
   logic                            fetch_half;
@@ -158,6 +182,7 @@ module strip_search #(
     fetch_zone_first <= issue_zone_first;
     fetch_zone_last <= issue_zone_last;
     fetch_row_first <= issue_row_first;
+    fetch_frame_first <= issue_frame_first;
     fetch_row <= issue_row;
     fetch_column <= issue_column;
     fetch_half <= issue_half;
@@ -187,6 +212,7 @@ module strip_search #(
     group_zone_first <= fetch_zone_first;
     group_zone_last <= fetch_zone_last;
     group_row_first <= fetch_row_first;
+    group_frame_first <= fetch_frame_first;
     group_row <= fetch_row;
     group_column <= fetch_column;
     group_threshold <= fetch_threshold;

@@ -7,6 +7,7 @@ module strip_search_terms #(
   input  logic                            group_zone_first,
   input  logic                            group_zone_last,
   input  logic                            group_row_first,
+  input  logic                            group_frame_first,
   input  logic [4:0]                      group_row,
   input  logic [2:0]                      group_column,
   input  logic [BINS_PER_CYCLE-1:0][15:0] group_count,
@@ -18,6 +19,7 @@ module strip_search_terms #(
   output logic                            dark_valid,
   output logic                            dark_zone_first,
   output logic                            dark_zone_last,
+  output logic                            dark_frame_first,
   output logic [4:0]                      dark_row,
   output logic [2:0]                      dark_column,
   output logic [15:0]                     dark_sum,
@@ -88,6 +90,7 @@ module strip_search_terms #(
     product_count_sum <= count_sum;
     dark_zone_first <= group_zone_first;
     dark_zone_last <= group_zone_last;
+    dark_frame_first <= group_frame_first;
     dark_row <= group_row;
     dark_column <= group_column;
     dark_sum <= dark_total;

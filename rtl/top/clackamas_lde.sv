@@ -56,6 +56,7 @@ module clackamas_lde (
   logic [31:0]      top_read_data;
 
   logic [3:0]       dec_valid;
+  logic [3:0]       dec_first;
   logic [3:0][4:0]  dec_row;
   logic [3:0][2:0]  dec_col;
   logic [3:0][5:0]  dec_level;
@@ -309,6 +310,7 @@ module clackamas_lde (
     .reg_wdata (reg_wdata[0]),
     .reg_rdata (reg_rdata[0]),
     .dec_valid (dec_valid[0]),
+    .dec_first (dec_first[0]),
     .dec_row   (dec_row[0]),
     .dec_col   (dec_col[0]),
     .dec_level (dec_level[0]),
@@ -328,6 +330,7 @@ module clackamas_lde (
     .reg_wdata (reg_wdata[1]),
     .reg_rdata (reg_rdata[1]),
     .dec_valid (dec_valid[1]),
+    .dec_first (dec_first[1]),
     .dec_row   (dec_row[1]),
     .dec_col   (dec_col[1]),
     .dec_level (dec_level[1]),
@@ -347,6 +350,7 @@ module clackamas_lde (
     .reg_wdata (reg_wdata[2]),
     .reg_rdata (reg_rdata[2]),
     .dec_valid (dec_valid[2]),
+    .dec_first (dec_first[2]),
     .dec_row   (dec_row[2]),
     .dec_col   (dec_col[2]),
     .dec_level (dec_level[2]),
@@ -366,6 +370,7 @@ module clackamas_lde (
     .reg_wdata (reg_wdata[3]),
     .reg_rdata (reg_rdata[3]),
     .dec_valid (dec_valid[3]),
+    .dec_first (dec_first[3]),
     .dec_row   (dec_row[3]),
     .dec_col   (dec_col[3]),
     .dec_level (dec_level[3]),
@@ -383,6 +388,7 @@ module clackamas_lde (
     .reset          (reset),
     .scan_en        (scan_en),
     .dec_valid      (dec_valid),
+    .dec_first      (dec_first),
     .dec_row        (dec_row),
     .dec_col        (dec_col),
     .dec_level      (dec_level),

@@ -3,6 +3,7 @@ module decision_collect (
   input  logic            reset,
   input  logic            scan_en,
   input  logic [3:0]      dec_valid,
+  input  logic [3:0]      dec_first,
   input  logic [3:0][4:0] dec_row,
   input  logic [3:0][2:0] dec_col,
   input  logic [3:0][5:0] dec_level,
@@ -20,6 +21,7 @@ module decision_collect (
   localparam logic [4:0] LastRow = 5'd17;
 
   logic [3:0]           frame_start;
+  logic [3:0]           frame_abort;
   logic [3:0]           word_ready;
   logic [3:0]           word_taken;
   logic [3:0][4:0]      word_row;
@@ -52,11 +54,13 @@ module decision_collect (
       .reset       (reset),
       .scan_en     (scan_en),
       .dec_valid   (dec_valid[s]),
+      .dec_first   (dec_first[s]),
       .dec_row     (dec_row[s]),
       .dec_col     (dec_col[s]),
       .dec_level   (dec_level[s]),
       .word_taken  (word_taken[s]),
       .frame_start (frame_start[s]),
+      .frame_abort (frame_abort[s]),
       .word_ready  (word_ready[s]),
       .word_row    (word_row[s]),
       .word_levels (word_levels[s])
@@ -150,7 +154,7 @@ module decision_collect (
         read_half[s] <= 1'b0;
         partial_events[s] <= 1'b0;
       end else begin
-        partial_events[s] <= frame_start[s] & frame_open[s];
+        partial_events[s] <= (frame_start[s] | frame_abort[s]) & frame_open[s];
 
         if (frame_start[s]) begin
           frame_open[s] <= 1'b1;
@@ -161,6 +165,9 @@ module decision_collect (
           end else if (process_active) begin
             fill_half[s] <= ~read_half[s];
           end
+        end else if (frame_abort[s]) begin
+          frame_open[s] <= 1'b0;
+          present <= '0;
         end else begin
           if (written) begin
             present <= present | (18'd1 << word_row[s]);

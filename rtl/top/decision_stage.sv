@@ -3,17 +3,20 @@ module decision_stage (
   input  logic           reset,
   input  logic           scan_en,
   input  logic           dec_valid,
+  input  logic           dec_first,
   input  logic [4:0]     dec_row,
   input  logic [2:0]     dec_col,
   input  logic [5:0]     dec_level,
   input  logic           word_taken,
   output logic           frame_start,
+  output logic           frame_abort,
   output logic           word_ready,
   output logic [4:0]     word_row,
   output logic [7:0][5:0] word_levels
 );
 
   logic           decision_valid;
+  logic           decision_first;
   logic [4:0]     decision_row;
   logic [2:0]     decision_col;
   logic [5:0]     decision_level;
@@ -31,8 +34,10 @@ module decision_stage (
   always_ff @(posedge clk) begin
     if (reset) begin
       decision_valid <= 1'b0;
+      decision_first <= 1'b0;
     end else begin
       decision_valid <= dec_valid;
+      decision_first <= dec_valid & dec_first;
     end
   end
 
@@ -46,7 +51,9 @@ module decision_stage (
   assign extends_word = decision_valid & open & (decision_col != 3'd0)
                       & (decision_col == next_col) & (decision_row == stage_row);
   assign completes_word = extends_word & (decision_col == 3'd7);
-  assign frame_start = starts_word & (decision_row == 5'd0);
+  // a frame whose zone row 0 was never decided is not collected
+  assign frame_start = decision_first & (decision_row == 5'd0);
+  assign frame_abort = decision_first & (decision_row != 5'd0);
 
   // staging word, dropped by any decision that does not continue it
   always_ff @(posedge clk) begin

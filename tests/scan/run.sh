@@ -91,6 +91,7 @@ module scan_dut #(parameter int CHAINS = 4) (
     .reg_wdata ('0),
     .reg_rdata (),
     .dec_valid (),
+    .dec_first (),
     .dec_row   (),
     .dec_col   (),
     .dec_level (),
