@@ -117,8 +117,9 @@ reading, and R11 onwards from the project's own work.
        unknown, because the core samples the port's request through a
        synchronizer that has no reset and the port domain was still unknown.
      - low
-     - The specification requires both resets at power-up, ``cfg_rst_n`` no
-       later than the end of ``rst_n``.
+     - The specification requires both resets at power-up. ``cfg_rst_n``
+       must be asserted at least 4 ``cfg_clk`` cycles (20 ns) before
+       ``rst_n`` is released.
      - four-state reset simulation, scenario ``alone``
 
 Drive-limit ECO

@@ -194,10 +194,10 @@ is reset synchronously, so both clocks must run while a reset is low.
 At power-up:
 
 1. Both clocks run.
-2. Both resets are asserted. ``cfg_rst_n`` must be asserted no later than
-   ``rst_n`` is released, because the core samples the port's request
-   through a synchronizer without a reset, and a core reset alone leaves the
-   core's view of an unknown port domain unknown.
+2. Both resets are asserted. ``cfg_rst_n`` must be asserted at least 4
+   ``cfg_clk`` cycles (20 ns) before ``rst_n`` is released, because the core
+   samples the port's request through a synchronizer without a reset, and a
+   core reset alone leaves the core's view of an unknown port domain unknown.
 3. Each reset is held low for at least 4 ``cfg_clk`` cycles (20 ns). This
    covers the synchronizer of each clock and lets an acknowledge that the
    port has already seen be taken before a core reset ends.

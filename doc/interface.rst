@@ -54,16 +54,21 @@ taken in every cycle. It reaches strip ``s``'s input register exactly 2 cycles
 after the block's input register, on every strip. Beats while the core is in
 reset are ignored.
 
+The four strips must run in step: a strip must end zone row 0 of a frame at
+least ``8 * 64 / BINS_PER_CYCLE`` cycles (128 at four bins a cycle) after
+every strip has ended zone row 17 of the frame before. Otherwise the strip's
+frame before may be discarded, without a count.
+
 Drive-map output
 ~~~~~~~~~~~~~~~~
 
 A map is 144 words. Word ``k`` carries zones ``(r, 4j)`` to ``(r, 4j+3)`` with
 ``r = k/8`` and ``j = k%8``, zone ``(r, 4j+i)`` in bits ``8i+7:8i``. Zone
 column ``c`` is ``8*strip + zone column``. ``map_last`` is high with word 143.
-``map_valid`` stays high and ``map_data`` stable until the word is taken. With
-``map_ready`` held high, the words of a map leave on consecutive cycles, and
-each leaves the output register 3 cycles after its SRAM read address is
-registered. A map only reaches the port once all its words are computed.
+``map_valid`` stays high and ``map_data`` stable until the word is taken.
+While ``map_ready`` is high, each word of a map follows the one before in the
+next cycle, after a stall too. Each word leaves the output register 3 cycles
+after its SRAM read address is registered. A map only reaches the port once all its words are computed.
 Maps are dropped, never mixed, when the bridge holds ``map_ready`` low for
 longer than a map takes to compute. Each zone field is limited by
 ``DRIVE_LIMIT`` (see *Top registers*). From release 1.3 every cycle with
@@ -74,15 +79,16 @@ Register port
 
 The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` with
 ``cfg_req`` and holds them until ``cfg_ack`` is high. It then drops
-``cfg_req``. ``cfg_ack`` stays high, with ``cfg_rdata`` valid for a read, until
-the block has seen ``cfg_req`` low, and falls on the next ``cfg_clk`` edge. The
+``cfg_req``. ``cfg_ack`` stays high, with ``cfg_rdata`` valid for a read, and falls at
+the ``cfg_clk`` edge that samples ``cfg_req`` low. The
 master raises the next request only when it has seen ``cfg_ack`` low.
 
 * The block takes a request only when ``cfg_ack`` is low and its acknowledge
   from the core has returned low, so a late acknowledge of an earlier access
   is never taken as the acknowledge of a new one.
 * A request is acknowledged about 4 to 6 ``cfg_clk`` cycles after it is
-  taken, depending on the phase of the clocks. The master must not assume an
+  taken, counted from the edge that takes the request to the edge that
+  raises ``cfg_ack``, depending on the phase of the clocks. The master must not assume an
   upper bound, since a core reset holds the access until the core leaves
   reset.
 * For a read, ``cfg_rdata`` is loaded on the edge that raises ``cfg_ack`` and
@@ -116,6 +122,10 @@ port              dir   width  function
 ``scan_out``      out   4      scan chain outputs
 ================  ====  =====  ======================================================
 
+Reset. ``rst_n`` is sampled at the pin like every input: low in cycle ``n``,
+the strip's registers take their reset values at edge ``n+1``. A beat or
+register access in the first cycle with ``rst_n`` high is taken.
+
 Register bus. A write with ``reg_valid`` and ``reg_write`` high in cycle ``n``
 changes the register at edge ``n+1``. A read with ``reg_valid`` high and
 ``reg_write`` low in cycle ``n`` returns the register in ``reg_rdata`` in cycle
@@ -142,7 +152,7 @@ address    name                bits   reset        function
 0x010      ``MAPS_DONE``       15:0   0            maps completed by the processing
 0x011      ``MAPS_DROPPED``    15:0   0            complete maps dropped before streaming
 0x012      ``PARTIAL_FRAMES``  15:0   0            strip frames ended by a new frame before they were complete
-0x013      ``MAP_STATUS``      2:0    0            bit 0 processing, bit 1 streaming, bit 2 a map waits
+0x013      ``MAP_STATUS``      2:0    0            bit 0 processing, bit 1 streaming (falls at the edge at which word 143 is taken), bit 2 a map waits
 0x018      ``DRIVE_LIMIT``     7:0    255          ceiling on each zone's drive in ``map_data``
 0x01A      ``MAP_STALLED``     0      0            a stall cycle since the last clear
 =========  ==================  =====  ===========  ==========================================
@@ -158,8 +168,8 @@ holds until a write of any value to 0x01A clears it. Bits 31:1 read as zero.
 The cycle from which a read returns the bit set is given in *Clackamas-LDE
 specification*, Map stall flag.
 
-Addresses 0x003 to 0x00F, 0x014 to 0x017, 0x019 and 0x01B to 0x0FF read as
-zero and ignore writes.
+``MAP_STATUS`` ignores writes. Addresses 0x003 to 0x00F, 0x014 to 0x017,
+0x019 and 0x01B to 0x0FF read as zero and ignore writes.
 
 Strip registers
 ---------------
@@ -187,7 +197,7 @@ address        name                    bits   reset        function
   ignore writes.
 * A write of a value outside 1 to 120 to ``ZONE_WIDTH`` stores the nearer
   bound, and likewise 1 to 240 for ``ZONE_HEIGHT``. The value is taken as the
-  whole 32-bit word.
+  whole 32-bit word, unsigned.
 * The four counters saturate at 65,535. A write of any value clears a counter.
   When a write and a counted event meet in the same cycle, the write wins and
   the event is not counted. The same holds for the top's counters.
@@ -195,32 +205,34 @@ address        name                    bits   reset        function
 Requests that meet
 ------------------
 
-==========================================================  =====================================================================
-case                                                        outcome
-==========================================================  =====================================================================
-histogram word read and written in one cycle                the count stage forwards the pending write, counts are exact
-four strips complete a zone-row word in one cycle           all four are written in the next four cycles, order not visible
-raw-map write and processing read in one cycle              the write goes first, the read waits a cycle
-strip register written during a frame                       read back at once, acts from the next SOF (search: next swap after it)
-strip register written within 4 cycles of a SOF             acts from that SOF or the next, either may happen
-``SPATIAL_STEP`` or a gain written during processing        acts from the next map's processing
-register write and counted event in one cycle               the write wins
-register access across a core reset                         held if not yet performed, then performed once the core leaves reset, acknowledged once
-core reset during the acknowledge phase                     ``cfg_rdata`` is the access's data, never a later or mixed value
-register port reset during an access                        the access may or may not be performed, no acknowledge is given
-broadcast read (0x100 to 0x1FF)                             returns strip 0's register
-map completes while another streams                         waits in the back buffer
-processing starts while a complete map waits                waiting map dropped and counted, newer map streamed when complete
-``DRIVE_LIMIT`` written while a map streams                 the streaming map keeps its limit, the new one acts from the next map
-``DRIVE_LIMIT`` written at the edge where a map starts      that map takes the old limit, the new one acts from the next map
-``DRIVE_LIMIT`` write near a map's start, seen at the port  new limit if ``cfg_ack`` rose before the start, old if ``cfg_req`` rose after it, else either
-``DRIVE_LIMIT`` write across a core reset                   255 after the reset if the core had performed the write, else the written value
-register port reset during a ``DRIVE_LIMIT`` write          ``DRIVE_LIMIT`` is not reset, the write may or may not be performed
-map dropped while ``DRIVE_LIMIT`` changes                   the dropped map is never streamed, the newer map takes the limit at its own start
-stall in cycle ``n`` and a read of ``MAP_STALLED``          set if the core performs the read in cycle ``n+1`` or later, else the earlier value
-stall and clearing write of 0x01A in one cycle              the bit stays set, so no stall is lost
-read requested while a clear of 0x01A is in progress        taken after the clear, set only if a stall fell in the clear's cycle or later
-``MAP_STALLED`` read near a stall, seen at the port         set if ``cfg_req`` rose after the stall's edge, earlier value if ``cfg_ack`` rose before it, else either
-``MAP_STALLED`` clear near a stall, seen at the port        set if ``cfg_ack`` rose before the stall's edge, cleared if ``cfg_req`` rose after it, else either
-stall and core reset in one cycle                           the reset wins, ``MAP_STALLED`` reads 0 after the reset
-==========================================================  =====================================================================
+======================================================================================  =====================================================================
+case                                                                                    outcome
+======================================================================================  =====================================================================
+histogram word read and written in one cycle                                            the count stage forwards the pending write, counts are exact
+four strips complete a zone-row word in one cycle                                       all four are written in the next four cycles, order not visible
+raw-map write and processing read in one cycle                                          the write goes first, the read waits a cycle
+strip register written during a frame                                                   read back at once, acts from the next SOF (search: next swap after it)
+strip register written within 4 ``clk`` cycles of a SOF beat, both at the strip's pins  acts from that SOF or the next, either may happen
+strip register write near a SOF, seen at the block's ports                              acts from that SOF if ``cfg_ack`` rose before the SOF beat is sampled at the block input, from the next SOF if ``cfg_req`` rose after it, else either
+a strip decides zone row 0, column 0 in the cycle that the processing starts            the processing takes that strip's complete frame
+``SPATIAL_STEP`` or a gain written during processing                                    acts from the next map's processing
+register write and counted event in one cycle                                           the write wins
+register access across a core reset                                                     held if not yet performed, then performed once the core leaves reset, acknowledged once
+core reset during the acknowledge phase                                                 ``cfg_rdata`` is the access's data, never a later or mixed value
+register port reset during an access                                                    the access may or may not be performed, no acknowledge is given
+broadcast read (0x100 to 0x1FF)                                                         returns strip 0's register
+map completes while another streams                                                     waits in the back buffer
+processing starts while a complete map waits                                            waiting map dropped and counted, newer map streamed when complete
+``DRIVE_LIMIT`` written while a map streams                                             the streaming map keeps its limit, the new one acts from the next map
+``DRIVE_LIMIT`` written at the edge where a map starts                                  that map takes the old limit, the new one acts from the next map
+``DRIVE_LIMIT`` write near a map's start, seen at the port                              new limit if ``cfg_ack`` rose before the start, old if ``cfg_req`` rose after it, else either
+``DRIVE_LIMIT`` write across a core reset                                               255 after the reset if the core had performed the write, else the written value
+register port reset during a ``DRIVE_LIMIT`` write                                      ``DRIVE_LIMIT`` is not reset, the write may or may not be performed
+map dropped while ``DRIVE_LIMIT`` changes                                               the dropped map is never streamed, the newer map takes the limit at its own start
+stall in cycle ``n`` and a read of ``MAP_STALLED``                                      set if the core performs the read in cycle ``n+1`` or later, else the earlier value
+stall and clearing write of 0x01A in one cycle                                          the bit stays set, so no stall is lost
+read requested while a clear of 0x01A is in progress                                    taken after the clear, set only if a stall fell in the clear's cycle or later
+``MAP_STALLED`` read near a stall, seen at the port                                     set if ``cfg_req`` rose after the stall's edge, earlier value if ``cfg_ack`` rose before it, else either
+``MAP_STALLED`` clear near a stall, seen at the port                                    set if ``cfg_ack`` rose before the stall's edge, cleared if ``cfg_req`` rose after it, else either
+stall and core reset in one cycle                                                       the reset wins, ``MAP_STALLED`` reads 0 after the reset
+======================================================================================  =====================================================================

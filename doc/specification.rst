@@ -158,12 +158,12 @@ The accumulate-and-compare loop is the partition's critical loop. The products
 group's prefix are formed in the stages ahead of the loop, so the loop itself
 is one add and a compare.
 
-Overrun. A buffer swap that arrives while the search is still reading the
-search buffer is an overrun. The zones whose reads were complete are decided
-as usual. The zone being read and the later zones of that zone row are never
-decided. ``OVERRUNS`` counts one, and the search of the new search buffer
-starts as usual. The decisions that were issued are therefore a prefix of the
-zone row, zone column 0 upwards.
+Overrun. A buffer swap that arrives before the search has finished reading the
+search buffer, even before its first read, is an overrun. The zones whose
+reads were complete are decided as usual. The zone being read and the later
+zones of that zone row are never decided. ``OVERRUNS`` counts one, and the
+search of the new search buffer starts as usual. The decisions that were
+issued are therefore a prefix of the zone row, zone column 0 upwards.
 
 Decision
 ~~~~~~~~
@@ -254,6 +254,11 @@ The raw-map SRAM (``fakeram_256x64``) holds two halves, each with one frame of
   are written. The map processing starts when the frames of all four strips
   are complete. Each strip writes its next frame into the half that the
   processing does not read.
+
+The four strips must run in step: a strip must end zone row 0 of a frame at
+least ``8 * 64 / BINS_PER_CYCLE`` cycles (128 at four bins a cycle) after
+every strip has ended zone row 17 of the frame before. Otherwise the strip's
+frame before may be discarded, without a count.
 
 Because every frame's first decision is marked, a lost or aborted frame
 delays the map until every strip has delivered all of zone rows 0 to 17 of one
@@ -407,6 +412,10 @@ a two-flop synchronizer and a reset register.
   An access whose qualifier had reached the core may or may not be performed.
   The core domain is not affected.
 
+A domain enters reset on the 3rd rising edge of its clock after its reset
+input falls. From the 4th, ``cfg_ack`` is low and ``cfg_rdata`` zero, or
+``map_valid`` is low.
+
 Reset timing, with rising edges of each clock counted from the one after the
 reset input rises:
 
@@ -420,10 +429,10 @@ reset input rises:
   covers the two-flop synchronizer of each clock and lets an acknowledge that
   the register port has already seen be taken before a core reset can end, so
   the read-data register is never loaded again while it is being sampled.
-* At power-up both resets must be asserted, ``cfg_rst_n`` no later than
-  ``rst_n`` ends. The core samples the port's request through a synchronizer
-  without a reset, so a core reset alone leaves the core's view of an unknown
-  port domain unknown.
+* At power-up both resets must be asserted. ``cfg_rst_n`` must be asserted at
+  least 4 ``cfg_clk`` cycles (20 ns) before ``rst_n`` is released. The core
+  samples the port's request through a synchronizer without a reset, so a core
+  reset alone leaves the core's view of an unknown port domain unknown.
 
 The clock-gate wrapper enables its clock while its domain is in reset, so gated
 registers take their reset values. The strip's working copies and search copy
