@@ -62,6 +62,14 @@ foreach net [$block getNets] {
 }
 puts "route held: $held nets made special with $shapes shapes, [dict size $changed] nets to route"
 
+# The detailed router checks corner, end-of-line and metal spacing of its own
+# wires only, not against the held special wiring, so the changed nets are
+# routed at twice the minimum spacing to keep those rules to their neighbours.
+create_ndr -name eco_spacing -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.064 M6:0.064 M7:0.08}
+foreach net [dict keys $changed] {
+  assign_ndr -ndr eco_spacing -net [$net getName]
+}
+
 set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
 global_route -verbose
 detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
