@@ -18,18 +18,18 @@ instance (or a gate right in front of them), the first logic gate, or a block
 port. A register between that end and the partition pin is a pipeline
 station. Width counts the partition pins of one copy.
 
-===========  ==============================================  =========  =====  ===============
-bus          partition ports                                 direction  width  top end
-===========  ==============================================  =========  =====  ===============
-pixel        pix_valid, pix_data                             in         63     ``u_pix_input``
-register     reg_valid, reg_write, reg_addr, reg_wdata       in         42     ``u_reg_control``
-read data    reg_rdata                                       out        32     logic
-decision     dec_valid, dec_row, dec_col, dec_level          out        15     ``u_collect``
-reset        rst_n                                           in         1      ``u_reset``
-clock        clk                                             in         1      port
-scan chain   scan_in, scan_out                               both       8      port
-scan enable  scan_en                                         in         1      port
-===========  ==============================================  =========  =====  ===============
+===========  ====================================================  =========  =====  ===============
+bus          partition ports                                       direction  width  top end
+===========  ====================================================  =========  =====  ===============
+pixel        pix_valid, pix_data                                   in         63     ``u_pix_input``
+register     reg_valid, reg_write, reg_addr, reg_wdata             in         42     ``u_reg_control``
+read data    reg_rdata                                             out        32     logic
+decision     dec_valid, dec_first, dec_row, dec_col, dec_level     out        16     ``u_collect``
+reset        rst_n                                                 in         1      ``u_reset``
+clock        clk                                                   in         1      port
+scan chain   scan_in, scan_out                                     both       8      port
+scan enable  scan_en                                               in         1      port
+===========  ====================================================  =========  =====  ===============
 
 Pixel bus
 ~~~~~~~~~
@@ -64,8 +64,8 @@ are tied low inside the partition, so they carry no timing.
 Decisions
 ~~~~~~~~~
 
-``dec_valid``, ``dec_row``, ``dec_col`` and ``dec_level`` leave the bottom
-edge and are captured by the decision registers of ``u_collect`` in the
+``dec_valid``, ``dec_first``, ``dec_row``, ``dec_col`` and ``dec_level``
+leave the bottom edge and are captured by the decision registers of ``u_collect`` in the
 bottom strip, between the keep-out halo and the raw-map SRAM. The valid
 passes the synchronous-reset gate of its register first. The decisions of
 ``u_strip0`` and ``u_strip1`` pass above the keep-out halo. There is no

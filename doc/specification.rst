@@ -246,10 +246,9 @@ The raw-map SRAM (``fakeram_256x64``) holds two halves, each with one frame of
   was complete but not yet processed is discarded. If the strip's previous
   frame was not complete, ``PARTIAL_FRAMES`` counts one.
 * A marked decision of any other zone row belongs to a frame whose zone row 0
-  was never decided. It ends the strip's open frame, which ``PARTIAL_FRAMES``
-  counts, and the words of that frame are dropped. A complete frame of the
-  strip that waits for the processing is kept, and when no frame of the strip
-  is open the words are dropped as well.
+  was never decided. Like a new frame, it discards a complete frame of its
+  strip that waits for the processing, and it ends the strip's open frame,
+  which ``PARTIAL_FRAMES`` counts. The words of that frame are dropped.
 * A strip's frame is complete when all 18 of its zone-row words of that frame
   are written. The map processing starts when the frames of all four strips
   are complete. Each strip writes its next frame into the half that the

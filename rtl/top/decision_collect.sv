@@ -168,6 +168,7 @@ module decision_collect (
         end else if (frame_abort[s]) begin
           frame_open[s] <= 1'b0;
           present <= '0;
+          ready_valid[s] <= 1'b0;
         end else begin
           if (written) begin
             present <= present | (18'd1 << word_row[s]);
