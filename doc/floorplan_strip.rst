@@ -69,8 +69,8 @@ edge           layer  span (um)              ports, in order from the lower left
 left           M4     y 40.13 to 56.14       ``pix_data[0]`` to ``[61]``, ``pix_valid``, ``clk``,
                                              ``rst_n``, ``reg_valid``, ``reg_write``, ``reg_addr``,
                                              ``reg_wdata``, ``scan_en``, ``scan_in``
-bottom         M5     x 42.24 to 49.46       ``dec_valid``, ``dec_row``, ``dec_col``, ``dec_level``,
-                                             ``reg_rdata``, ``scan_out``
+bottom         M5     x 42.19 to 49.56       ``dec_valid``, ``dec_first``, ``dec_row``, ``dec_col``,
+                                             ``dec_level``, ``reg_rdata``, ``scan_out``
 =============  =====  =====================  ==========================================================
 
 The 112 inputs fill the left edge between the lane 0 macros, which leave
