@@ -106,17 +106,23 @@ module clackamas_lde_tb;
       maps.delete();
     endfunction
 
-    function void decision(int s, int unsigned row, int unsigned col, int unsigned level,
+    function void decision(int s, int unsigned row, int unsigned col, int unsigned level, bit mark,
                            int unsigned step, int unsigned rise, int unsigned fall, longint cycle);
       bit all_rows;
       bit all_strips;
 
-      if (col == 0) begin
+      // a marked decision of row 0 starts a frame, of another row it ends the open one
+      if (mark) begin
+        if (frame_state[s] == FILLING && partial_frames < COUNTER_MAX) partial_frames++;
         if (row == 0) begin
-          if (frame_state[s] == FILLING && partial_frames < COUNTER_MAX) partial_frames++;
           frame_state[s] = FILLING;
-          for (int r = 0; r < 18; r++) present[s][r] = 0;
+        end else if (frame_state[s] == FILLING) begin
+          frame_state[s] = NO_FRAME;
         end
+        for (int r = 0; r < 18; r++) present[s][r] = 0;
+      end
+
+      if (col == 0) begin
         stage_valid[s] = 1;
         stage_row[s] = row;
         stage_next[s] = 1;
@@ -551,7 +557,7 @@ module clackamas_lde_tb;
         decision_t decided;
 
         decided = strips[s].expected.pop_front();
-        collector.decision(s, decided.row, decided.col, decided.level, top_spatial_step,
+        collector.decision(s, decided.row, decided.col, decided.level, decided.first, top_spatial_step,
                            top_rise_gain, top_fall_gain, core_cycle);
       end
       if (strips[s].ambiguous && !model_ambiguity_allowed[s] && !model_ambiguity_reported[s]) begin
