@@ -415,6 +415,7 @@ module clackamas_lde_tb;
 
   // run options
   string test_name;
+  string test_names[$];
   int unsigned seed;
   real clk_period;
   real cfg_phase;
@@ -507,6 +508,18 @@ module clackamas_lde_tb;
   strip_model strips[4];
   bit model_ambiguity_allowed[4] = '{default: 0};
   bit model_ambiguity_reported[4] = '{default: 0};
+
+  // The model flags a swap that comes before the search can have started, since it does not know
+  // the search delay at the top. Such a swap cuts the search before its first read for any delay,
+  // and the partition bench checks it against the measured delay, so a test may allow a number.
+  int unsigned early_swaps_allowed[4] = '{default: 0};
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
   map_collector collector;
 
   logic [5:0] top_spatial_step = 8;
@@ -559,6 +572,11 @@ module clackamas_lde_tb;
         decided = strips[s].expected.pop_front();
         collector.decision(s, decided.row, decided.col, decided.level, decided.first, top_spatial_step,
                            top_rise_gain, top_fall_gain, core_cycle);
+      end
+      if (strips[s].ambiguous && early_swaps_allowed[s] > 0 &&
+          has_text(strips[s].ambiguity, "before the search can have started")) begin
+        strips[s].ambiguous = 0;
+        early_swaps_allowed[s]--;
       end
       if (strips[s].ambiguous && !model_ambiguity_allowed[s] && !model_ambiguity_reported[s]) begin
         fail($sformatf("stimulus too close to a model boundary on strip %0d: %s", s,
@@ -640,6 +658,7 @@ module clackamas_lde_tb;
   bit map_ready_throughout = 0;
   int unsigned word_count = 0;
   int unsigned received[144];
+  int unsigned last_streamed[144];
   longint first_word_cycle = 0;
   longint map_start_cycles[$];
   int unsigned streamed_index[$];
@@ -758,6 +777,7 @@ module clackamas_lde_tb;
         void'(collector.maps.pop_front());
         if (maps_dropped_seen < COUNTER_MAX) maps_dropped_seen++;
       end
+      last_streamed = received;
       streamed_index.push_back(collector.maps[0].index);
       $display("map %0d streamed at %0.1f ns, words match", collector.maps[0].index, $realtime);
       if (limits.size() > 1 || limit != 255)
@@ -1658,6 +1678,147 @@ module clackamas_lde_tb;
     end
     check_top_counters(4, 0, 4);
     if (maps_streamed != 4) fail($sformatf("%0d maps streamed, expected 4", maps_streamed));
+  endtask
+
+  // One strip's frame at the zone size of 17 x 1 with every pixel at one level, which each zone
+  // decides with a count budget of 0 and a dark bin of 0. Zone row short_row is one beat with EOL,
+  // and zone row cut_row stops after cut_beats beats, where the next frame's SOF follows.
+  function automatic void push_level_frame(int s, int unsigned level, int short_row = -1, int cut_row = -1,
+                                           int unsigned cut_beats = 0);
+    logic [29:0] pixel;
+
+    pixel = {3{10'(16 * level + 8)}};
+    for (int r = 0; r < 18; r++) begin
+      int unsigned length;
+
+      length = (r == short_row) ? 1 : 8 * frame_width;
+      if (r == cut_row) length = cut_beats;
+      for (int b = 0; b < length; b++) begin
+        logic [61:0] data;
+
+        data = {2'b00, pixel, pixel};
+        data[60] = (r == 0 && b == 0);
+        data[61] = (b == length - 1 && r != cut_row);
+        beat_queue[s].push_back({1'b1, data});
+      end
+      if (r == cut_row) break;
+    end
+  endfunction
+
+  task automatic pad_queues();
+    int unsigned longest;
+
+    longest = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (beat_queue[s].size() > longest) longest = beat_queue[s].size();
+    end
+    for (int s = 0; s < 4; s++) begin
+      while (beat_queue[s].size() < longest) beat_queue[s].push_back({1'b0, 62'(rng_pixels.next())});
+    end
+  endtask
+
+  // every zone of the last streamed map at one drive
+  task automatic check_flat_map(int unsigned drive, string what);
+    for (int k = 0; k < 144; k++) begin
+      if (last_streamed[k] != {4{8'(drive)}}) begin
+        fail($sformatf("%s: word %0d is %08h, expected every zone at %0d", what, k, last_streamed[k], drive));
+        return;
+      end
+    end
+  endtask
+
+  // the filter's output for a flat map of level target after one of level held
+  function automatic int unsigned filtered_drive(int unsigned held, int unsigned target);
+    longint state;
+    longint goal;
+    longint product;
+
+    state = longint'(held) << 10;
+    goal = longint'(target) << 10;
+    product = (goal - state) * ((goal > state) ? top_rise_gain : top_fall_gain);
+    state += (product >= 0) ? product / 256 : -((-product + 255) / 256);
+    return int'(state >> 8) & 'hFF;
+  endfunction
+
+  // Strip 0 sends frame A, which ends incomplete, and then frame B, whose zone row 0 search is cut
+  // before zone column 0 by a one-beat zone row 1, so no decision of B's row 0 is issued. In
+  // lost_row_zero_line, zone row 6 of A is one beat, and its swap one cycle after row 5's cuts
+  // row 5's search. In lost_row_zero_sof, A stops with B's SOF in zone row 9. Strips 1 to 3 send
+  // a frame A three frame times later, then all four send frame C. B's marked decision of zone
+  // row 1 ends A, so the first map is C's on every strip, and PARTIAL_FRAMES counts one.
+  task automatic test_lost_row_zero(bit sof_cut);
+    localparam int unsigned LEVEL_A = 12;
+    localparam int unsigned LEVEL_B = 33;
+    localparam int unsigned LEVEL_C = 51;
+    localparam int unsigned LEVEL_D = 20;
+    localparam int unsigned LEVEL_E = 40;
+    int unsigned streamed;
+    int unsigned expected[4][4];
+
+    write_reg(ALL_STRIPS + ADDR_ZONE_WIDTH, 17);
+    write_reg(ALL_STRIPS + ADDR_ZONE_HEIGHT, 1);
+    write_reg(ALL_STRIPS + ADDR_CLIP_COUNT_BUDGET, 0);
+    write_reg(ALL_STRIPS + ADDR_DARK_BIN, 0);
+    frame_width = 17;
+    frame_height = 1;
+    ready_mode = READY_HIGH;
+    wait_clk(20);
+    streamed = maps_streamed;
+
+    if (sof_cut) begin
+      push_level_frame(0, LEVEL_A, -1, 9, 60);
+      early_swaps_allowed[0] = 1;
+    end else begin
+      push_level_frame(0, LEVEL_A, 6);
+      early_swaps_allowed[0] = 2;
+    end
+    push_level_frame(0, LEVEL_B, 1);
+    for (int s = 1; s < 4; s++) begin
+      repeat (3 * frame_cycles()) beat_queue[s].push_back({1'b0, 62'(rng_pixels.next())});
+      push_level_frame(s, LEVEL_A);
+    end
+    pad_queues();
+    for (int s = 0; s < 4; s++) push_level_frame(s, LEVEL_C);
+    drain(20000);
+
+    if (maps_streamed != streamed + 1) fail($sformatf("%0d maps streamed, expected 1", maps_streamed - streamed));
+    check_flat_map(4 * LEVEL_C, "first map after lost zone row 0");
+    check_top_counters(1, 0, 1);
+
+    // line errors, SOF errors, extra beats and overruns
+    expected = '{default: '{default: 0}};
+    expected[0] = sof_cut ? '{1, 1, 0, 1} : '{2, 0, 0, 2};
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (strips[s].counter[k] != expected[s][k])
+          fail($sformatf("stimulus: model counter %0d of strip %0d is %0d, expected %0d", k, s,
+                         strips[s].counter[k], expected[s][k]));
+        read_expect(12'h200 + 12'(s * 'h100) + ADDR_LINE_ERRORS + 12'(k), expected[s][k]);
+      end
+    end
+
+    // A frame of strip 0 that is complete and waits for the other strips is kept when the next
+    // frame, D then E with its zone row 0 lost, ends nothing.
+    if (sof_cut) begin
+      streamed = maps_streamed;
+      early_swaps_allowed[0] = 1;
+      push_level_frame(0, LEVEL_D);
+      push_level_frame(0, LEVEL_E, 1);
+      for (int s = 1; s < 4; s++) begin
+        repeat (3 * frame_cycles()) beat_queue[s].push_back({1'b0, 62'(rng_pixels.next())});
+        push_level_frame(s, LEVEL_D);
+      end
+      pad_queues();
+      drain(20000);
+      if (maps_streamed != streamed + 1) fail($sformatf("%0d maps streamed, expected 1", maps_streamed - streamed));
+      check_flat_map(filtered_drive(LEVEL_C, LEVEL_D), "map after a complete frame and a lost zone row 0");
+      check_top_counters(2, 0, 1);
+      read_expect(12'h200 + ADDR_LINE_ERRORS, 2);
+      read_expect(12'h200 + ADDR_OVERRUNS, 2);
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (early_swaps_allowed[s] != 0) fail($sformatf("stimulus: strip %0d missed an early swap", s));
+    end
   endtask
 
   task automatic check_reset_values();
@@ -2690,21 +2851,48 @@ module clackamas_lde_tb;
       end
     join_none
 
+    // A run can take several tests separated by commas, each after a core reset. The bench is
+    // limited to twelve runs.
+    test_names.delete();
+    begin
+      int unsigned from;
+
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+
     start_bench();
-    case (test_name)
-      "workload": test_workload(4, 5, 1);
-      "gaps": test_workload(2, 9, 0);
-      "map_drop": test_map_drop();
-      "overrun": test_overrun();
-      "partial_frame": test_partial_frame();
-      "read_reset": test_read_reset();
-      "core_reset": test_core_reset();
-      "port_reset": test_port_reset();
-      "both_reset": test_both_reset();
-      "registers": test_registers();
-      "counters": test_counters();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[t]) begin
+      real rise_time;
+
+      if (t > 0) begin
+        wait_clk(300);
+        pulse_core_reset(0.0, rise_time);
+        wait_core_ready();
+      end
+      $display("test %s at %0.1f ns", test_names[t], $realtime);
+      case (test_names[t])
+        "workload": test_workload(4, 5, 1);
+        "gaps": test_workload(2, 9, 0);
+        "map_drop": test_map_drop();
+        "overrun": test_overrun();
+        "partial_frame": test_partial_frame();
+        "lost_row_zero_line": test_lost_row_zero(0);
+        "lost_row_zero_sof": test_lost_row_zero(1);
+        "read_reset": test_read_reset();
+        "core_reset": test_core_reset();
+        "port_reset": test_port_reset();
+        "both_reset": test_both_reset();
+        "registers": test_registers();
+        "counters": test_counters();
+        default: fail($sformatf("unknown test %s", test_names[t]));
+      endcase
+    end
     if ($test$plusargs("drive_limit")) begin
       drive_limit_started = 1;
       wait (drive_limit_done);
