@@ -76,6 +76,8 @@ module lde_strip_tb;
     longint cycle;
     int unsigned errors;
     int unsigned checked_decisions;
+    int unsigned checked_marks;
+    int unsigned moved_marks;
     int unsigned checked_reads;
     string test_name;
 
@@ -118,9 +120,15 @@ module lde_strip_tb;
     endfunction
 
     function void accept_decision(decision_t expected);
-      if (pins.dec_row !== 5'(expected.row) || pins.dec_col !== 3'(expected.col) || pins.dec_level !== 6'(expected.level)) begin
-        fail($sformatf("decision row %0d col %0d level %0d, expected row %0d col %0d level %0d",
-                       pins.dec_row, pins.dec_col, pins.dec_level, expected.row, expected.col, expected.level));
+      if (pins.dec_row !== 5'(expected.row) || pins.dec_col !== 3'(expected.col) || pins.dec_level !== 6'(expected.level) ||
+          pins.dec_first !== expected.first) begin
+        fail($sformatf("decision row %0d col %0d level %0d first %b, expected row %0d col %0d level %0d first %b",
+                       pins.dec_row, pins.dec_col, pins.dec_level, pins.dec_first, expected.row, expected.col,
+                       expected.level, expected.first));
+      end
+      if (expected.first) begin
+        checked_marks++;
+        if (expected.row != 0) moved_marks++;
       end
       if (expected.search_id == last_search_id && expected.col == last_col + 1) begin
         if (cycle - last_decision_cycle > spacing_max) spacing_max = cycle - last_decision_cycle;
@@ -1457,6 +1465,8 @@ module lde_strip_tb;
       cycle = 0;
       errors = 0;
       checked_decisions = 0;
+      checked_marks = 0;
+      moved_marks = 0;
       checked_reads = 0;
       rdata_known = 0;
       latency_known = 0;
@@ -1507,6 +1517,7 @@ module lde_strip_tb;
       if (checked_reads == 0) fail("no read was checked");
       $display("test %s: %0d decisions and %0d reads checked in %0d cycles, decisions %0d to %0d cycles apart",
                test_name, checked_decisions, checked_reads, cycle, spacing_min, spacing_max);
+      $display("%0d marked decisions, %0d of them after zone row 0", checked_marks, moved_marks);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
       $finish;
