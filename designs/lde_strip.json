@@ -33,7 +33,7 @@
       "+test=workload",
       "+test=min_zone",
       "+test=midframe",
-      "+test=errors",
+      "+test=errors,mark_cut,mark_next_frame",
       "+test=full_zone",
       "+test=wide",
       "+test=tight",

@@ -78,6 +78,7 @@ module lde_strip_tb;
     int unsigned checked_decisions;
     int unsigned checked_marks;
     int unsigned moved_marks;
+    int unsigned mark_rows[$];
     int unsigned checked_reads;
     string test_name;
 
@@ -129,6 +130,7 @@ module lde_strip_tb;
       if (expected.first) begin
         checked_marks++;
         if (expected.row != 0) moved_marks++;
+        mark_rows.push_back(expected.row);
       end
       if (expected.search_id == last_search_id && expected.col == last_col + 1) begin
         if (cycle - last_decision_cycle > spacing_max) spacing_max = cycle - last_decision_cycle;
@@ -723,6 +725,99 @@ module lde_strip_tb;
       end
       send_frame();
       drain();
+      read_counters();
+    endtask
+
+    // A frame at the zone size of 17 x 1, zone row r ending lengths[r] cycles after the one before
+    // (136 at full rate). A row of 12 cycles ends before the search of the row before it reads
+    // zone column 0, and one of 40 after it has read columns 0 and 1, for any search delay.
+    task send_timed_frame(int unsigned lengths[18]);
+      start_frame();
+      foreach (lengths[r]) send_line(lengths[r], lengths[r] - 1);
+    endtask
+
+    function void full_lengths(output int unsigned lengths[18]);
+      foreach (lengths[r]) lengths[r] = 136;
+    endfunction
+
+    task check_mark_rows(int unsigned expected[$]);
+      drain();
+      if (mark_rows != expected) fail($sformatf("marked decisions in zone rows %p, expected %p", mark_rows, expected));
+      mark_rows.delete();
+    endtask
+
+    // the mark moves on from a search cut before zone column 0 is read, and stays once it is read
+    task test_mark_cut();
+      int unsigned lengths[18];
+
+      push_geometry(17, 1);
+      push_random_settings(17, 1);
+      flush_ops();
+      mark_rows.delete();
+
+      // zone row 0 cut, then rows 0 and 1
+      full_lengths(lengths);
+      lengths[1] = 12;
+      send_timed_frame(lengths);
+      lengths[2] = 12;
+      send_timed_frame(lengths);
+      check_mark_rows('{1, 2});
+
+      // zone row 0 cut after its columns 0 and 1, then row 0 cut before column 0 and row 1 after
+      full_lengths(lengths);
+      lengths[1] = 40;
+      send_timed_frame(lengths);
+      lengths[1] = 12;
+      lengths[2] = 40;
+      send_timed_frame(lengths);
+      check_mark_rows('{0, 1});
+
+      // zone rows 0 to 16 cut, so the mark reaches row 17
+      full_lengths(lengths);
+      for (int r = 1; r < 18; r++) lengths[r] = 12;
+      push_random_settings(17, 1);
+      send_timed_frame(lengths);
+      full_lengths(lengths);
+      send_timed_frame(lengths);
+      check_mark_rows('{17, 0});
+      if (model.counter[OVERRUNS] != 23) fail($sformatf("model counts %0d overruns, expected 23", model.counter[OVERRUNS]));
+      read_counters();
+    endtask
+
+    // frames that issue no decision, and the mark in the frame after them
+    task test_mark_next_frame();
+      int unsigned lengths[18];
+
+      push_geometry(17, 1);
+      push_random_settings(17, 1);
+      flush_ops();
+      mark_rows.delete();
+
+      // a SOF error five beats after the SOF
+      start_frame();
+      send_line(5, -1);
+      full_lengths(lengths);
+      send_timed_frame(lengths);
+      check_mark_rows('{0});
+
+      // every zone row cut, the last one by the next frame's zone row 0, which is cut as well
+      for (int r = 1; r < 18; r++) lengths[r] = 12;
+      send_timed_frame(lengths);
+      lengths[0] = 12;
+      lengths[1] = 12;
+      for (int r = 2; r < 18; r++) lengths[r] = 136;
+      send_timed_frame(lengths);
+      check_mark_rows('{1});
+
+      // zone row 0 cut by row 1, and row 1 by the next frame's zone row 0 after a SOF error
+      start_frame();
+      send_line(136, 135);
+      send_line(12, 11);
+      send_line(2, -1);
+      full_lengths(lengths);
+      lengths[0] = 12;
+      send_timed_frame(lengths);
+      check_mark_rows('{0});
       read_counters();
     endtask
 
@@ -1454,6 +1549,8 @@ module lde_strip_tb;
 
       task run();
       int unsigned seed;
+      string test_names[$];
+      int from;
 
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1497,20 +1594,37 @@ module lde_strip_tb;
       reset_pulse();
       idle(5);
 
-      case (test_name)
-        "workload": test_workload();
-        "min_zone": test_min_zone();
-        "midframe": test_midframe();
-        "errors": test_errors();
-        "full_zone": test_full_zone();
-        "wide": test_wide();
-        "tight": test_tight();
-        "registers": test_registers();
-        "counters": test_counters();
-        "reset": test_reset();
-        "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      // a run can take several tests separated by commas, each after a reset
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (test_names[t]) begin
+        if (t > 0) begin
+          drain();
+          reset_pulse();
+          idle(5);
+        end
+        case (test_names[t])
+          "workload": test_workload();
+          "min_zone": test_min_zone();
+          "midframe": test_midframe();
+          "errors": test_errors();
+          "full_zone": test_full_zone();
+          "wide": test_wide();
+          "tight": test_tight();
+          "registers": test_registers();
+          "counters": test_counters();
+          "reset": test_reset();
+          "random": test_random();
+          "mark_cut": test_mark_cut();
+          "mark_next_frame": test_mark_next_frame();
+          default: fail($sformatf("unknown test %s", test_names[t]));
+        endcase
+      end
       drain();
 
       if (checked_decisions == 0) fail("no decision was checked");
