@@ -80,11 +80,13 @@ module reset_xprop_tb;
         if (unknown_outputs <= 10)
           $display("%t map_valid %b map_last %b", $realtime, map_valid, map_last);
       end
-      if ((^{dut.u_strip0.dec_valid, dut.u_strip1.dec_valid, dut.u_strip2.dec_valid, dut.u_strip3.dec_valid}) === 1'bx) begin
+      if ((^{dut.u_strip0.dec_valid, dut.u_strip1.dec_valid, dut.u_strip2.dec_valid, dut.u_strip3.dec_valid,
+             dut.u_strip0.dec_first, dut.u_strip1.dec_first, dut.u_strip2.dec_first, dut.u_strip3.dec_first}) === 1'bx) begin
         unknown_outputs++;
         if (unknown_outputs <= 10)
-          $display("%t dec_valid %b %b %b %b", $realtime, dut.u_strip0.dec_valid, dut.u_strip1.dec_valid,
-                   dut.u_strip2.dec_valid, dut.u_strip3.dec_valid);
+          $display("%t dec_valid %b %b %b %b dec_first %b %b %b %b", $realtime, dut.u_strip0.dec_valid,
+                   dut.u_strip1.dec_valid, dut.u_strip2.dec_valid, dut.u_strip3.dec_valid, dut.u_strip0.dec_first,
+                   dut.u_strip1.dec_first, dut.u_strip2.dec_first, dut.u_strip3.dec_first);
       end
       if ((^{dut.u_strip0.reg_rdata, dut.u_strip1.reg_rdata, dut.u_strip2.reg_rdata, dut.u_strip3.reg_rdata}) === 1'bx) begin
         unknown_outputs++;
