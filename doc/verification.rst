@@ -16,10 +16,12 @@ read no internal signal of the design. Each run ends with ``BENCH PASS`` or
 Partition testbench
 -------------------
 
-``lde_strip_tb`` checks ``dec_valid`` in every cycle and each decision at its
-cycle (row end plus a constant latency plus 16 cycles a zone column), and
-``reg_rdata`` in every cycle after the first read. All 12 runs take about
-11 s.
+``lde_strip_tb`` checks ``dec_valid`` in every cycle and each decision
+(``dec_row``, ``dec_col``, ``dec_level`` and ``dec_first``) at its cycle (row
+end plus a constant latency plus 16 cycles a zone column), and ``reg_rdata``
+in every cycle after the first read. A run can take several tests, separated
+by commas, with a reset between them, because the bench is limited to 12
+runs. All 12 runs take about 11 s.
 
 =======================  =====================================================================
 run                      what it checks
@@ -36,6 +38,19 @@ run                      what it checks
                          and ``DARK_BIN`` written in mid-frame (R5, R10)
 ``errors``               beats before the first SOF, early, late and missing EOL, SOF in rows
                          4, 9 and 17, extra beats after row 17
+``mark_cut``             zones of 17 x 1 with zone rows of 12 beats, which end before the
+                         search of the row before reads zone column 0, and of 40 beats,
+                         which end after it has read columns 0 and 1: ``dec_first`` moves to
+                         row 1 when row 0 is cut, to row 2 when rows 0 and 1 are cut and to
+                         row 17 when rows 0 to 16 are cut, and stays on row 0 (or row 1)
+                         once zone column 0 is read; the rows of the marked decisions are
+                         compared with this list as well as with the model (run with
+                         ``errors``)
+``mark_next_frame``      frames that issue no decision (a SOF error five beats after the
+                         SOF, every zone row cut, zone rows 0 and 1 cut and then a SOF
+                         error), each followed by a frame whose first decision is marked:
+                         row 0, or row 1 when that frame's row 0 is cut as well (run with
+                         ``errors``)
 ``full_zone``            three 240 x 240 zone rows at the reset geometry, flat zones of 57,600
                          pixels in one bin, budgets at 26-bit and 22-bit edges
 ``wide``                 six 5,120-pixel zone rows with random budgets
@@ -52,13 +67,20 @@ Top testbench
 -------------
 
 ``clackamas_lde_tb`` checks every map word against the model, clamped by
-the drive limit that the map took. In every cycle
+the drive limit that the map took. The expected maps come from the
+testbench's own decision collection, which takes each decision of the strip
+model with its ``dec_first`` mark and follows the specification's Decision
+collection. A run can take several tests, separated by commas, each after a
+core reset, because the bench is limited to 12 runs. In every cycle
 it checks that ``map_valid`` is low when no complete map is due, that
 ``map_data`` and ``map_last`` hold while stalled, that ``cfg_ack`` rises only
 for an outstanding request, and that ``cfg_rdata`` changes only on a read
 acknowledge. ``cfg_clk`` runs at 5.0 ns with a phase that is not a multiple of
 the core period. All 12 runs take 12.1 s of simulation (run fold_bench),
-4.8 s of it in the register run.
+4.8 s of it in the register run. The two ``lost_row_zero`` tests add 0.6 s to
+the ``partial_frame`` run. On the RTL before ``dec_first`` both of them fail:
+a map that mixes strip 0's frames A and B streams first, and
+``PARTIAL_FRAMES`` stays 0.
 
 =========================================  ==================================================
 run                                        what it checks
@@ -76,6 +98,23 @@ run                                        what it checks
                                            complete frame does
 ``partial_frame``                          a new SOF after 9 zone rows on every strip (R8,
                                            R11)
+``lost_row_zero_line``                     zones of 17 x 1, count budget and dark bin 0,
+                                           so each zone decides its frame's pixel level.
+                                           Strip 0 sends frame A with a one-beat zone row
+                                           6, whose swap cuts row 5's search, and then
+                                           frame B with a one-beat zone row 1, whose swap
+                                           cuts row 0's search before zone column 0. Strips
+                                           1 to 3 send a frame A three frame times later,
+                                           then all strips send frame C. Exactly one map
+                                           streams, every zone of it at frame C's level,
+                                           ``PARTIAL_FRAMES`` is 1 and ``MAPS_DONE`` 1
+                                           (run with ``partial_frame``, after a core reset)
+``lost_row_zero_sof``                      as ``lost_row_zero_line`` with frame A cut by a
+                                           SOF in zone row 9; then strip 0 sends a
+                                           complete frame D and a frame E with zone row
+                                           0 lost, and the next map is frame D's on every
+                                           strip with ``PARTIAL_FRAMES`` still 1 (run with
+                                           ``partial_frame``)
 ``read_reset`` (two phases)                a 20 ns core reset started at each core cycle of
                                            a read, and a reset after the acknowledge with
                                            ``cfg_req`` still high (R1, R9)
@@ -166,10 +205,10 @@ running     both, then ``rst_n`` alone and ``cfg_rst_n`` alone while running
 The port domain is reset first in ``alone`` because the core takes the
 port's request through a synchronizer without a reset, which the
 specification's power-up rule covers. From the end of each reset,
-``cfg_ack``, ``map_valid``, ``map_last`` and each partition's ``dec_valid``
-and ``reg_rdata`` must be known at every edge of their clock. 40 ns after each
-reset and after 400 ns idle, every register whose synchronous reset comes from
-``rst_n`` or ``cfg_rst_n`` (6,198 bits in 552 signals, found by Yosys) and
+``cfg_ack``, ``map_valid``, ``map_last`` and each partition's ``dec_valid``,
+``dec_first`` and ``reg_rdata`` must be known at every edge of their clock.
+40 ns after each reset and after 400 ns idle, every register whose synchronous reset comes from
+``rst_n`` or ``cfg_rst_n`` (6,230 bits in 570 signals, found by Yosys) and
 every clock-gate enable must be known. An unknown gated clock is held low, so
 a gated register takes its reset value only through an open gate. A clock
 gate that does not open in reset (design review R4,
@@ -203,10 +242,22 @@ control logic (bars 85 % and 70 %). For the partition the bench catches 30 of
 30 and 19 of 20. For the top it catches 30 of 30 and 19 of 20, with one
 mutant of each draw set aside by the command as equivalent.
 
+With ``dec_first`` (runs strip_fn and top_fn) the figures are unchanged. The
+partition's draw holds four mutants of the mark's logic (the reset value and
+a stuck-at-0 of the flag that zone column 0 was read, the term that sets it,
+and the decision's mark register), and the bench catches all four, the first
+in the ``mark_cut`` run. The top's draw holds two (the mark inverted in a
+strip's search pipeline, and the zone-row-0 test of a frame start stuck at
+0), both caught. Coverage is 100 % of the partition's 493 lines and 159
+branches, and 98.96 % of the top's 961 lines and 98.59 % of its 355
+branches. Every line of the marked-decision logic is reached. What is left is
+a frame start in the cycle where the processing starts and the write-wins
+and saturation branches of the top's counters, as before.
+
 Two mutants survive and have no test:
 
-* Partition, survivor 94: bit 2 of the search's zone column stuck at 0 on the
-  path where a step other than the last is read. No output differed in the
+* Partition, survivor 94 (95 in run strip_fn): bit 2 of the search's zone
+  column stuck at 0 on the path where a step other than the last is read. No output differed in the
   bench (a swap in every cycle of a search, 127 frame starts), in 40 random
   comparisons of the mutated and the unmutated partition (zone widths 1 to
   20 beats, early end of line, gaps, SOF in mid-frame and resets at random
@@ -364,9 +415,9 @@ no test yet shows them:
   register control. They were not worked on.
 * The histogram's word-valid reset value and a staging word's open flag are
   overwritten before they can be seen at the ports.
-* ``dec_row``, ``dec_col`` and ``dec_level`` while ``dec_valid`` is low, and
-  ``reg_rdata`` before the first read, are not fixed by the specification and
-  are not checked.
+* ``dec_row``, ``dec_col``, ``dec_level`` and ``dec_first`` while ``dec_valid``
+  is low, and ``reg_rdata`` before the first read, are not fixed by the
+  specification and are not checked.
 * Write-wins on the top's counters is not checked, because an event and a
   write cannot be aligned from the ports.
 * Strip register writes within 4 cycles of a SOF, where either outcome is
