@@ -111,14 +111,11 @@ module clackamas_lde_tb;
       bit all_rows;
       bit all_strips;
 
-      // a marked decision of row 0 starts a frame, of another row it ends the open one
+      // A marked decision of row 0 starts a frame. One of another row ends the open frame, and
+      // like a new frame it discards a complete frame of the strip that waits for the others.
       if (mark) begin
         if (frame_state[s] == FILLING && partial_frames < COUNTER_MAX) partial_frames++;
-        if (row == 0) begin
-          frame_state[s] = FILLING;
-        end else if (frame_state[s] == FILLING) begin
-          frame_state[s] = NO_FRAME;
-        end
+        frame_state[s] = (row == 0) ? FILLING : NO_FRAME;
         for (int r = 0; r < 18; r++) present[s][r] = 0;
       end
 
@@ -1752,7 +1749,9 @@ module clackamas_lde_tb;
     localparam int unsigned LEVEL_C = 51;
     localparam int unsigned LEVEL_D = 20;
     localparam int unsigned LEVEL_E = 40;
+    localparam int unsigned LEVEL_F = 27;
     int unsigned streamed;
+    int unsigned started;
     int unsigned expected[4][4];
 
     write_reg(ALL_STRIPS + ADDR_ZONE_WIDTH, 17);
@@ -1797,10 +1796,10 @@ module clackamas_lde_tb;
       end
     end
 
-    // A frame of strip 0 that is complete and waits for the other strips is kept when the next
-    // frame, D then E with its zone row 0 lost, ends nothing.
+    // Frame D of strip 0 is complete and waits for the other strips when E, with its zone row 0
+    // lost, discards it, so their D gives no map. Frame F on every strip gives the next map.
     if (sof_cut) begin
-      streamed = maps_streamed;
+      started = map_start_cycles.size();
       early_swaps_allowed[0] = 1;
       push_level_frame(0, LEVEL_D);
       push_level_frame(0, LEVEL_E, 1);
@@ -1810,8 +1809,18 @@ module clackamas_lde_tb;
       end
       pad_queues();
       drain(20000);
-      if (maps_streamed != streamed + 1) fail($sformatf("%0d maps streamed, expected 1", maps_streamed - streamed));
-      check_flat_map(filtered_drive(LEVEL_C, LEVEL_D), "map after a complete frame and a lost zone row 0");
+      wait_clk(4000);
+      if (map_start_cycles.size() != started)
+        fail($sformatf("%0d maps streamed after a complete frame and a lost zone row 0, expected none",
+                       map_start_cycles.size() - started));
+      check_top_counters(1, 0, 1);
+
+      streamed = maps_streamed;
+      for (int s = 0; s < 4; s++) push_level_frame(s, LEVEL_F);
+      drain(20000);
+      if (map_start_cycles.size() != started + 1 || maps_streamed != streamed + 1)
+        fail($sformatf("%0d maps streamed, expected 1", map_start_cycles.size() - started));
+      check_flat_map(filtered_drive(LEVEL_C, LEVEL_F), "map after a discarded complete frame");
       check_top_counters(2, 0, 1);
       read_expect(12'h200 + ADDR_LINE_ERRORS, 2);
       read_expect(12'h200 + ADDR_OVERRUNS, 2);
