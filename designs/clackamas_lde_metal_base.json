@@ -47,7 +47,7 @@
       "+test=gaps +gaps=15 +seed=2",
       "+test=map_drop",
       "+test=overrun +seed=4",
-      "+test=partial_frame,lost_row_zero_line,lost_row_zero_sof",
+      "+test=partial_frame,lost_row_zero_line,lost_row_zero_sof,lost_row_zero_waiting",
       "+test=read_reset",
       "+test=read_reset +cfg_phase_ns=3.91 +seed=3",
       "+test=core_reset",

@@ -1830,6 +1830,63 @@ module clackamas_lde_tb;
     end
   endtask
 
+  // Frame 1: strip 0 whole, strip 1 with its zone row 5 search cut by a one-beat zone row 6, so
+  // it has no map, and strips 2 and 3 whole. Frame 2: strip 0's zone row 0 search is cut before
+  // zone column 0 by a one-beat zone row 1, so its marked decision of zone row 1 discards its
+  // waiting frame 1, and strips 1 to 3 whole. No map may stream until frame 3 on every strip.
+  task automatic test_lost_row_zero_waiting();
+    localparam int unsigned LEVEL_1 = 14;
+    localparam int unsigned LEVEL_2 = 37;
+    localparam int unsigned LEVEL_3 = 58;
+    int unsigned streamed;
+    int unsigned started;
+    int unsigned expected[4][4];
+
+    write_reg(ALL_STRIPS + ADDR_ZONE_WIDTH, 17);
+    write_reg(ALL_STRIPS + ADDR_ZONE_HEIGHT, 1);
+    write_reg(ALL_STRIPS + ADDR_CLIP_COUNT_BUDGET, 0);
+    write_reg(ALL_STRIPS + ADDR_DARK_BIN, 0);
+    frame_width = 17;
+    frame_height = 1;
+    ready_mode = READY_HIGH;
+    wait_clk(20);
+    streamed = maps_streamed;
+    started = map_start_cycles.size();
+
+    early_swaps_allowed[0] = 1;
+    early_swaps_allowed[1] = 1;
+    for (int s = 0; s < 4; s++) push_level_frame(s, LEVEL_1, (s == 1) ? 6 : -1);
+    pad_queues();
+    for (int s = 0; s < 4; s++) push_level_frame(s, LEVEL_2, (s == 0) ? 1 : -1);
+    pad_queues();
+    drain(20000);
+    wait_clk(4000);
+    if (map_start_cycles.size() != started)
+      fail($sformatf("%0d maps streamed after frame 2, expected none", map_start_cycles.size() - started));
+    check_top_counters(0, 0, 1);
+
+    for (int s = 0; s < 4; s++) push_level_frame(s, LEVEL_3);
+    drain(20000);
+    if (map_start_cycles.size() != started + 1 || maps_streamed != streamed + 1)
+      fail($sformatf("%0d maps streamed, expected 1", map_start_cycles.size() - started));
+    check_flat_map(4 * LEVEL_3, "first map after a discarded waiting frame");
+    check_top_counters(1, 0, 1);
+
+    // line errors, SOF errors, extra beats and overruns
+    expected = '{default: '{default: 0}};
+    expected[0] = '{1, 0, 0, 1};
+    expected[1] = '{1, 0, 0, 1};
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (strips[s].counter[k] != expected[s][k])
+          fail($sformatf("stimulus: model counter %0d of strip %0d is %0d, expected %0d", k, s,
+                         strips[s].counter[k], expected[s][k]));
+        read_expect(12'h200 + 12'(s * 'h100) + ADDR_LINE_ERRORS + 12'(k), expected[s][k]);
+      end
+      if (early_swaps_allowed[s] != 0) fail($sformatf("stimulus: strip %0d missed an early swap", s));
+    end
+  endtask
+
   task automatic check_reset_values();
     read_expect(TOP_SPATIAL_STEP, 8);
     read_expect(TOP_RISE_GAIN, 128);
@@ -2893,6 +2950,7 @@ module clackamas_lde_tb;
         "partial_frame": test_partial_frame();
         "lost_row_zero_line": test_lost_row_zero(0);
         "lost_row_zero_sof": test_lost_row_zero(1);
+        "lost_row_zero_waiting": test_lost_row_zero_waiting();
         "read_reset": test_read_reset();
         "core_reset": test_core_reset();
         "port_reset": test_port_reset();
