@@ -70,17 +70,23 @@ Top testbench
 the drive limit that the map took. The expected maps come from the
 testbench's own decision collection, which takes each decision of the strip
 model with its ``dec_first`` mark and follows the specification's Decision
-collection. A run can take several tests, separated by commas, each after a
-core reset, because the bench is limited to 12 runs. In every cycle
+collection. A marked decision of zone row 0 starts the strip's frame. One of
+another zone row ends the open frame and discards a complete frame of the
+strip that waits for the others, as a new frame does. A run can take several
+tests, separated by commas, each after a core reset, because the bench is
+limited to 12 runs. In every cycle
 it checks that ``map_valid`` is low when no complete map is due, that
 ``map_data`` and ``map_last`` hold while stalled, that ``cfg_ack`` rises only
 for an outstanding request, and that ``cfg_rdata`` changes only on a read
 acknowledge. ``cfg_clk`` runs at 5.0 ns with a phase that is not a multiple of
 the core period. All 12 runs take 12.1 s of simulation (run fold_bench),
-4.8 s of it in the register run. The two ``lost_row_zero`` tests add 0.6 s to
-the ``partial_frame`` run. On the RTL before ``dec_first`` both of them fail:
-a map that mixes strip 0's frames A and B streams first, and
-``PARTIAL_FRAMES`` stays 0.
+4.8 s of it in the register run. The three ``lost_row_zero`` tests run with
+``partial_frame``. On the RTL before ``dec_first`` the first two fail: a map
+that mixes strip 0's frames A and B streams first, and ``PARTIAL_FRAMES``
+stays 0. On the RTL that still kept a waiting complete frame at a marked
+decision of another zone row, ``lost_row_zero_waiting`` and the frame D phase
+of ``lost_row_zero_sof`` fail: a map that mixes strip 0's older frame with the
+other strips' newer one streams where none is due.
 
 =========================================  ==================================================
 run                                        what it checks
@@ -112,9 +118,22 @@ run                                        what it checks
 ``lost_row_zero_sof``                      as ``lost_row_zero_line`` with frame A cut by a
                                            SOF in zone row 9; then strip 0 sends a
                                            complete frame D and a frame E with zone row
-                                           0 lost, and the next map is frame D's on every
-                                           strip with ``PARTIAL_FRAMES`` still 1 (run with
-                                           ``partial_frame``)
+                                           0 lost while strips 1 to 3 send D. E discards
+                                           strip 0's D, so no map streams and
+                                           ``MAPS_DONE`` stays 1. Frame F on every strip
+                                           then gives one map, the filter's step from C
+                                           towards F, with ``PARTIAL_FRAMES`` still 1
+                                           (run with ``partial_frame``)
+``lost_row_zero_waiting``                  zones and budgets as ``lost_row_zero_line``. In
+                                           frame 1 strip 0 is whole and waits, and strip 1's
+                                           one-beat zone row 6 cuts its row 5 search. In
+                                           frame 2 strip 0's one-beat zone row 1 cuts its row
+                                           0 search before zone column 0, so its marked
+                                           decision of row 1 discards its frame 1, and strips
+                                           1 to 3 are whole. No map streams and ``MAPS_DONE``
+                                           is 0. Frame 3 on every strip gives exactly one
+                                           map, every zone at frame 3's level, with
+                                           ``PARTIAL_FRAMES`` 1 (run with ``partial_frame``)
 ``read_reset`` (two phases)                a 20 ns core reset started at each core cycle of
                                            a read, and a reset after the acknowledge with
                                            ``cfg_req`` still high (R1, R9)
