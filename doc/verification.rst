@@ -81,7 +81,8 @@ for an outstanding request, and that ``cfg_rdata`` changes only on a read
 acknowledge. ``cfg_clk`` runs at 5.0 ns with a phase that is not a multiple of
 the core period. All 12 runs take 12.1 s of simulation (run fold_bench),
 4.8 s of it in the register run. The three ``lost_row_zero`` tests run with
-``partial_frame``. On the RTL before ``dec_first`` the first two fail: a map
+``partial_frame``, which took 2.5 s of the 16.0 s that all 12 runs took in run
+top_fn on a loaded machine. On the RTL before ``dec_first`` the first two fail: a map
 that mixes strip 0's frames A and B streams first, and ``PARTIAL_FRAMES``
 stays 0. On the RTL that still kept a waiting complete frame at a marked
 decision of another zone row, ``lost_row_zero_waiting`` and the frame D phase
@@ -272,6 +273,15 @@ branches, and 98.96 % of the top's 961 lines and 98.59 % of its 355
 branches. Every line of the marked-decision logic is reached. What is left is
 a frame start in the cycle where the processing starts and the write-wins
 and saturation branches of the top's counters, as before.
+
+With the collection discarding a waiting complete frame at a marked decision
+of another zone row (run top_fn), all 12 runs pass and the top's bench catches
+30 of 30 and 19 of 20, with survivor 107 as below. The draw holds one mutant
+of the collection's frame logic (a bit of the presence bits' clear value at a
+frame start), caught in the ``overrun`` run. The discard itself is not in the
+draw, and removing it (the RTL before the change) fails
+``lost_row_zero_waiting`` and ``lost_row_zero_sof``. Coverage is 98.96 % of the top's 962 lines and 98.59 %
+of its 355 branches, with the same points left.
 
 Two mutants survive and have no test:
 
