@@ -380,3 +380,70 @@ Checked and found sound:
   as unmapped.
 * The target of at most 130,000 placed cells leaves about 3,700 for spares
   and ties over release 1.2's 126,263.
+
+Frame mark
+----------
+
+The strip's frame mark adds the pin ``dec_first`` to the partition and
+changes how the top collects a strip's frames, so the change was read in the
+same way, after its RTL was written and before the layout of both levels was
+built again. The reader worked cases through the specification, the RTL and
+the strip model, and drove the collection alone in a small simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Neither bench checked the mark. With the pass-on removed from the
+       strip's search, the partition bench still passed its minimum-zone
+       run, and with the top's half of the change reverted the top bench
+       passed ``test=overrun`` and ``test=partial_frame``. No top test cut
+       the search of a zone row 0 before zone column 0.
+     - medium
+     - The partition bench compares ``dec_first`` with the model at every
+       decision. The top bench's collector follows the marked decisions, and
+       top tests cut a frame's zone row 0 after a frame that lost a row and
+       after one cut by a SOF error.
+     - partition bench's ``dec_first`` check, its runs ``test=mark_cut``
+       and ``test=mark_next_frame``; top bench tests ``lost_row_zero_line``
+       and ``lost_row_zero_sof``
+   * - F2
+     - A marked decision of a zone row other than 0 kept a complete frame of
+       its strip that waited for the processing. Strip 0's frame 1 complete,
+       strip 1's frame 1 missing row 5, strip 0's frame 2 with its zone row 0
+       cut and strips 1 to 3 delivering frame 2 whole: the map held frame 1 of
+       strip 0 and frame 2 of the others, although the specification requires
+       a lost frame to delay the map until every strip has delivered a whole
+       frame again.
+     - medium
+     - Such a decision discards the waiting frame as a new frame does.
+     - top bench test ``lost_row_zero_waiting``
+   * - F3
+     - The bus plan listed the decision bus without ``dec_first`` (15 pins),
+       while the constraints, port budgets and flat timing carried 16.
+     - low
+     - The bus plan lists 16 pins, and its measured figures come from the
+       layout built with the pin.
+     - ``make bus-plan-check`` on the rebuilt top
+
+Checked and found sound:
+
+* A swap in the search's start delay or inside zone 0's reads passes the
+  mark on, and a swap at zone 0's last read does not, in the RTL and the
+  model alike, at 4 and at 2 bins a cycle.
+* A SOF error inside zone row 0, or one whose beat itself ends zone row 0,
+  leaves the mark to the next search of zone row 0.
+* A frame with no decision passes the mark on, and two frames in a row whose
+  zone row 0 is cut each end in a new frame or an ended frame without
+  writing into another frame.
+* A core reset clears the mark at both levels, and no decision from before
+  the reset reaches the top after it.
+* A marked decision never meets a waiting word or a write of its own strip,
+  because decisions of one strip are at least 16 cycles apart and the
+  writer takes a word within 4.
