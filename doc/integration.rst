@@ -588,10 +588,14 @@ metal layers alone, as release 1.3 adds ``MAP_STALLED``:
    ``MAP_STALLED``, ``signoff/clackamas_lde_metal.toml``). ``make signoff``
    signs it off after the base top, with its own checks.
 
-The scratch route does not check corner spacing and end-of-line rules
-against the held wires. In run metal_eco_1 it left 12 router markers
-between changed nets and their neighbours, which sign-off's ``routing`` and
-``drc`` found, so the procedure is not yet complete.
+The procedure is not yet complete. The scratch route's router does not
+check corner spacing and end-of-line rules against the held wires, so
+markers remain between changed nets and their neighbours even with the
+short changed nets at twice the minimum spacing on M2 and M3 (10 router
+and 7 DRC markers in run frame_mark_1). The stage also taps existing nets
+from the nearest free spares without a limit on the distance or a repeater
+on the tap, so a tap can run far on a slow layer (-128.5 ps of setup in
+that run).
 
 Release 1.2 ECO
 ---------------

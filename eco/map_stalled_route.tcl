@@ -63,12 +63,27 @@ foreach net [$block getNets] {
 puts "route held: $held nets made special with $shapes shapes, [dict size $changed] nets to route"
 
 # The detailed router checks corner, end-of-line and metal spacing of its own
-# wires only, not against the held special wiring, so the changed nets are
-# routed at twice the minimum spacing to keep those rules to their neighbours.
-create_ndr -name eco_spacing -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.064 M6:0.064 M7:0.08}
+# wires only, not against the held special wiring, so the short changed nets
+# inside the spare clusters keep twice the minimum spacing on M2 and M3.
+# Longer nets keep the plain rule: with the wider spacing the global router
+# took three 150 to 270 um nets on M2 and lost 140 ps of setup.
+create_ndr -name eco_spacing -spacing {M2:0.036 M3:0.036}
+set spaced 0
 foreach net [dict keys $changed] {
-  assign_ndr -ndr eco_spacing -net [$net getName]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [$block micronsToDbu 40]} {
+    assign_ndr -ndr eco_spacing -net [$net getName]
+    incr spaced
+  }
 }
+puts "route: $spaced changed nets of at most 40 um at twice the minimum spacing on M2 and M3"
 
 set_routing_layers -signal [setting TOP_SIGNAL_LAYERS] -clock [setting TOP_CLOCK_LAYERS]
 global_route -verbose

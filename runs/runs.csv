@@ -80,3 +80,6 @@ lde_strip,spares_4 (tree stage again after clock_macros.tcl changed; same databa
 clackamas_lde,top_spares_2 (corner taps with legs of 60 um; clock splits at global route),signoff,0.0232,0,0.0082,,914,3259.3
 clackamas_lde_metal,metal_eco_1 (metal-only ECO on top_spares_2; DEF splice),signoff,0.0232,0,0.0078,,921,3259.3
 clackamas_lde_metal,metal_eco_ndr (trial: changed nets at double spacing; not signed off),final,0.0232,0,0.0079,,,3259.3
+lde_strip,frame_mark_1 (dec_first; from synthesis on a new host),signoff,0.0349,0,0.0113,,0,4053.0
+clackamas_lde,frame_mark_1 (dec_first; top over the frame_mark_1 partition),signoff,0.0397,0,0.0137,,980,3241.2
+clackamas_lde_metal,frame_mark_1 (metal-only ECO; long decode taps on M2),signoff,-0.1285,-1.035,0.0141,,987,3241.2

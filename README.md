@@ -9,7 +9,7 @@ the 576 zone decisions, raises each zone towards its neighbours, filters the
 map over time and streams it to the LED driver bridge. The block is built in
 ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
-![Routed base top clackamas_lde with spare cells, run top_spares_2](runs/clackamas_lde_layout.png)
+![Routed base top clackamas_lde with spare cells and dec_first, run frame_mark_1](runs/clackamas_lde_layout.png)
 
 ## Targets and results
 
@@ -20,7 +20,8 @@ Release 1.1's figures are in `runs/release_1_2.rst`. Figures from abstract
 SRAM views (power, IR drop, slack on paths through an SRAM) are estimates.
 The table describes release 1.2 (commit 7b67677), not this commit: here the
 drive limit is folded into the base design, the ECO configuration
-`clackamas_lde_eco` is retired, and both levels carry spare cells. What this
+`clackamas_lde_eco` is retired, both levels carry spare cells, and the
+partition has the pin `dec_first`. What this
 commit has met and what it has not is given under Release 1.3 below and in
 `signoff/pending`.
 
@@ -54,71 +55,67 @@ commit has met and what it has not is given under Release 1.3 below and in
 
 Release 1.3 is in progress, and the figures of the table above are still
 release 1.2's. It folds the drive limit into the design, adds spare cells
-to both levels so that a late fix needs only metal masks, and will add the
+to both levels so that a late fix needs only metal masks, marks each
+frame's first decision on the partition's new pin `dec_first`, and adds the
 register `MAP_STALLED` as a metal-only ECO on the routed top.
 
 The RTL, model, top testbench and tests hold the drive limit of release 1.2
-as part of the design: they are what make built from
-`eco/drive_limit.patch` under `build/eco/src`, copied back with nothing else
-changed, and the partition's RTL is unchanged. The top's register run takes
-`+test=registers +drive_limit`, so the base configuration's bench, gate
-simulation, coverage and mutants run the drive-limit tests. In runs
-fold_bench and fold_cov (`runs/fold_1.rst`) the bench passed with them,
-coverage reached every line of the drive-limit logic, and 30 of 30 and 19
-of 20 mutants were caught, none drawn in that logic. The drive-limit ECO's
-patch, stage, configurations, views and make and CI targets are removed,
-and `make signoff` and `make handoff` take the base top again.
+as part of the design, and the top's register run takes `+test=registers
++drive_limit`, so the base configuration's bench, gate simulation, coverage
+and mutants run the drive-limit tests (`runs/fold_1.rst`).
 
 Spare cells are placed by a stage of each level's flow after the chains are
-stitched: 20 clusters of 16 cells in the partition and 21 at the top,
-with the mix, count, pitch and reach derived in *Strip partition floorplan
-and clocking* and *Top floorplan*, Spare cells. The floorplan rules hold
-them to that plan, and the scan check leaves unchained spare flip-flops out
-only when their D, SI and SE are tied low. The top's routed-database stage
-closes hold at a target of 10 ps at FF, which the metal ECO needs, and both
-tree stages now aim at 60 ps of clock slew at SS, which the project's own
-clock slew check on the routed layout (`make strip-clock-slew
-top-clock-slew`) holds at SS and TT in both modes.
+stitched: 20 clusters of 16 cells in the partition and 21 at the top, with
+the mix, count, pitch and reach derived in *Strip partition floorplan and
+clocking* and *Top floorplan*, Spare cells. The floorplan rules hold them to
+that plan, and the scan check leaves unchained spare flip-flops out only
+when their D, SI and SE are tied low. Both tree stages aim at 60 ps of
+clock slew at SS, which the project's own clock slew check on the routed
+layout (`make strip-clock-slew top-clock-slew`) holds at SS and TT in both
+modes.
 
-The partition with spares signed off with every check passing but
-`rebuilt`, which stands in `signoff/pending` until the release run renews
-the views (run spares_3, `runs/spares_1.rst`: setup +41.8 ps, hold
-+12.4 ps, clock slew at SS 50.9 ps), and its own checks passed. Its
-abstract keeps its pins and outline, and its obstruction rectangles end
-0.042 um lower than release 1.2's, so the LEF is not byte for byte release
-1.2's.
+The partition's search marks the first decision issued for each frame with
+`dec_first`, also when an overrun cut the frame's zone row 0, and the top
+starts a strip's frame only at a marked decision of zone row 0, so a map
+never mixes two frames of one strip (*Clackamas-LDE specification*,
+Decision and Decision collection). The partition's abstract therefore has
+one more pin on its bottom edge, and the top's 32 scan pins that face the
+partitions' bottom pins sit 0.096 um further right. The top's other pins
+and both outlines are release 1.2's.
 
-The rebuilt top (run top_spares_2, `runs/top_spares_2.rst`) feeds each
-partition's clock from a tap buffer at the corner of its route, with legs of
-at most 60 um, and splits once more the clock nets that global routing finds
-over 55 ps. Its worst clock pin reads 47.3 ps at SS and 43.6 ps at TT. It
-signs off OPEN with 27 checks passing: `drc` stands on its `tool:` row (914
-markers inside the partitions), `rebuilt` and `record` on their rows until
-the release run, and `levels` follows the partition's open `rebuilt`. Setup
-is +23.2 ps at SS and hold +8.2 ps at FF, under the routed-database stage's
-target of 10 ps but over the goal of 5 ps. Every own check passes. The
-block has 129,558 placed cells (1,616 spares) and 6,677 hold cells, and the
-top's LEF is byte for byte release 1.2's.
+Run frame_mark_1 (`runs/frame_mark_1.rst`) built both levels with the mark
+from an empty `build/`:
+
+* The partition signs off OPEN with 29 checks passing and `rebuilt` open on
+  its row until the release run renews the views: setup +34.9 ps at SS,
+  hold +11.3 ps at FF. Its own clock slew check fails at SS, 60.8 ps on 2
+  of 5,779 clock pins against 60 ps (`strip_clock_slew` in
+  `signoff/pending`). Its other own checks pass.
+* The top signs off OPEN: `drc` stands on its `tool:` row, now narrowed to
+  the rule M4.W.3 (980 markers inside the partitions), `rebuilt` and
+  `record` on their rows until the release run, and `levels` follows the
+  partition. Setup is +39.7 ps at SS and hold +13.7 ps at FF, flat timing
+  across both levels +35.7 ps and +12.3 ps in `func`, and every own check
+  passes. The block has 128,899 placed cells (1,616 spares) and 7,277 hold
+  cells.
+* The metal ECO top is not signed off. The stage `eco/map_stalled.tcl`
+  (`make eco-final`) wired its 15 spares with no cell added, removed, moved
+  or resized, but the taps of the address decode that it connects run 150
+  to 270 um on this layout and the scratch route laid them on M2, so setup
+  reads -128.5 ps at SS. Its sign-off fails `slack`, `electrical` and
+  `goals` on that cause, and `routing` (10 markers) and `drc` (7 markers of
+  M2.S.6, M3.S.6 and M4.S.2) where the scratch route, which holds every
+  other net as special wiring, did not check corner and end-of-line spacing
+  against the held wires. Each miss has its row in `signoff/pending`.
 
 The metal ECO is specified in *Clackamas-LDE specification*, Map stall
 flag, and *Clackamas-LDE interface*. Its RTL and model change is
 `eco/map_stalled.patch`, which `make eco-src` applies to a copy under
-`build/eco/src` and `make eco-synth` resynthesizes with the top's settings.
-`make eco-final` runs the stage `eco/map_stalled.tcl` on the routed base top:
-it finds the signals by query, wires 15 spare cells (10 gates, 4 BUFx4f
-repeaters and the flag's SDFHx1 beside the output stage), stitches the
-flip-flop into a chain on its own clock leaf, routes the 32 changed nets with
-every other wire held, and repairs hold with spare hold buffers where needed
-(none were). Its sign-off configuration is `signoff/clackamas_lde_metal.toml`.
-Run metal_eco_1 (`runs/metal_eco_1.rst`) on top_spares_2 added, removed,
-moved and resized no cell, read setup +23.2 ps and hold +7.8 ps, and passed
-the metal top's own checks. The metal top's LEF is byte for byte the base
-top's. Its sign-off failed on `routing`: 12 router markers (7 of them also
-DRC markers) lie between the changed nets and their neighbours, because the
-scratch session that routes the changed nets did not check corner spacing
-and end-of-line rules against the held wires. They stand in
-`signoff/pending` until a repair is found, so the metal top is not signed
-off.
+`build/eco/src`, and its sign-off configuration is
+`signoff/clackamas_lde_metal.toml`. The stage finds its signals by query,
+stitches the flag's flip-flop into a chain on its own clock leaf, and routes
+only the changed nets with every other wire held, the short ones at twice
+the minimum spacing on M2 and M3.
 
 The release run of 1.3 has not been made, so the committed views and
 record are still release 1.2's.
