@@ -2,6 +2,7 @@ source [file dirname [info script]]/strip_setup.tcl
 source [file dirname [info script]]/strip_corners.tcl
 source [file dirname [info script]]/hold_classes.tcl
 source [file dirname [info script]]/hold_repair.tcl
+source [file dirname [info script]]/clock_macros.tcl
 
 load_strip_tree_stage 4_cts
 file mkdir $strip_build/reports
@@ -15,6 +16,22 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $strip_build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_strip_corners routed
+report_clock_pin_slew routed
+
+# Clock nets that pass the split slew on the global routes are split once
+# more, and the partition is routed again. The tree stage judges slew on the
+# placement estimate, which left one leaf net of frame_clk (one BUFx12f to 11
+# leaf buffers over 13 x 32 um) at 60.8 ps on the final layout in run
+# frame_mark_1, and at 69.6 ps on these routes.
+split_clock_nets $::env(STRIP_CLOCK_SPLIT_PS) $::env(STRIP_CLOCK_SPLIT_LOADS) split_routed
+strengthen_clock_gates $::env(STRIP_CLOCK_SPLIT_PS) $::env(STRIP_CLOCK_GATE_STRONG)
+estimate_parasitics -placement
+detailed_placement
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $strip_build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_strip_corners "routed again"
+report_clock_pin_slew "routed again"
 
 # repair with the routes' parasitics, scan enable freed as before the routes
 unset_case_analysis [get_ports scan_en]
