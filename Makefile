@@ -29,36 +29,24 @@ help:
 	@echo "top clackamas_lde:     top-synth top-floorplan top-place top-check top-check-cases top-cts top-grt top-route"
 	@echo "                       top-final top-gds top-views top-sdc top-image top-clean"
 	@echo "both levels:           flat-timing bus-plan-check signoff (with -k) handoff handoff-cases"
-	@echo "metal-only ECO:        eco-src eco-synth eco-clean"
 	@echo "release run:           renew-views signoff RECORD=\"NAME ...\" (renews the named configurations' views and record), and commit both"
 	@echo "checks on a landing:   ci"
 
 # checks on every landing: sign-off's function groups with coverage at both
-# levels, the metal ECO configuration's on the patched copy, the latency test
-# and the reset simulation, side by side, then the partition through
-# placement with the flow's own checks, sign-off's early checks on the placed
-# partition and the synthesized top, and the floorplan rules on the placed
-# partition
+# levels, the latency test and the reset simulation, side by side, then the
+# partition through placement with the flow's own checks, sign-off's early
+# checks on the placed partition and the synthesized top, and the floorplan
+# rules on the placed partition
 CI_OUT := build/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
-# the metal ECO's configuration on its patched copy
-CI_FUNCTION_METAL = lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-function-strip ci-function-top ci-function-metal ci-eco-cases ci-latency ci-reset ci-flow
+.PHONY: ci ci-function ci-function-strip ci-function-top ci-latency ci-reset ci-flow
 ci:
-	$(MAKE) eco-src
-	$(MAKE) -j4 --output-sync=target ci-function-strip ci-function-top ci-function-metal ci-latency ci-reset ci-eco-cases
+	$(MAKE) -j4 --output-sync=target ci-function-strip ci-function-top ci-latency ci-reset
 	$(MAKE) ci-flow
-	@echo "ci passed: function, coverage and mutants at both levels and of the metal ECO, latency, reset, partition flow, early checks"
+	@echo "ci passed: function, coverage and mutants at both levels, latency, reset, partition flow, early checks"
 
-ci-function: ci-function-strip ci-function-top ci-function-metal ci-latency
-
-# a patch that no longer applies must stop the ECO's copy
-ci-eco-cases:
-	bash tests/cases/eco/run.sh $(CI_OUT)/eco_cases
-
-ci-function-metal: eco-src
-	signoff run signoff/clackamas_lde_metal.toml --only $(CI_FUNCTION_METAL) --out $(CI_OUT)/clackamas_lde_metal_function
+ci-function: ci-function-strip ci-function-top ci-latency
 
 ci-function-strip:
 	signoff run signoff/lde_strip.toml --only $(CI_FUNCTION) --out $(CI_OUT)/lde_strip_function

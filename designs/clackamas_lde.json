@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +gaps=15 +seed=2",
-      "+test=map_drop",
+      "+test=map_drop +map_stalled",
       "+test=overrun +seed=4",
       "+test=partial_frame,lost_row_zero_line,lost_row_zero_sof,lost_row_zero_waiting",
       "+test=read_reset",

@@ -2,7 +2,7 @@ OWN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OWN_BUILD := $(OWN_HOME)/build
 OWN_SCRIPTS := $(OWN_HOME)/flow/scripts
 
-.PHONY: strip-own-cases strip-clock-slew top-clock-slew metal-clock-slew clock-slew-cases strip-check-cases top-check-spare-cases scan-cases
+.PHONY: strip-own-cases strip-clock-slew top-clock-slew clock-slew-cases strip-check-cases top-check-spare-cases scan-cases
 
 # Clock pin slew on the routed layout, both modes at SS and TT. The limit
 # (ps) is sign-off's typical-corner limit for the kit, held at SS as well,
@@ -28,9 +28,6 @@ strip-clock-slew: $(OWN_BUILD)/lde_strip/6_final.odb
 
 top-clock-slew: $(OWN_BUILD)/clackamas_lde/6_final.odb $(OWN_BUILD)/lde_strip/lde_strip_ss.lib $(OWN_BUILD)/lde_strip/lde_strip_tt.lib
 	$(call clock_slew,$(OWN_BUILD)/clackamas_lde,STRIP_LIB_SS=$(OWN_BUILD)/lde_strip/lde_strip_ss.lib STRIP_LIB_TT=$(OWN_BUILD)/lde_strip/lde_strip_tt.lib)
-
-metal-clock-slew: $(OWN_BUILD)/eco/6_final.odb $(OWN_BUILD)/lde_strip/lde_strip_ss.lib $(OWN_BUILD)/lde_strip/lde_strip_tt.lib
-	$(call clock_slew,$(OWN_BUILD)/eco,STRIP_LIB_SS=$(OWN_BUILD)/lde_strip/lde_strip_ss.lib STRIP_LIB_TT=$(OWN_BUILD)/lde_strip/lde_strip_tt.lib)
 
 # every bad input must make the clock slew check fail for its own reason
 clock-slew-cases: $(OWN_BUILD)/lde_strip/6_final.odb

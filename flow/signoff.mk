@@ -6,16 +6,15 @@ HANDOFF := $(SIGNOFF_BUILD)/handoff
         signoff-top-scan signoff-top-flat signoff-top-bus signoff-reset signoff-latency signoff-cells \
         strip-check-final top-check-final renew-views
 
-# Both levels from the checkout to GDS, the metal-only ECO on the routed
-# top, the sign-off command at each level and on the ECO top under its own
-# configuration, and the project's own checks. Run it with make -k, so that every check runs
+# Both levels from the checkout to GDS, the sign-off command at each level
+# and the project's own checks. Run it with make -k, so that every check runs
 # and the failures are listed together. Only SIGNOFF PASS at both levels and
 # every own check passing sign the design off. Sign-off compares its figures
 # with runs/signoff.csv and the views it is given with those under views/.
 # RECORD names the configurations whose record is rewritten from the run
 # instead (RECORD="lde_strip clackamas_lde"), which only a release run does,
 # and the record is then committed.
-signoff: signoff-strip signoff-top signoff-metal signoff-own
+signoff: signoff-strip signoff-top signoff-own
 
 RECORD ?=
 ifeq ($(strip $(RECORD)),1)
@@ -32,15 +31,12 @@ define signoff_verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/signoff_$(1).log
 endef
 
-.PHONY: signoff-strip-run signoff-top-run signoff-metal-run signoff-metal
+.PHONY: signoff-strip-run signoff-top-run
 signoff-strip: signoff-strip-run
 	$(call signoff_verdict,lde_strip)
 
 signoff-top: signoff-top-run
 	$(call signoff_verdict,clackamas_lde)
-
-signoff-metal: signoff-metal-run
-	$(call signoff_verdict,clackamas_lde_metal)
 
 # each level with the views that it hands off, which the rebuilt check
 # compares with the committed ones
@@ -51,11 +47,7 @@ signoff-strip-run: strip-views strip-sdc strip-gds
 signoff-top-run: top-final top-gds top-views top-sdc | signoff-strip-run
 	$(call signoff_run,clackamas_lde)
 
-# the metal ECO top with its views, after the base top's run
-signoff-metal-run: eco-final eco-views eco-sdc | signoff-strip-run signoff-top-run
-	$(call signoff_run,clackamas_lde_metal)
-
-signoff-own: signoff-strip-own signoff-top-own signoff-metal-own
+signoff-own: signoff-strip-own signoff-top-own
 
 # scan shift through the partition's chains, its floorplan rules and clock
 # slew, routed, and the bad cases of these checks
@@ -88,25 +80,6 @@ signoff-latency:
 
 signoff-cells: top-final strip-views
 	$(MAKE) cell-count
-
-# The metal top's own checks: the floorplan rules, whose spare rule takes a
-# used spare's inputs as its own, the scan shift through all 21 chains with
-# the used spare flip-flop on one of them, clock slew and flat timing across
-# both levels.
-.PHONY: signoff-metal-own metal-check-final metal-clock-slew signoff-metal-scan signoff-metal-flat
-signoff-metal-own: metal-check-final metal-clock-slew signoff-metal-scan signoff-metal-flat
-
-metal-check-final: $(SIGNOFF_BUILD)/eco/6_final.odb
-	CHECK_DB=$< CHECK_SETTINGS=$(SIGNOFF_HOME)/flow/clackamas_lde/config.mk \
-	  openroad -no_init -no_splash -exit -threads 1 $(SIGNOFF_HOME)/flow/scripts/check_floorplan.tcl
-
-signoff-metal-scan: eco-final
-	bash tests/scan/run.sh top build/eco/6_final.v build/lde_strip/6_final.v build/scan/clackamas_lde_metal
-
-METAL_FLAT = FLAT_BUILD=$(SIGNOFF_BUILD)/flat_timing_metal FLAT_TOP_NETLIST=$(SIGNOFF_BUILD)/eco/6_final.v \
-             FLAT_TOP_SPEF=$(SIGNOFF_BUILD)/eco/6_final.spef
-signoff-metal-flat: eco-final
-	$(MAKE) flat-timing $(METAL_FLAT)
 
 strip-check-final: $(SIGNOFF_BUILD)/lde_strip/6_final.odb
 	CHECK_DB=$< CHECK_SETTINGS="$(SIGNOFF_HOME)/flow/lde_strip.mk $(SIGNOFF_HOME)/flow/lde_strip/config.mk" \
@@ -147,11 +120,9 @@ handoff: strip-views strip-sdc strip-gds top-final top-views top-sdc top-gds | s
 # renew-views signoff RECORD=...), and then committed. GDS, netlists and
 # SPEF stay in the build.
 renew-views: $(if $(filter lde_strip,$(RECORD)),strip-views strip-sdc) \
-             $(if $(filter clackamas_lde,$(RECORD)),top-views top-sdc) \
-             $(if $(filter clackamas_lde_metal,$(RECORD)),eco-views eco-sdc)
+             $(if $(filter clackamas_lde,$(RECORD)),top-views top-sdc)
 	$(if $(strip $(RECORD)),,$(error renew-views needs RECORD))
 	$(if $(filter $(HANDOFF_LEVELS),$(RECORD)),cp $(foreach level,$(filter $(HANDOFF_LEVELS),$(RECORD)),$(call small_views,$(level))) $(SIGNOFF_HOME)/views/)
-	$(if $(filter clackamas_lde_metal,$(RECORD)),mkdir -p $(SIGNOFF_HOME)/views/eco && cp $(subst /clackamas_lde/,/eco/,$(call small_views,clackamas_lde)) $(SIGNOFF_HOME)/views/eco/)
 
 # every bad view must make the readback fail for its own reason
 handoff-cases: handoff

@@ -269,6 +269,15 @@ package lde_ref_pkg;
     for (int k = 0; k < 144; k++) limited[k] = limit_word(words[k], limit);
   endfunction
 
+  // The stall flag after one clk cycle. A stall in the cycle of the clearing write is kept, and a
+  // core reset wins over both. A read performed in a cycle returns the flag as it was before it.
+  function automatic bit map_stalled_next(bit stalled, bit reset, bit map_valid, bit map_ready, bit clear);
+    if (reset) return 0;
+    if (map_valid && !map_ready) return 1;
+    if (clear) return 0;
+    return stalled;
+  endfunction
+
   // one map from raw levels, with the filter state carried by the caller
   function automatic void map_process(input int unsigned raw[18][32], input int unsigned step,
                                       input int unsigned rise_gain, input int unsigned fall_gain,

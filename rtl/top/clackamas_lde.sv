@@ -291,6 +291,8 @@ module clackamas_lde (
     .processing     (process_active),
     .streaming      (streaming),
     .waiting        (waiting),
+    .map_valid      (map_valid),
+    .map_ready      (map_ready),
     .spatial_step   (spatial_step),
     .rise_gain      (rise_gain),
     .fall_gain      (fall_gain),

@@ -12,6 +12,8 @@ module top_registers (
   input  logic        processing,
   input  logic        streaming,
   input  logic        waiting,
+  input  logic        map_valid,
+  input  logic        map_ready,
   output logic [5:0]  spatial_step,
   output logic [7:0]  rise_gain,
   output logic [7:0]  fall_gain,
@@ -27,6 +29,7 @@ module top_registers (
   localparam logic [7:0] AddrMapsDropped = 8'h11;
   localparam logic [7:0] AddrPartialFrames = 8'h12;
   localparam logic [7:0] AddrMapStatus = 8'h13;
+  localparam logic [7:0] AddrMapStalled = 8'h1A;
 
   logic        write;
   logic        read;
@@ -35,6 +38,7 @@ module top_registers (
   logic [15:0] partial_frames;
   logic [2:0]  partial_count;
   logic [16:0] partial_sum;
+  logic        map_stalled;
   logic        config_clk;
   logic        read_clk;
 
@@ -100,6 +104,17 @@ module top_registers (
     end
   end
 
+  // map stall flag, a stall wins over the clearing write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      map_stalled <= 1'b0;
+    end else if (map_valid && !map_ready) begin
+      map_stalled <= 1'b1;
+    end else if (write && bus_address == AddrMapStalled) begin
+      map_stalled <= 1'b0;
+    end
+  end
+
   // read register, held until the next read
   clock_gate u_read_gate (
     .clk         (clk),
@@ -119,6 +134,7 @@ module top_registers (
       AddrMapsDropped: read_data <= {16'd0, maps_dropped};
       AddrPartialFrames: read_data <= {16'd0, partial_frames};
       AddrMapStatus: read_data <= {29'd0, waiting, streaming, processing};
+      AddrMapStalled: read_data <= {31'd0, map_stalled};
       default: read_data <= '0;
     endcase
   end
