@@ -254,10 +254,8 @@ The raw-map SRAM (``fakeram_256x64``) holds two halves, each with one frame of
   are complete. Each strip writes its next frame into the half that the
   processing does not read.
 
-The four strips must run in step: a strip must end zone row 0 of a frame at
-least ``8 * 64 / BINS_PER_CYCLE`` cycles (128 at four bins a cycle) after
-every strip has ended zone row 17 of the frame before. Otherwise the strip's
-frame before may be discarded, without a count.
+The collection assumes that the strips run in step, within the skew bound
+of *Clackamas-LDE interface*, Pixel input.
 
 Because every frame's first decision is marked, a lost or aborted frame
 delays the map until every strip has delivered all of zone rows 0 to 17 of one
@@ -348,11 +346,8 @@ flip-flops of ``DRIVE_LIMIT`` and of the limit that the streaming map took.
 Map stall flag
 ~~~~~~~~~~~~~~
 
-``MAP_STALLED`` was added in release 1.3 by a metal-only ECO on the routed
-base top. The ECO changes only metal. It wires up spare cells that the base
-top already holds, and every cell keeps its place. The flag tells software
-whether the LED driver bridge has held back the drive map since the flag was
-last cleared.
+``MAP_STALLED`` tells software whether the LED driver bridge has held back
+the drive map since the flag was last cleared.
 
 A stall cycle is a ``clk`` cycle in which ``map_valid`` is high and
 ``map_ready`` is low. The flag is one flip-flop in the top's register block.
