@@ -162,8 +162,7 @@ where the map starts streaming (``MAP_STATUS`` bit 1 rises), and each 8-bit
 zone field of its words leaves as the smaller of the zone's drive and that
 value.
 
-``MAP_STALLED`` was added in release 1.3 by a metal-only ECO. Bit 0 is set
-after every cycle in which ``map_valid`` is high and ``map_ready`` is low, and
+Bit 0 of ``MAP_STALLED`` is set after every cycle in which ``map_valid`` is high and ``map_ready`` is low, and
 holds until a write of any value to 0x01A clears it. Bits 31:1 read as zero.
 The cycle from which a read returns the bit set is given in *Clackamas-LDE
 specification*, Map stall flag.

@@ -283,6 +283,11 @@ draw, and removing it (the RTL before the change) fails
 ``lost_row_zero_waiting`` and ``lost_row_zero_sof``. Coverage is 98.96 % of the top's 962 lines and 98.59 %
 of its 355 branches, with the same points left.
 
+With ``MAP_STALLED`` in the top's RTL (run fold_fn, commit d31fddf), all 12
+runs pass, the bench catches 30 of 30 and 19 of 20 with survivor 107 alone,
+and coverage is 99.18 % of the top's 970 lines and 98.89 % of its 360
+branches. The flag's lines are all reached.
+
 Two mutants survive and have no test:
 
 * Partition, survivor 94 (95 in run strip_fn): bit 2 of the search's zone
@@ -371,13 +376,9 @@ caught.
 Map stall flag
 --------------
 
-``MAP_STALLED`` (*Clackamas-LDE specification*, Map stall flag) is added by
-release 1.3's metal-only ECO, so the base testbench stays without its tests.
-They are a second patch to the top testbench, which make applies after the
-ECO's RTL and model patch, and they run with the plusarg ``+map_stalled``
-after the map-drop test and a core reset. The metal ECO's configuration
-passes it in its ``map_drop`` run. The base testbench, unpatched, still passes
-on the ECO's RTL.
+The tests of ``MAP_STALLED`` (*Clackamas-LDE specification*, Map stall flag)
+run with the plusarg ``+map_stalled`` after the map-drop test and a core
+reset, and the top's ``map_drop`` run passes it.
 
 The testbench records ``map_valid``, ``map_ready`` and the core reset in every
 cycle and runs the model's stall-flag function over them. The core can
@@ -405,7 +406,7 @@ test knows the core's cycle, one value is expected. The tests cover:
   flag, and a core reset with the flag set and one that stall cycles run
   into, with a read requested in the reset that must return zero.
 
-In run metal_function the ``map_drop +map_stalled`` run printed::
+In run fold_fn the ``map_drop +map_stalled`` run printed::
 
   an access requested in cycle r is performed in cycle r+7, cfg_ack rises in cycle r+23
   a read requested as soon as a write is done follows it by 30 cycles, cfg_ack 28 cycles after it
@@ -416,7 +417,7 @@ In run metal_function the ``map_drop +map_stalled`` run printed::
 A read requested in cycle ``r`` sees a stall in cycle ``r+6`` and not one in
 ``r+7``, and a clear requested in cycle ``r`` clears a stall in ``r+6`` and
 keeps one in ``r+7``, as the specification gives for an access performed in
-cycle ``r+7``. The run takes 5.4 s of the 19.0 s of simulation of all 12 runs.
+cycle ``r+7``. The run takes 5.7 s of the 21.3 s of simulation of all 12 runs.
 No mutant of the configured draw falls in the flag's logic, and none of two
 further draws (``--seed 2`` and ``--seed 3``) does. In the configured draw
 the bench caught 30 of 30 and 19 of 20, with survivor 107 alone, as listed
@@ -438,8 +439,8 @@ These survive the benches, or are not checked, and are listed here because
 no test yet shows them:
 
 * The two surviving mutants above.
-* A review draw of the metal configuration's mutants with ``--seed 2`` (not
-  the configured draw) caught 25 of 30, with survivors 5, 15, 18, 20, 32,
+* A review draw of the top's mutants with ``--seed 2`` (not the configured
+  draw), taken when the flag was a patch on the same RTL, caught 25 of 30, with survivors 5, 15, 18, 20, 32,
   107 and 108 in the strip logic, the top's ``maps_done`` count and the
   register control. They were not worked on.
 * The histogram's word-valid reset value and a staging word's open flag are
