@@ -241,8 +241,10 @@ Release 1.3
 -----------
 
 Release 1.3 builds the block again with spare cells at both levels, folds
-``DRIVE_LIMIT`` into the base RTL, and then adds the register
-``MAP_STALLED`` at 0x01A by a metal-only ECO on the routed top. The change
+``DRIVE_LIMIT`` into the base RTL, and adds the register ``MAP_STALLED`` at
+0x01A. The work order added the register by a metal-only ECO on the routed
+top, which now stands in ``eco/`` as it ran at commit 911f76b, and the
+register is part of the top's RTL (see Layout of the frame mark). The change
 touches the architecture, so its work order was read in the same way before
 its RTL and flow work began. S1 to S5 are the findings on the work order,
 and S6 onwards come from cases worked through the repository as the fold
@@ -277,7 +279,8 @@ was made.
        spare flip-flops only after the clock tree. The ECO clears
        ``dont_touch`` on exactly the cells and nets that it changes and sets
        it again afterwards.
-     - the base's clock-tree stage log; the metal ECO's stage log
+     - the base's clock-tree stage log; the metal ECO's stage log in run
+       frame_mark_1
    * - S3
      - The scan shift simulation fails when a scan flip-flop is on no chain
        (``off every chain``), so the base top with its unchained spare
@@ -286,8 +289,8 @@ was made.
      - The check leaves out spares by their name pattern and checks that
        their D, SI and SE inputs are tied low. On the metal top the used
        spare must be on a chain. The new bad case is seen to fail.
-     - scan shift simulation on the base and the metal top, and its bad
-       case
+     - scan shift simulation on the base top, and on the metal top in run
+       frame_mark_1, and its bad case
    * - S4
      - Stitching the used spare into the nearest chain repeats the scan-link
        hold failure of the drive-limit ECO's first trial, where a new
@@ -299,8 +302,9 @@ was made.
      - The used spare is stitched just ahead of the nearest chained register
        on its own ungated ``clk`` leaf, and the stage reports hold at FF on
        both of its scan links before routing.
-     - the metal ECO's stage report; sign-off timing of the metal
-       configuration in mode ``shift``
+     - the metal ECO's stage report and the metal configuration's timing in
+       mode ``shift`` in run frame_mark_1; with the flag in the RTL, the
+       flow stitches its flip-flop
    * - S5
      - The drive-limit ECO's reroute along the global routes took up to
        4.9 ps of hold at FF from untouched scan endpoints and 20.9 ps from
@@ -315,8 +319,8 @@ was made.
        DEF splice that holds every other wire is tried first, and after
        routing every endpoint under the goal is repaired with spares and
        listed.
-     - the metal ECO's run record: hold by class, shift of untouched
-       endpoints, list of spare repairs
+     - the metal ECO's stage report in run frame_mark_1: hold by class,
+       shift of untouched endpoints, list of spare repairs
    * - S6
      - A metal-only change keeps every cell in its place, fill included
        (sign-off's frozen ``base_layers``). The drive-limit ECO's stage
@@ -327,7 +331,7 @@ was made.
      - The metal stage removes and places no cell, fill included. It only
        connects spares and routes. Its configuration keeps
        ``base_layers``.
-     - the metal configuration's ``frozen`` check
+     - the metal configuration's ``frozen`` check in run frame_mark_1
    * - S7
      - The drive-limit ECO's slew repair resized four start flip-flops,
        ``u_reg_control.bus_address[5]``, ``[6]``,
@@ -339,8 +343,9 @@ was made.
      - The metal stage resizes nothing. A changed net over its slew limit is
        repaired with a spare buffer, so the spares next to
        ``u_reg_control`` and ``u_top_registers`` include buffers.
-     - the metal configuration's ``frozen`` check (no cell resized) and its
-       ``electrical`` check
+     - the metal configuration's ``frozen`` check (no cell resized) in run
+       frame_mark_1; its ``electrical`` check failed there on the long taps
+       (Layout of the frame mark)
    * - S8
      - The drive-limit ECO's configuration ran in CI without coverage, so
        the coverage of the drive-limit logic was never measured in
@@ -370,14 +375,17 @@ was made.
      - low
      - The metal ECO brings back the copy-and-patch target with its
        stale-patch case in CI.
-     - ``make ci``, the metal ECO's stale-patch case
+     - the stale-patch case ``tests/cases/eco``, which ``make ci`` ran
+       until the flag became part of the RTL and which runs at commit
+       911f76b
 
 Checked and found sound:
 
 * The pending key ``clackamas_lde*:drc`` covers a configuration named
   ``clackamas_lde_metal``.
-* No bench run reads or writes 0x01A, and the bench reads 0x019 and 0x020
-  as unmapped.
+* The register test of the top bench never reads or writes 0x01A, and it
+  reads 0x019 and 0x020 as unmapped. The flag's own tests run under
+  ``+map_stalled``.
 * The target of at most 130,000 placed cells leaves about 3,700 for spares
   and ties over release 1.2's 126,263.
 
@@ -447,3 +455,108 @@ Checked and found sound:
 * A marked decision never meets a waiting word or a write of its own strip,
   because decisions of one strip are at least 16 cycles apart and the
   writer takes a word within 4.
+
+Layout of the frame mark
+------------------------
+
+The first layout with the frame mark missed two figures that the layout
+before it had met: the partition's clock-pin slew at SS (60.8 ps against
+60 ps, on one leaf net of ``u_settings.frame_clk``) and the metal top's
+setup at SS (-128.5 ps, on the ECO's taps of the address decode). The
+partition's global-route stage now splits clock nets over the split slew on
+the routes' parasitics, as the top's does, and ``MAP_STALLED`` became part
+of the top's RTL, which the metal-only ECO's patches gave. The change was
+read after it was made and before the layout was signed off. The reader
+worked cases through the repository, the partition's new global-route
+database and its final layout, and ran the clock slew check, the floorplan
+rules, the reset simulation and the latency test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The metal ECO no longer runs from this checkout. ``make eco-src``
+       stops with "Reversed (or previously applied) patch detected",
+       because its patches are already in the RTL, model and testbench, and
+       the stale-patch case fails before it reaches the stale patch. The
+       README and the integration notes still sent the reader to
+       ``make eco-final``.
+     - medium
+     - The stage, patches, make targets and configuration stay in the tree
+       as they ran at commit 911f76b, outside ``make signoff`` and
+       ``make ci``, and the README and the integration notes say so.
+     - ``make eco-src`` in this checkout stops on the first patch (seen by
+       the reader)
+   * - L2
+     - ``signoff/pending`` kept eleven rows of the metal configuration and
+       the row ``metal_flat_timing``, under which nothing runs any more, and
+       the DRC row's reason still spoke of both top configurations.
+     - medium
+     - The rows are removed and the DRC row's reason names the top alone.
+     - ``make -k signoff`` of run frame_mark_2
+   * - L3
+     - Rows S2 to S7 and S10 named checks of the metal configuration as
+       their test, and the line on 0x01A under Checked and found sound was
+       no longer true.
+     - medium
+     - The rows name the run in which those checks ran (frame_mark_1), and
+       the line is restated.
+     - this table
+   * - L4
+     - The README, the integration notes, the specification, the interface
+       and *Verification* still described ``MAP_STALLED`` as the metal ECO
+       top's alone.
+     - low
+     - Restated.
+     - reading the documents
+   * - L5
+     - *Strip partition floorplan and clocking* did not mention the split at
+       global route.
+     - low
+     - Stated with the run's figures.
+     - reading the document
+   * - L6
+     - Spare flip-flops are ``dont_touch`` from the tree stage on, and the
+       split at global route moves half of a net's loads. On the
+       partition's new global-route database 8 of the 20 spare flip-flops sit
+       in the half that a split would move. With the split slew lowered to
+       21.9 ps so that such a net qualifies, the split stopped with ODB-0370
+       (a ``dont_touch`` instance's CLK cannot be disconnected). The top's
+       stage has the same exposure.
+     - low
+     - Not changed in this layout, because on the partition's routes no
+       net that holds a spare flip-flop reads over 22 ps (the top's were
+       not measured), and the stage stops with an error rather than
+       passing. Leaving such loads on
+       the original net in ``split_clock_nets`` is the fix.
+     - the global-route stage logs of both levels (no stop)
+
+Checked and found sound:
+
+* The partition's worst clock pin on the global routes fell from 69.6 ps to
+  53.7 ps, and on the final layout it reads 50.0 ps at SS and 39.8 ps at TT,
+  worst at ``clkbuf_leaf_5_clk_regs/A``.
+* No split net feeds an SRAM clock pin directly, since each macro clock
+  buffer drives one load. The split of ``clknet_4_15__leaf_clk_regs`` moved
+  both clock buffers of one regfile with their neighbouring leaf buffer, and
+  the macro's clock arrives 9.0 ps after that leaf's, against 9.6 ps before.
+* The 148 port registers' mean clock arrival at SS moved by 0.1 ps, so the
+  port budgets and the top's balance against the partition's views hold.
+* Hold at FF before repair went from 8.1 ps to 8.8 ps, and after repair it
+  is 14.8 ps with 97 hold cells in place of 92.
+* The floorplan rules pass on the new partition, and the split buffers moved
+  at most 0.3 um when they were legalized.
+* The RTL, model and testbench equal the two patches applied to the commit
+  before the fold, byte for byte. The reset simulation lists
+  ``u_top_registers.map_stalled`` among the registers and passes, and the
+  latency test passes (2 cycles on every strip, 3 for the map).
+
+Not checked by the reader: the folded top's layout, its gate-level and scan
+shift simulations, and the top's function sign-off after the fold (run
+fold_fn, *Verification*).

@@ -316,6 +316,14 @@ made. A clock gate whose output passes the same slew becomes ICGx4. Each
 macro clock pin has its own buffer, because a regfile's two clock pins of
 25 fF on one buffer read 64.2 ps at SS (run spares_2).
 
+The placement estimate reads low on some nets, so the global-route stage
+splits once more every clock net that passes 55 ps at SS on the routes'
+parasitics, and routes again before the repair. In run frame_mark_2 one
+leaf net of ``frame_clk`` (one BUFx12f to 11 leaf buffers over 13 x 32 um)
+read 69.6 ps there, and it and two leaf nets of ``clk`` were split. The
+worst clock pin then read 53.7 ps on the routes, and 50.0 ps at SS and
+39.8 ps at TT on the final layout.
+
 Setup and hold are repaired after the tree and again after global routing,
 at SS and FF, with the scan enable freed so that shift paths get their hold
 buffers too. The hold margin is 15 ps, because hold inside a block reads a

@@ -377,9 +377,9 @@ and one whose ``cfg_req`` rose after edge ``n`` clears it. For an access in
 between, either may happen, because the request crosses into ``clk`` through
 a synchronizer.
 
-Every port behaves in mode ``func`` exactly as in the base design, and a
-read of 0x01A is the only difference. In mode ``shift`` the flag's flip-flop
-is one more bit on one of the top's ``clk`` chains.
+The flag drives no other output, so in mode ``func`` a read of 0x01A is the
+only place where it can be seen. In mode ``shift`` its flip-flop is one bit
+on one of the top's ``clk`` chains.
 
 Clocks and resets
 -----------------
