@@ -66,6 +66,12 @@ for {set index 1} {$index < 4} {incr index} {
   gather channel_$index $box [lmap pattern $station_patterns {format $pattern $index}]
 }
 
+# The read-data return stations stay in the bottom strip under the
+# partitions. Left free, one register of u_strip1's station went up into
+# channel 1 towards the read multiplexer in the left column (run
+# frame_mark_2), where the plan has no station of that bus.
+gather bottom_strip [list [$core xMin] [$core yMin] [$core xMax] [lindex $spans 0 2]] [setting TOP_RETURN_CELLS]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
