@@ -250,6 +250,9 @@ one for each of its stages, and fails on any of these:
 * a stage slack at or below its floor in any report, a stage untimed in every
   report that has a floor, or a timed stage of an ``untimed`` bus
 
+A scan input or scan output that a bus register also drives belongs to its
+chain, not to the bus, so the check does not follow a bus into either.
+
 ``make flat-timing-cases`` and ``make bus-plan-cases`` run the bad inputs
 under ``tests/cases/flat_timing`` and ``tests/cases/bus_plan``, each of which
 must fail for its own reason.

@@ -444,6 +444,8 @@ proc walk {iterm direction end} {
     foreach bterm [$net getBTerms] {
       set io [$bterm getIoType]
       if {($direction eq "in" && $io eq "INPUT") || ($direction eq "out" && $io eq "OUTPUT")} {
+        # a station register that ends a scan chain also drives its scan output
+        if {$direction eq "out" && [llength $passed] && [string match scan_out* [$bterm getName]]} continue
         if {$end ne "port"} {
           lappend problems "reaches port [$bterm getName], not $end"
         }

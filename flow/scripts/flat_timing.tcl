@@ -240,12 +240,18 @@ set_propagated_clock [all_clocks]
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
 # leaves every gated register untimed while shifting. The hold therefore
 # moves from the scan_en port to the scan flip-flops' own SE pins, and the
-# gates pass the clock as they do in silicon.
+# gates pass the clock as they do in silicon. Spare flip-flops have SE tied
+# low, so only the pins that scan_en drives are held.
 if {[sta::pin_sim_logic_value [sta::find_pin scan_en]] eq "1"} {
-  set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend pins $pin
+    }
+  }
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects $flops -filter "name == SE"]
-  out "scan_en held at the SE pins of [llength $flops] scan flip-flops instead of its port"
+  set_case_analysis 1 $pins
+  out "scan_en held at the SE pins of [llength $pins] scan flip-flops instead of its port"
 }
 set period [get_property [get_clocks clk] period]
 

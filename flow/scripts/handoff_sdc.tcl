@@ -38,9 +38,15 @@ foreach sdc $::env(HANDOFF_CONSTRAINTS) {
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # leaves every gated register untimed while shifting. As in flat timing, the
 # hold moves from the scan_en port to the scan flip-flops' own SE pins, and
-# at the top to the partitions' scan_en pins, which stand for theirs.
+# at the top to the partitions' scan_en pins, which stand for theirs. Spare
+# flip-flops have SE tied low, so only the pins that scan_en drives are held.
 if {[sta::pin_sim_logic_value [sta::find_pin scan_en]] eq "1"} {
-  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend pins $pin
+    }
+  }
   lappend pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == lde_strip" *] -filter "name == scan_en"]
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $pins

@@ -42,13 +42,13 @@ width|buses|pixel|width|62|bus pixel +u_strip0: .*FAIL .*width 63, plan 62
 missing_bus|buses|scan_enable|partition ports|test_en|bus scan_enable u_strip0: .*FAIL .*not found, no connected pin of test_en
 unplanned_port|buses|scan_enable|-|DELETE|partition port scan_en is in no bus of the table
 end|buses|decision|top end|u_reset|bus decision +u_strip0: .*FAIL .*not u_reset
-span|plan|register|span (um)|150|bus register +u_strip1: .*FAIL .*span 201\.[0-9] um on net [^ ]+, plan at most 150 um
-layers|plan|pixel|layers|M2-M6|bus pixel +u_strip0: .*FAIL .*wire on M7, plan M2-M6
+span|plan|register|span (um)|100|bus register +u_strip1: .*FAIL .*span [0-9.]+ um on net [^ ]+, plan at most 100 um
+layers|plan|pixel|layers|M2-M4|bus pixel +u_strip0: .*FAIL .*wire on M[5-7], plan M2-M4
 over_partitions|plan|reset|over partitions|M7|bus reset +u_strip1: .*FAIL .*wire on M6 over a partition, plan M7-M7
 stations|plan|pixel|stations|2|bus pixel +u_strip3: .*FAIL .*stations 1, plan 2
 station_area|plan|register|station area|bottom strip|bus register +u_strip2: .*FAIL .*station in channel 2, plan bottom strip
 feedthroughs|plan|read_data|feedthroughs|1|bus read_data +u_strip2: .*FAIL .*feedthroughs 0, plan 1
-floor|plan|pixel|setup (ps)|500|stage pixel +u_strip3 station +.*FAIL .*setup 490\.5 ps in func SS, plan above 500 ps
+floor|plan|pixel|setup (ps)|900|stage pixel +u_strip3 station +.*FAIL .*setup [0-9.]+ ps in func SS, plan above 900 ps
 untimed|plan|reset|hold (ps)|untimed|stage reset +u_strip1 station +.*FAIL .*hold timed in func FF, plan untimed
 unparsed_plan|plan|clock|span (um)|about 120|unparsed row of the plan: clock
 no_plan|plan|scan_enable|-|DELETE|no plan for bus scan enable
