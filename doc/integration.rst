@@ -11,26 +11,13 @@ sits in a keep-out at the middle of the bottom edge, beside the panel PHY.
 Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
-Each figure below names the run that made it. The sign-off results come
-from run release_1_3, the release run of release 1.2, which built both
-levels and the drive-limit ECO of commit b22e18f from a clean checkout.
-Figures of earlier runs are of release 1.1's layout, which differs from
-release 1.2's base only in its clock tree (below). The partition passes its
-sign-off in release_1_3. The frozen top
-and the ECO top pass every check of their sign-off except DRC, which stays
-open because the sign-off command leaves the regfiles inside the
-partition's GDS undrawn at the top (see Open items). The hand-off's top in
-release 1.2 is the ECO top. From release 1.3 the drive limit is part of the
-base design's RTL, and the hand-off takes the base top again. Figures that rest on the abstract SRAM views are estimates and
-are marked as such.
-
-Release 1.2's base differs from release 1.1 in the clock-tree stage alone,
-which now takes the SRAMs in order of name so that a rebuild repeats on any
-host of the machine kind (run host_repeat_1). Its layout therefore differs a
-little from release 1.1's, and the abstracts are unchanged. The views under
-``views/`` come from build A of that run, whose databases run release_1_3
-built again exactly. Release 1.2 also committed the ECO top's views under
-``views/eco/`` from run release_1_3.
+Each figure below names the run that made it. The figures of the block as
+it stands come from run frame_mark_2, which built both levels with the
+partition's frame mark and with ``MAP_STALLED`` in the top's RTL. It is not
+a release run, so the views committed under ``views/`` are still those of
+release 1.2. Older figures come from the release runs named with them.
+Figures that rest on the abstract SRAM views are estimates and are marked
+as such.
 
 Outline and layers
 ------------------
@@ -135,10 +122,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              50.9 mW                  release_1_3
-power of the block, partitions in       237.2 mW                 release_1_3
-static drop in a partition              0.51 %            1 %    release_1_3
-static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    release_1_3
+power of one ``lde_strip``              51.0 mW                  frame_mark_2
+power of the block, partitions in       238.1 mW                 frame_mark_2
+static drop in a partition              0.60 %            1 %    frame_mark_2
+static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    frame_mark_2
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -339,9 +326,10 @@ open while shifting.
 ==================  ================================  =========  ============  ======
 chain (port bit)    flip-flops of                     clock      flip-flops    edge
 ==================  ================================  =========  ============  ======
-``4s`` to ``4s+2``  ``u_strip<s>``, chains 0 to 2     clk        1,145         bottom
-``4s+3``            ``u_strip<s>``, chain 3           clk        1,146         bottom
-16 to 19            the top                           clk        834           left
+``4s`` to ``4s+2``  ``u_strip<s>``, chains 0 to 2     clk        1,147         bottom
+``4s+3``            ``u_strip<s>``, chain 3           clk        1,148         bottom
+16 to 18            the top                           clk        839           left
+19                  the top                           clk        840           left
 20                  the top's register port           cfg_clk    84            left
 ==================  ================================  =========  ============  ======
 
@@ -351,13 +339,13 @@ back through one buffer to its ``scan_out`` pin. Shifting needs ``scan_en``
 high and both clocks at 5.0 ns (200 MHz), with no phase relation between
 them. ``scan_en`` must be stable before the first shift edge and while the
 chains shift. The longest chains are bits 3, 7, 11 and 15, so a pattern
-takes 1,146 shift cycles.
+takes 1,148 shift cycles.
 
 ``SDFH`` has only the inverted output, so whether a chain inverts depends on
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed in run release_1_3 on the frozen and on the ECO top. Capture is not simulated, and
+It passed in run frame_mark_2. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -370,7 +358,7 @@ abstract, GDS, budgets and timing views are handed off beside the top's.
 The abstract ``lde_strip.lef`` is 92.016 x 95.04 um, class ``BLOCK``, and
 obstructs M1 to M5 over the whole outline, so the level above crosses it on
 M6 and M7 only. Signal pins are on M4 on the left edge (y 40.13 to 56.14 um,
-inputs) and on M5 on the bottom edge (x 42.24 to 49.46 um, outputs). The
+inputs) and on M5 on the bottom edge (x 42.19 to 49.56 um, outputs). The
 supply pins are the M5 straps, 0.216 um wide, with ``VSS`` centred at
 x = 0.492 + 2.88k um and ``VDD`` at x = 1.932 + 2.88k um, 32 of each. The
 four copies sit at these origins, on a grid of 0.432 um in x and 2.16 um in y
@@ -431,59 +419,61 @@ points as its sources (``signoff/lde_strip.sources.toml``).
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-The partition signs off in run release_1_3 (SIGNOFF PASS, 30 checks, its
-committed views compared by the rebuilt check and its figures by the
-record check). Checks that do not apply to it are frozen views, antenna
+In run frame_mark_2 the partition's sign-off passes 29 checks, and
+``rebuilt`` stays open on its row until the release run of 1.3 renews the
+committed views. Checks that do not apply to it are frozen views, antenna
 (the kit has no antenna rules), levels and faults. The partition's figures
 are in the first column under Results.
 
 Results
 -------
 
-Sign-off of each configuration in run release_1_3, with the limits of its
+Sign-off of each level in run frame_mark_2, with the limits of its
 configuration:
 
-=========================  ==============  ==============  ==============  ============
-figure                     ``lde_strip``   frozen top      ECO top         limit
-=========================  ==============  ==============  ==============  ============
-verdict                    PASS, 30        OPEN, 30        OPEN, 30
-                           checks          checks pass,    checks pass,
-                                           DRC open        DRC open
-setup at SS                +34.9 ps        +31.6 ps        +37.3 ps        0
-hold at FF                 +11.0 ps        +7.6 ps         +9.4 ps         0
-worst slew at SS           246 ps          269 ps          271 ps          320 ps
-clock port skew            18.9 ps         32.3 ps         32.2 ps         50 ps
-clock-pin slew at TT       22.5 ps         28.0 ps         26.8 ps         60 ps
-cell area                  4,037.8 um2     2,978.7 um2     3,015.6 um2
-wire length                130.8 mm        189.4 mm        196.6 mm
-placed cells               26,683          19,227          19,531
-SLVT share                 8.7 %           1.8 %           1.7 %           25 %
-DRC markers                0               980 (tool:)     980 (tool:)
-=========================  ==============  ==============  ==============  ============
+=========================  ==============  ==============  ============
+figure                     ``lde_strip``   top             limit
+=========================  ==============  ==============  ============
+verdict                    OPEN, 29        OPEN, 27
+                           checks pass,    checks pass,
+                           rebuilt open    DRC, rebuilt,
+                                           levels, record
+                                           open
+setup at SS                +35.9 ps        +14.5 ps        0
+hold at FF                 +10.2 ps        +8.8 ps         0
+worst slew at SS           280 ps          255 ps          320 ps
+clock port skew            18.8 ps         31.7 ps         50 ps
+clock-pin slew at TT       22.1 ps         26.1 ps         60 ps
+cell area                  4,054.3 um2     3,251.2 um2
+wire length                130.0 mm        196.9 mm
+placed cells               26,805          21,762
+SLVT share                 7.3 %           0.6 %           25 %
+DRC markers                0               980 (tool:)
+=========================  ==============  ==============  ============
 
-The frozen block holds 125,959 placed cells (4 x 26,683 + 19,227), and the
-block as handed off, with the ECO top, 126,263.
+The block holds 128,982 placed cells (4 x 26,805 + 21,762).
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
 
-=====  ======  =====================  =====================
-mode   corner  frozen top             ECO top
-               setup WNS / hold WNS   setup WNS / hold WNS
-=====  ======  =====================  =====================
-func   SS      +31.6 / +27.3          +37.3 / +25.6
-func   FF      +244.0 / +8.7          +244.1 / +11.3
-shift  SS      +825.5 / +27.3         +823.8 / +25.6
-shift  FF      +911.4 / +8.7          +910.4 / +11.3
-=====  ======  =====================  =====================
+=====  ======  ======================
+mode   corner  setup WNS / hold WNS
+=====  ======  ======================
+func   SS      +10.1 / +27.5
+func   FF      +216.1 / +8.8
+shift  SS      +828.0 / +27.5
+shift  FF      +912.4 / +8.8
+=====  ======  ======================
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan
-measurements*. In run release_1_3 the bus plan check, the scan shift
-simulation through all 21 chains, the floorplan rules, the reset simulation
-and the latency test pass on the frozen top and on the ECO top (2 cycles to
-every strip, 3 cycles for the map).
+measurements*. In run frame_mark_2 the scan shift simulation through all 21
+chains, the floorplan rules, the reset simulation and the latency test pass
+(2 cycles to every strip, 3 cycles for the map). The bus plan check fails on
+one register of ``u_strip1``'s read-data return station, which stands in the
+first row of channel 1 instead of the bottom strip. Every stage of that bus
+is positive.
 
 Open items
 ----------
@@ -491,11 +481,13 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-DRC on the top                       980 markers of M4.W.3 in run release_1_3, all inside the
+DRC on the top                       980 markers of M4.W.3 in run frame_mark_2, all inside the
                                      partitions on the via pads of the regfiles' supply pins.
                                      The top's sign-off run leaves the regfile cells inside
                                      the partition's GDS empty. The partition's own DRC, with
                                      no marker, stands in for them.
+bus plan                             one return station register of ``u_strip1`` in channel 1
+                                     (see Results).
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
@@ -507,8 +499,8 @@ SRAM layout and models               the SRAM cells in both GDS files are empty,
 The figures that rest on the abstract SRAM views are estimates: power, static
 drop, every slack of a path to or from an SRAM, and the SRAM areas within the
 outline (``fakeregfile_128x64`` 8.36 x 33.6 um, ``fakeram_256x64``
-16.72 x 42.0 um). Verification items that no test shows, such as two
-surviving mutants, are listed in *Verification*, Known weaknesses.
+16.72 x 42.0 um). Verification items that no test shows, such as the
+surviving mutant, are listed in *Verification*, Known weaknesses.
 
 Spare cells
 -----------
@@ -563,8 +555,10 @@ top          19 and 20, output stage         x 423.4 um, y 22.4 and 23.0 um
 Metal-only ECO
 --------------
 
-A later fix that the spares can carry is made on the routed base top in the
-metal layers alone, as release 1.3 adds ``MAP_STALLED``:
+A later fix that the spares can carry can be made on the routed top in the
+metal layers alone. The procedure stands in ``eco/`` and ``flow/eco.mk`` as
+it ran at commit 911f76b, where it added ``MAP_STALLED`` to the routed top
+before the register became part of the RTL:
 
 1. The RTL, model and test change goes into a patch under ``eco/``. ``make
    eco-src`` applies every patch to a copy under ``build/eco/src`` and stops
@@ -584,82 +578,17 @@ metal layers alone, as release 1.3 adds ``MAP_STALLED``:
    repaired with the clusters' HB2xp67 cells only.
 4. The ECO has its own sign-off configuration with the base's limits, a
    ``[frozen]`` table that keeps ports, pins, pin order, outline, placement,
-   base layers and clock tree, and a goal of no cell added (for
-   ``MAP_STALLED``, ``signoff/clackamas_lde_metal.toml``). ``make signoff``
-   signs it off after the base top, with its own checks.
+   base layers and clock tree, and a goal of no cell added
+   (``signoff/clackamas_lde_metal.toml``).
 
-The procedure is not yet complete. The scratch route's router does not
-check corner spacing and end-of-line rules against the held wires, so
-markers remain between changed nets and their neighbours even with the
-short changed nets at twice the minimum spacing on M2 and M3 (10 router
-and 7 DRC markers in run frame_mark_1). The stage also taps existing nets
-from the nearest free spares without a limit on the distance or a repeater
-on the tap, so a tap can run far on a slow layer (-128.5 ps of setup in
-that run).
-
-Release 1.2 ECO
----------------
-
-Release 1.2 adds the register ``DRIVE_LIMIT`` (word address 0x018, bits 7:0,
-reset 255) by a functional ECO on the routed top. The SoC's backlight power
-limiter writes it as a ceiling on the drive of every zone. Each map takes
-the limit once, when it starts streaming, and every zone field of its words
-leaves as the smaller of the zone's drive and the limit. The output buffers,
-the raw map and the filter state keep the unlimited values, so a raised limit
-restores the filtered drive with the next map. The rules for a write near
-the start of a map and across a core reset are given in *Clackamas-LDE
-specification*, Drive limit. A core reset returns the limit to 255, so the
-SoC writes ``DRIVE_LIMIT`` again after every core reset. At 255 the block
-behaves in mode ``func`` exactly as in release 1.1, apart from the read of
-0x018.
-
-The partitions are not changed, and the top's abstract, pins and outline
-are those of its frozen layout. The frozen design keeps its RTL, testbench,
-constraints and stage scripts, and ``make`` still rebuilds it. The change is
-the patch ``eco/drive_limit.patch``, which make applies to a copy of the RTL,
-model, testbench and tests under ``build/eco/src``, and the stage
-``eco/drive_limit.tcl`` on the routed top ``build/clackamas_lde/6_final.odb``.
-
-The frozen top has no spare cells, so the ECO uses every layer. The stage
-removes the fill, adds the new logic (16 scan flip-flops, four 8-bit
-compares, 32 muxes and the read-back) on free sites next to its logic with
-every start cell locked, hangs the new flip-flops on existing clock leaves,
-stitches them into the top's ``clk`` chains, repairs slew, setup and hold on
-the new logic and over every endpoint, routes every signal net again along
-its global route, and fills again. A route of the changed nets alone, with
-every other net held as special wiring, did not route clean (trial
-eco_splice_1).
-
-Scan patterns of the SoC must be written again for the ECO top, because
-the 16 new flip-flops lengthen two of the top's ``clk`` chains. The scan
-shift simulation of run release_1_3 read these lengths from the routed
-netlists:
-
-==============  ===========  ==========
-chain (bit)     frozen top   ECO top
-==============  ===========  ==========
-16              834          834
-17              834          842
-18              834          842
-19              834          834
-==============  ===========  ==========
-
-The eight ``DRIVE_LIMIT`` flip-flops are stitched ahead of
-``u_top_registers.spatial_step[0]``, and the eight flip-flops of the map's
-limit ahead of ``u_output.streaming``, each group on the chain of that
-register. The new flip-flops hold
-the limit's value inverted or not according to their place in the chain, which
-the patterns read from the netlist as for every other flip-flop. The longest
-chains are still the partitions', so a pattern still takes 1,146 shift
-cycles. The ECO is signed off under its own configuration,
-``signoff/clackamas_lde_eco.toml``, with the top's limits and a frozen table
-that holds ports, pins, pin order, outline, placement and clock tree to the
-released layout. Its views are committed under ``views/eco/``.
-
-Release 1.3 folds the drive limit into the RTL, model, testbench and tests
-of the base design, as the patch gave them, and removes the ECO's patch,
-stage, configuration, views and make targets. They remain in commit 7b67677,
-from which release 1.2 still builds.
+The procedure is not complete, and neither ``make signoff`` nor ``make ci``
+runs it. The scratch route's router does not check corner spacing and
+end-of-line rules against the held wires, so markers remain between changed
+nets and their neighbours (10 router and 7 DRC markers in run
+frame_mark_1). The stage taps an existing net from the nearest free spare
+with no limit on the distance and no repeater on the tap, so a tap can run
+far on a slow layer (-128.5 ps of setup at SS in that run, on taps of the
+address decode 150 to 270 um long).
 
 Hand-off views
 --------------
@@ -674,8 +603,8 @@ than flat timing finds in it. It writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off and reads flat
 timing's reports, so the views belong to a signed run only when it follows
 ``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
-views, each of which must fail. In run release_1_3 the read-back passed on
-all 18 views, with the ECO top's, and all 19 bad cases failed.
+views, each of which must fail (all failed in run release_1_3). In run
+frame_mark_2 the read-back passed on all 18 views.
 
 The abstracts, Liberty views and SDC files of both levels are also
 committed under ``views/``. Sign-off compares the views that a run rebuilds

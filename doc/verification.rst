@@ -181,10 +181,9 @@ flip-flop with D or SI driven by logic and a flip-flop outside the pattern
 left off every chain, fail too, and a spare stitched into a chain passes
 (run on run spares_1's partition netlist).
 
-The partition's chains hold 1,145 flip-flops (1,146 for chain 3), the top's
-own 834 on ``clk`` and 84 on ``cfg_clk`` in release 1.2's frozen top. In
-release 1.2's ECO top the 16 drive-limit flip-flops lengthened chains 17 and
-18 to 842 each (run release_1_3). The run has no delays, so
+The partition's chains hold 1,147 flip-flops (1,148 for chain 3), and the
+top's own chains 839 on ``clk`` (840 for chain 19) and 84 on ``cfg_clk``
+(run frame_mark_2). The run has no delays, so
 shift timing is left to sign-off's timing in mode ``shift``. Capture is not
 simulated, and every Vt flavour is simulated with the RVT model. The first
 run on the placed top found ``scan_out[16]`` shorted to a constant in the
@@ -453,3 +452,10 @@ no test yet shows them:
 * Strip register writes within 4 cycles of a SOF, where either outcome is
   allowed, are not tested.
 * Lines far beyond ``8 * ZONE_WIDTH`` beats without an EOL are not tested.
+* The bus plan check leaves out a scan output that a bus register drives,
+  and no bad case shows that it still fails on any other port that a bus
+  reaches.
+* The hand-off SDC and flat timing hold ``scan_en`` only at the SE pins that
+  it drives, and no bad case shows the read-back failing on a view that
+  holds a tied SE pin. The read-back failed on such views before the change
+  (run frame_mark_2).

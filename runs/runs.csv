@@ -83,3 +83,5 @@ clackamas_lde_metal,metal_eco_ndr (trial: changed nets at double spacing; not si
 lde_strip,frame_mark_1 (dec_first; from synthesis on a new host),signoff,0.0349,0,0.0113,,0,4053.0
 clackamas_lde,frame_mark_1 (dec_first; top over the frame_mark_1 partition),signoff,0.0397,0,0.0137,,980,3241.2
 clackamas_lde_metal,frame_mark_1 (metal-only ECO; long decode taps on M2),signoff,-0.1285,-1.035,0.0141,,987,3241.2
+lde_strip,frame_mark_2 (clock nets split at global route; clean clone of 9d1680c),signoff,0.0359,0,0.0102,,0,4054.3
+clackamas_lde,frame_mark_2 (MAP_STALLED in the RTL; return stations gathered),signoff,0.0145,0,0.0088,,980,3251.2
