@@ -93,8 +93,8 @@ any of it.
 
 To rebuild a release, clone its commit, point `build/` at an empty folder
 and run `make -k signoff handoff NUM_CORES=8`. Runs at a fixed thread count
-repeat exactly, also on other hosts of the machine kind (runs host_repeat_1
-and release_1_3). Runs frame_mark_2, release_1_3 and the releases before
+repeat exactly, also on other hosts of the machine kind (runs host_repeat_1,
+release_1_3 and frame_mark_2). Runs frame_mark_2, release_1_3 and the releases before
 were built with OpenROAD 26Q2 and the ORFS flow installed with it, Yosys
 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus Verilog
 13.0, KLayout 0.30.8 (the Python module 0.30.12) and `signoff` 1.6d.
@@ -103,7 +103,8 @@ were built with OpenROAD 26Q2 and the ORFS flow installed with it, Yosys
 
 `make handoff` writes these into `build/handoff` and reads each back
 (`build/handoff/readback.txt`), after flat timing of the same build. The
-figures here come from run frame_mark_2.
+figures here come from run frame_mark_2, whose views of the SDC and flat
+timing were written again with the scripts of commit 22fc936.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
