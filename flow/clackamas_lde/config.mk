@@ -44,8 +44,10 @@ export TOP_PARTITION_ORIENT = R0
 # its left (%d is the strip, strip 0 in the column)
 export TOP_COLUMN_CELLS = u_pix_input.* u_cfg_port.* u_reset.* u_reg_control.*
 export TOP_STATION_CELLS = u_pix_station%d.* u_reg_station%d.*
-# the read-data return stations, held in the bottom strip
+# the read-data return stations, held in the bottom strip, and the rows kept
+# free of them under the partitions
 export TOP_RETURN_CELLS = u_reg_return*
+export TOP_RETURN_MARGIN_UM = 2.16
 
 # sram order along the bottom edge from the keep-out to the right edge, with
 # each orientation chosen so that the pin edges of a pair face one channel

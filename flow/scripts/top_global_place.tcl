@@ -69,8 +69,11 @@ for {set index 1} {$index < 4} {incr index} {
 # The read-data return stations stay in the bottom strip under the
 # partitions. Left free, one register of u_strip1's station went up into
 # channel 1 towards the read multiplexer in the left column (run
-# frame_mark_2), where the plan has no station of that bus.
-gather bottom_strip [list [$core xMin] [$core yMin] [$core xMax] [lindex $spans 0 2]] [setting TOP_RETURN_CELLS]
+# frame_mark_2), where the plan has no station of that bus. Gathered into the
+# strip's top row, the same register was legalized one row up into the
+# channel, so the area ends a few rows below the partitions.
+set return_top [expr {[lindex $spans 0 2] - [dbu [setting TOP_RETURN_MARGIN_UM]]}]
+gather bottom_strip [list [$core xMin] [$core yMin] [$core xMax] $return_top] [setting TOP_RETURN_CELLS]
 
 estimate_parasitics -placement
 report_worst_slack -max

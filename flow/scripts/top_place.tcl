@@ -55,6 +55,30 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# a return station above the bottom strip fails the bus plan after routing,
+# so it stops the flow here
+set partition_bottom {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match [setting TOP_PARTITION_PATTERN] [$inst getName]]} {
+    lappend partition_bottom [[$inst getBBox] yMin]
+  }
+}
+set partition_bottom [tcl::mathfunc::min {*}$partition_bottom]
+set strays {}
+set returns 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match [setting TOP_RETURN_CELLS] [$inst getName]]} continue
+  incr returns
+  set box [$inst getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 >= $partition_bottom} {
+    lappend strays [$inst getName]
+  }
+}
+puts "return stations $returns cells, [llength $strays] above the bottom strip"
+if {!$returns || [llength $strays]} {
+  error "return stations out of the bottom strip: $strays"
+}
+
 write_stage 3_4_place
 
 # Setup against ideal clocks. The slow corner sets the worst setup slack and
