@@ -82,10 +82,11 @@ M7 in its own area, and the partition abstract blocks M1 to M5 over each copy.
 Left column and channels
 ------------------------
 
-Two groups of cells are gathered into their areas after global placement,
+Three groups of cells are gathered into their areas after global placement,
 because timing-driven placement otherwise pulls the pixel input registers of
 the far strips 300 um along the bus towards their stations, which leaves the
-long wire on the input budget.
+long wire on the input budget, and draws the read-data return stations
+towards the read multiplexer in the left column.
 
 =================  ===================================================================
 area               cells
@@ -94,9 +95,14 @@ left column        pixel input registers, register port, reset synchronizers, re
                    control, and the pixel and register stations of ``u_strip0``
 channel ``s``      pixel and register stations of ``u_strip<s>`` (s = 1 to 3), in the
                    channel on the partition's left, as high as the partitions
+bottom strip       read-data return stations ``u_reg_return<s>``, in an area that ends
+                   2.16 um (8 rows) below the partitions
 =================  ===================================================================
 
 Each member moves to the nearest point of its area and is legalized there.
+Legalization can lift a cell by a row where the rows are full, so the return
+stations' area stops short of the partitions, and the placement stage stops
+on a return station whose centre lies above the bottom strip.
 Other cells may use the same area. Placement regions are not used, because
 global placement diverges on a region as narrow as a channel, and detailed
 placement then refuses any other cell inside one, repair buffers included.
