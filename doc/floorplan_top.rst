@@ -94,15 +94,24 @@ area               cells
 left column        pixel input registers, register port, reset synchronizers, register
                    control, and the pixel and register stations of ``u_strip0``
 channel ``s``      pixel and register stations of ``u_strip<s>`` (s = 1 to 3), in the
-                   channel on the partition's left, as high as the partitions
-bottom strip       read-data return stations ``u_reg_return<s>``, in an area that ends
-                   2.16 um (8 rows) below the partitions
+                   channel on the partition's left, from 2.16 um above the partitions'
+                   lower edge to the top of the core
+bottom strip       read-data return stations ``u_reg_return<s>``, right of the column
+                   and up to 2.16 um below the partitions
 =================  ===================================================================
 
 Each member moves to the nearest point of its area and is legalized there.
-Legalization can lift a cell by a row where the rows are full, so the return
-stations' area stops short of the partitions, and the placement stage stops
-on a return station whose centre lies above the bottom strip.
+Where the rows next to an area's edge are full, legalization can lift a cell
+by a row or slide it along a row, across the edge. Every edge that an area
+shares with the rows of another area is therefore kept 2.16 um (8 rows,
+``TOP_GATHER_MARGIN_UM``) inside it: the lower end of each channel, the upper
+edge and the left end of the bottom strip, and the right side of the column below the
+partitions. After its last legalization the placement stage moves any member
+whose centre lies outside its area's region back into the area and
+legalizes again, and stops on a member still outside. The regions are those
+of the bus plan check (a cell left of ``u_strip0`` is in the column, one
+below the partitions in the bottom strip).
+
 Other cells may use the same area. Placement regions are not used, because
 global placement diverges on a region as narrow as a channel, and detailed
 placement then refuses any other cell inside one, repair buffers included.
@@ -306,10 +315,16 @@ the scan enable, so the shift paths get their hold buffers too.
 
 The SRAM clock groups are balanced 64 ps ahead of the latest register group,
 because the SRAM model holds its inputs for 50 ps after the edge, and leaf
-groups that hold only input registers get a lead of 48 ps (two groups on
-the placement of run closing_1), which keeps them within sign-off's port
-skew limit of 50 ps of the registers' mean. The latest group without a lead
-sets the target.
+groups that hold only input registers get a lead of up to 48 ps, which
+takes hold buffers off the pixel inputs. Sign-off holds every port register
+within 50 ps of the port registers' mean, and a led register stands the
+lead times the share of the other port registers before that mean. The
+lead is therefore cut until both the led and the other port registers stay
+within 24 ps of the mean on the placement estimate
+(``TOP_PORT_SKEW_BUDGET_PS``), which leaves the rest of the limit to
+routing, repair and the derates. With the full lead, 53 of 306 port
+registers stood up to 57.7 ps before the mean at sign-off in run
+frame_mark_3. The latest group without a lead sets the target.
 With the 64 ps lead, no SRAM input is left under the 15 ps hold margin after the
 tree, against 276 without it, and sign-off read 44.3 ps of port skew and
 29.9 ps of clock-pin slew at TT in run closing_2.

@@ -46,13 +46,13 @@ $(TOP_STAMPS)/pdn: top-force
 $(TOP_STAMPS)/scan_swap: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_scan_swap.tcl $(TOP_SCRIPTS)/scan_swap.tcl
 $(TOP_STAMPS)/global_place: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_global_place.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_global_place.tcl $(TOP_SCRIPTS)/top_gather.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/scan_stitch: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
 $(TOP_STAMPS)/spares: top-force
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_spares.tcl $(TOP_SCRIPTS)/spare_cells.tcl
 $(TOP_STAMPS)/place: top-force $(TOP_TIMING_VIEWS)
-	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_TIMING_VIEWS)
+	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_gather.tcl $(TOP_TIMING_VIEWS)
 $(TOP_STAMPS)/cts: top-force $(TOP_TIMING_VIEWS)
 	@$(TOP_STAMP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_macros.tcl $(TOP_SCRIPTS)/top_clock.tcl \
 	  $(TOP_SCRIPTS)/scan_reorder.tcl $(TOP_SCRIPTS)/spare_cells.tcl $(TOP_TIMING_VIEWS)

@@ -85,3 +85,5 @@ clackamas_lde,frame_mark_1 (dec_first; top over the frame_mark_1 partition),sign
 clackamas_lde_metal,frame_mark_1 (metal-only ECO; long decode taps on M2),signoff,-0.1285,-1.035,0.0141,,987,3241.2
 lde_strip,frame_mark_2 (clock nets split at global route; clean clone of 9d1680c),signoff,0.0359,0,0.0102,,0,4054.3
 clackamas_lde,frame_mark_2 (MAP_STALLED in the RTL; return stations gathered),signoff,0.0145,0,0.0088,,980,3251.2
+lde_strip,frame_mark_3 (clean clone of 48407be; as frame_mark_2),signoff,0.0359,0,0.0102,,0,4054.3
+clackamas_lde,frame_mark_3 (return stations 8 rows below the partitions; port skew 57.7 ps fails),signoff,0.0179,0,0.0116,,896,3255.2

@@ -40,14 +40,15 @@ export TOP_BOTTOM_MIN = 49.0
 export TOP_PARTITION_PATTERN = u_strip*
 export TOP_PARTITION_ORIENT = R0
 
-# fenced cells: the left column, and each strip's stations in the channel on
-# its left (%d is the strip, strip 0 in the column)
+# gathered cells: the left column, each strip's stations in the channel on
+# its left (%d is the strip, strip 0 in the column), and the read-data
+# return stations in the bottom strip
 export TOP_COLUMN_CELLS = u_pix_input.* u_cfg_port.* u_reset.* u_reg_control.*
 export TOP_STATION_CELLS = u_pix_station%d.* u_reg_station%d.*
-# the read-data return stations, held in the bottom strip, and the rows kept
-# free of them under the partitions
 export TOP_RETURN_CELLS = u_reg_return*
-export TOP_RETURN_MARGIN_UM = 2.16
+# distance (um, 8 rows) by which an area stops short of an edge that it
+# shares with another area's rows
+export TOP_GATHER_MARGIN_UM = 2.16
 
 # sram order along the bottom edge from the keep-out to the right edge, with
 # each orientation chosen so that the pin edges of a pair face one channel
@@ -131,6 +132,10 @@ export TOP_BALANCE_STEP_PS = 16
 # validation_1), over the 50 ps port skew limit; 48 ps put it 18 ps nearer
 # at global routing (trial top_lead48) for 14 more hold cells.
 export TOP_PORT_CLOCK_LEAD_PS = 48
+# The lead is cut so that led and other port registers stay this far (ps at
+# SS, placement estimate) from the port registers' mean arrival. Sign-off
+# holds them to 50 ps, and routing, repair and the derates take the rest.
+export TOP_PORT_SKEW_BUDGET_PS = 24
 export TOP_SRAM_CLOCK_LEAD_PS = 64
 export TOP_HOLD_MARGIN = 15
 # The I/O and scan paths see the derate on about 500 ps of clock latency, so

@@ -671,18 +671,31 @@ proc group_lead {entry port_registers sram_lead port_lead} {
 
 # Delay buffers in front of each early group, so that every group's mean
 # arrival comes within one step of the latest group's less its lead.
-proc balance_clock_groups_led {port cell step_ps port_registers sram_lead port_lead} {
+proc balance_clock_groups_led {port cell step_ps port_registers sram_lead port_lead skew_ps} {
   # the target is the latest group without a lead, since a late SRAM raised
   # every other group by 21 ps when the leads counted towards it
   set groups [clock_groups $port]
   set means {}
+  set led_registers 0
   dict for {key group} $groups {
     lassign $group entry arrivals
     if {[group_lead $entry $port_registers $sram_lead $port_lead] == 0} {
       lappend means [mean $arrivals]
+    } elseif {[group_lead $entry $port_registers 0 $port_lead] > 0} {
+      incr led_registers [llength $arrivals]
     }
   }
   set target [tcl::mathfunc::max {*}$means]
+
+  # Led port registers stand lead x (others / all) before the mean of the
+  # port registers, and the others lead x (led / all) after it, so the lead
+  # is cut until both stay within skew_ps of the mean.
+  set all_registers [dict size $port_registers]
+  set larger [expr {max($led_registers, $all_registers - $led_registers)}]
+  if {$larger} {
+    set port_lead [expr {min($port_lead, $skew_ps * $all_registers / double($larger))}]
+  }
+  puts [format "port registers led: %d of %d, lead %.1f ps" $led_registers $all_registers $port_lead]
   set added 0
   set led 0
   dict for {key group} $groups {

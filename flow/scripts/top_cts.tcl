@@ -79,11 +79,14 @@ estimate_parasitics -placement
 # 58 ps at FF and the SRAM inputs by up to 46 ps (run top_route_3 before
 # repair): an input's minimum delay counts from the mean arrival,
 # early-derated, against a late-derated capture, and the SRAM model holds
-# its inputs for 50 ps after the edge.
+# its inputs for 50 ps after the edge. The port registers' lead is cut where
+# it would take them further than the skew budget from their own mean, which
+# sign-off holds to 50 ps.
 report_clock_groups clk built
 foreach round {1 2} {
   balance_clock_groups_led clk [setting TOP_BALANCE_CELL] [setting TOP_BALANCE_STEP_PS] \
-    $port_registers [setting TOP_SRAM_CLOCK_LEAD_PS] [setting TOP_PORT_CLOCK_LEAD_PS]
+    $port_registers [setting TOP_SRAM_CLOCK_LEAD_PS] [setting TOP_PORT_CLOCK_LEAD_PS] \
+    [setting TOP_PORT_SKEW_BUDGET_PS]
   estimate_parasitics -placement
   report_clock_groups clk "round $round"
   report_group_extremes clk 3

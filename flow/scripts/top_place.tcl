@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/top_gather.tcl
 
 read_db $top_build/3_3_spares.odb
 load_top_timing
@@ -52,32 +53,26 @@ repair_timing -setup -setup_margin [setting TOP_SETUP_MARGIN] -verbose
 # registers along their nets, out of the left column
 detailed_placement
 optimize_mirroring
+
+# A gathered cell that legalization pushed across its area's edge, where the
+# rows beyond are full, goes back into its area and is legalized again. One
+# still out of its region would fail the bus plan after routing, so it stops
+# the flow here.
+set areas [gather_areas]
+set strays [gathered_strays $areas]
+if {[llength $strays]} {
+  foreach stray $strays {
+    lassign $stray name inst
+    gather_move $inst [dict get $areas $name boxes]
+  }
+  detailed_placement
+  set strays [gathered_strays $areas]
+}
+if {[llength $strays]} {
+  error "gathered cells out of their region: [lmap stray $strays {[lindex $stray 1] getName}]"
+}
 check_placement -verbose
 estimate_parasitics -placement
-
-# a return station above the bottom strip fails the bus plan after routing,
-# so it stops the flow here
-set partition_bottom {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match [setting TOP_PARTITION_PATTERN] [$inst getName]]} {
-    lappend partition_bottom [[$inst getBBox] yMin]
-  }
-}
-set partition_bottom [tcl::mathfunc::min {*}$partition_bottom]
-set strays {}
-set returns 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match [setting TOP_RETURN_CELLS] [$inst getName]]} continue
-  incr returns
-  set box [$inst getBBox]
-  if {([$box yMin] + [$box yMax]) / 2 >= $partition_bottom} {
-    lappend strays [$inst getName]
-  }
-}
-puts "return stations $returns cells, [llength $strays] above the bottom strip"
-if {!$returns || [llength $strays]} {
-  error "return stations out of the bottom strip: $strays"
-}
 
 write_stage 3_4_place
 
