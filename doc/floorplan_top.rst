@@ -320,7 +320,7 @@ takes hold buffers off the pixel inputs. Sign-off holds every port register
 within 50 ps of the port registers' mean, and a led register stands the
 lead times the share of the other port registers before that mean. The
 lead is therefore cut until both the led and the other port registers stay
-within 24 ps of the mean on the placement estimate
+within 20 ps of the mean on the placement estimate
 (``TOP_PORT_SKEW_BUDGET_PS``), which leaves the rest of the limit to
 routing, repair and the derates. With the full lead, 53 of 306 port
 registers stood up to 57.7 ps before the mean at sign-off in run

@@ -53,9 +53,19 @@ how far a led group stands from the mean depends on how many port registers
 the led groups hold, and on what routing and repair add. Frame_mark_2 passed
 the same check with the same lead on another grouping.
 
+The figures fit early-derated arrivals. With 53 registers near 491 ps and
+the others near 552 ps, the mean is about 541 ps, which the 5 % early derate
+takes to about 515 ps, the mean that sign-off gave. The led registers thus
+stood about 62 ps from the others on the routed database, 14 ps more than
+the lead, and only 17 % of the port registers were led, so almost all of
+that spread fell between them and the mean. A probe of the new rule on the
+tree stage of a scratch top built over release 1.2's partition views led 5
+groups of 132 of the 250 input port registers by 45.5 ps, and left them
+within 20 ps of the port registers' mean on the placement estimate.
+
 The fix that followed cuts the lead at the tree stage so that the led port
-registers and the others each stay within 24 ps of the port registers' mean
-on the placement estimate (``TOP_PORT_SKEW_BUDGET_PS``), which leaves 26 ps
+registers and the others each stay within 20 ps of the port registers' mean
+on the placement estimate (``TOP_PORT_SKEW_BUDGET_PS``), which leaves 30 ps
 of the limit to routing, repair and the derates. The same change keeps
 every gathered group, not only the return stations, inside its region: each
 area stops 2.16 um short of every edge that it shares with another area's

@@ -135,7 +135,7 @@ export TOP_PORT_CLOCK_LEAD_PS = 48
 # The lead is cut so that led and other port registers stay this far (ps at
 # SS, placement estimate) from the port registers' mean arrival. Sign-off
 # holds them to 50 ps, and routing, repair and the derates take the rest.
-export TOP_PORT_SKEW_BUDGET_PS = 24
+export TOP_PORT_SKEW_BUDGET_PS = 20
 export TOP_SRAM_CLOCK_LEAD_PS = 64
 export TOP_HOLD_MARGIN = 15
 # The I/O and scan paths see the derate on about 500 ps of clock latency, so
