@@ -12,7 +12,7 @@ Ports, registers and handshakes are given in *Clackamas-LDE interface*, and
 the function, clocks and resets in *Clackamas-LDE specification*.
 
 Each figure below names the run that made it. The figures of the block as
-it stands come from run frame_mark_2, which built both levels with the
+it stands come from run frame_mark_4, which built both levels with the
 partition's frame mark and with ``MAP_STALLED`` in the top's RTL. It is not
 a release run, so the views committed under ``views/`` are still those of
 release 1.2. Older figures come from the release runs named with them.
@@ -122,10 +122,10 @@ figures.
 ======================================  ================  =====  =========
 figure (estimates)                      value             limit  run
 ======================================  ================  =====  =========
-power of one ``lde_strip``              51.0 mW                  frame_mark_2
-power of the block, partitions in       238.1 mW                 frame_mark_2
-static drop in a partition              0.60 %            1 %    frame_mark_2
-static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    frame_mark_2
+power of one ``lde_strip``              51.0 mW                  frame_mark_4
+power of the block, partitions in       238.1 mW                 frame_mark_4
+static drop in a partition              0.60 %            1 %    frame_mark_4
+static drop in the top, VDD and VSS     1.63 % (11.4 mV)  2 %    frame_mark_4
 ======================================  ================  =====  =========
 
 Power and drop are figured at the typical corner, and every one of them is
@@ -345,7 +345,7 @@ takes 1,148 shift cycles.
 its length and its inverters. The chain order and polarity are read from the
 netlists. The scan shift simulation traces every chain of the routed
 netlists and shifts a pattern through all 21 at 200 MHz, with zero delay.
-It passed in run frame_mark_2. Capture is not simulated, and
+It passed in run frame_mark_4. Capture is not simulated, and
 shift timing is left to the mode ``shift`` of sign-off and flat timing
 (*Verification*, Scan shift simulation).
 
@@ -419,7 +419,7 @@ points as its sources (``signoff/lde_strip.sources.toml``).
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-In run frame_mark_2 the partition's sign-off passes 29 checks, and
+In run frame_mark_4 the partition's sign-off passes 29 checks, and
 ``rebuilt`` stays open on its row until the release run of 1.3 renews the
 committed views. Checks that do not apply to it are frozen views, antenna
 (the kit has no antenna rules), levels and faults. The partition's figures
@@ -428,30 +428,32 @@ are in the first column under Results.
 Results
 -------
 
-Sign-off of each level in run frame_mark_2, with the limits of its
+Sign-off of each level in run frame_mark_4, with the limits of its
 configuration:
 
 =========================  ==============  ==============  ============
 figure                     ``lde_strip``   top             limit
 =========================  ==============  ==============  ============
-verdict                    OPEN, 29        OPEN, 27
+verdict                    OPEN, 29        FAIL, 26
                            checks pass,    checks pass,
-                           rebuilt open    DRC, rebuilt,
+                           rebuilt open    electrical
+                                           fails; DRC,
+                                           rebuilt,
                                            levels, record
                                            open
-setup at SS                +35.9 ps        +14.5 ps        0
-hold at FF                 +10.2 ps        +8.8 ps         0
-worst slew at SS           280 ps          255 ps          320 ps
-clock port skew            18.8 ps         31.7 ps         50 ps
-clock-pin slew at TT       22.1 ps         26.1 ps         60 ps
-cell area                  4,054.3 um2     3,251.2 um2
-wire length                130.0 mm        196.9 mm
-placed cells               26,805          21,762
-SLVT share                 7.3 %           0.6 %           25 %
-DRC markers                0               980 (tool:)
+setup at SS                +35.9 ps        +21.5 ps        0
+hold at FF                 +10.2 ps        +10.3 ps        0
+worst slew at SS           280 ps          384 ps          320 ps
+clock port skew            18.8 ps         37.3 ps         50 ps
+clock-pin slew at TT       22.1 ps         28.8 ps         60 ps
+cell area                  4,054.3 um2     3,257.2 um2
+wire length                130.0 mm        197.1 mm
+placed cells               26,805          21,812
+SLVT share                 7.3 %           0.9 %           25 %
+DRC markers                0               896 (tool:)
 =========================  ==============  ==============  ============
 
-The block holds 128,982 placed cells (4 x 26,805 + 21,762).
+The block holds 129,032 placed cells (4 x 26,805 + 21,812).
 
 Flat timing across both levels, with the routed netlists and extracted
 parasitics of both, in ps:
@@ -459,21 +461,18 @@ parasitics of both, in ps:
 =====  ======  ======================
 mode   corner  setup WNS / hold WNS
 =====  ======  ======================
-func   SS      +10.1 / +27.5
-func   FF      +216.1 / +8.8
-shift  SS      +828.0 / +27.5
-shift  FF      +912.4 / +8.8
+func   SS      +14.3 / +17.5
+func   FF      +217.9 / +10.2
+shift  SS      +830.8 / +17.5
+shift  FF      +913.6 / +10.2
 =====  ======  ======================
 
 Every figure that includes paths to or from an SRAM rests on the SRAMs'
 typical views and is an estimate. The bus stages between the top and the
 partitions pass through no SRAM, and their slacks are in *Bus plan
-measurements*. In run frame_mark_2 the scan shift simulation through all 21
-chains, the floorplan rules, the reset simulation and the latency test pass
-(2 cycles to every strip, 3 cycles for the map). The bus plan check fails on
-one register of ``u_strip1``'s read-data return station, which stands in the
-first row of channel 1 instead of the bottom strip. Every stage of that bus
-is positive.
+measurements*. In run frame_mark_4 the scan shift simulation through all 21
+chains, the floorplan rules, the reset simulation, the latency test (2
+cycles to every strip, 3 cycles for the map) and the bus plan check pass.
 
 Open items
 ----------
@@ -481,13 +480,14 @@ Open items
 ===================================  ==========================================================
 item                                 state
 ===================================  ==========================================================
-DRC on the top                       980 markers of M4.W.3 in run frame_mark_2, all inside the
+DRC on the top                       896 markers of M4.W.3 in run frame_mark_4, all inside the
                                      partitions on the via pads of the regfiles' supply pins.
                                      The top's sign-off run leaves the regfile cells inside
                                      the partition's GDS empty. The partition's own DRC, with
                                      no marker, stands in for them.
-bus plan                             one return station register of ``u_strip1`` in channel 1
-                                     (see Results).
+slew on the top                      one pin over 320 ps in run frame_mark_4, ``_19973_/B`` at
+                                     384 ps at SS, on an unrepeated net of 160 um from the
+                                     register read multiplexer (``signoff/pending``).
 ``scan_en``                          untimed in both modes. The block gives no settling time
                                      before the first shift edge.
 SRAM layout and models               the SRAM cells in both GDS files are empty, because the
@@ -603,8 +603,8 @@ than flat timing finds in it. It writes its summary to
 ``build/handoff/readback.txt``. It does not run sign-off and reads flat
 timing's reports, so the views belong to a signed run only when it follows
 ``make -k signoff`` on the same build. ``make handoff-cases`` feeds it 19 bad
-views, each of which must fail (all failed in run release_1_3). In run
-frame_mark_2 the read-back passed on all 18 views.
+views, each of which must fail (all failed in run frame_mark_4). In run
+frame_mark_4 the read-back passed on all 18 views.
 
 The abstracts, Liberty views and SDC files of both levels are also
 committed under ``views/``. Sign-off compares the views that a run rebuilds

@@ -183,7 +183,7 @@ left off every chain, fail too, and a spare stitched into a chain passes
 
 The partition's chains hold 1,147 flip-flops (1,148 for chain 3), and the
 top's own chains 839 on ``clk`` (840 for chain 19) and 84 on ``cfg_clk``
-(run frame_mark_2). The run has no delays, so
+(run frame_mark_4). The run has no delays, so
 shift timing is left to sign-off's timing in mode ``shift``. Capture is not
 simulated, and every Vt flavour is simulated with the RVT model. The first
 run on the placed top found ``scan_out[16]`` shorted to a constant in the

@@ -87,3 +87,5 @@ lde_strip,frame_mark_2 (clock nets split at global route; clean clone of 9d1680c
 clackamas_lde,frame_mark_2 (MAP_STALLED in the RTL; return stations gathered),signoff,0.0145,0,0.0088,,980,3251.2
 lde_strip,frame_mark_3 (clean clone of 48407be; as frame_mark_2),signoff,0.0359,0,0.0102,,0,4054.3
 clackamas_lde,frame_mark_3 (return stations 8 rows below the partitions; port skew 57.7 ps fails),signoff,0.0179,0,0.0116,,896,3255.2
+lde_strip,frame_mark_4 (clean clone; partition as frame_mark_2),signoff,0.0359,0,0.0102,,0,4054.3
+clackamas_lde,frame_mark_4 (gathered groups in their regions; port lead held to the mean; one slew miss),signoff,0.0215,0,0.0103,,896,3257.2

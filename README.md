@@ -9,12 +9,12 @@ the 576 zone decisions, raises each zone towards its neighbours, filters the
 map over time and streams it to the LED driver bridge. The block is built in
 ASAP7 at 1.0 GHz with about 108,000 placed cells and 20 SRAM macros.
 
-![Routed top clackamas_lde, run frame_mark_2](runs/clackamas_lde_layout.png)
+![Routed top clackamas_lde, run frame_mark_4](runs/clackamas_lde_layout.png)
 
 ## Targets and results
 
-Every figure comes from run frame_mark_2 (`runs/frame_mark_2.rst`), which
-built both levels of commit 9d1680c with the partition's frame mark
+Every figure comes from run frame_mark_4 (`runs/frame_mark_4.rst`), which
+built both levels of commit a2dbb44 with the partition's frame mark
 (`dec_first`) and the register `MAP_STALLED` in the top's RTL. It is not a
 release run, so the committed views under `views/` and the sign-off record
 in `runs/signoff.csv` are still release 1.2's, and `rebuilt` and `record`
@@ -22,43 +22,44 @@ stand open on their rows in `signoff/pending` until the release run of 1.3
 renews them. Figures from abstract SRAM views (power, IR drop, slack on
 paths through an SRAM) are estimates.
 
-| target | specification | measured in frame_mark_2 |
+| target | specification | measured in frame_mark_4 |
 |---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `rebuilt` open on its row until the release run renews the committed views |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; `drc` on its `tool:` row (980 markers inside the partitions), `rebuilt` and `record` on their rows until the release run, `levels` open because the partition's verdict is |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +35.9 ps setup at SS, +10.2 ps hold at FF; top +14.5 ps, +8.8 ps (sign-off) |
-| flat timing across both levels | clean in both modes at SS and FF | func +10.1 ps setup at SS, +8.8 ps hold at FF; shift +828.0 ps, +8.8 ps; partition budgets held |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; `electrical` fails on the slew of one pin (see Status), a miss now listed in `signoff/pending`; `drc` on its `tool:` row (896 markers inside the partitions), `rebuilt` and `record` on their rows until the release run, `levels` open because the partition's verdict is |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | partition +35.9 ps setup at SS, +10.2 ps hold at FF; top +21.5 ps, +10.3 ps (sign-off) |
+| flat timing across both levels | clean in both modes at SS and FF | func +14.3 ps setup at SS, +10.2 ps hold at FF; shift +830.8 ps, +10.2 ps; partition budgets held |
 | partition size | about 24,000 cells | 23,852 logic cells (synthesized, buffers and ties aside), 26,805 placed |
-| top own size | about 12,000 cells | 15,271 logic cells, 16,378 synthesized, 21,762 placed (see Size below) |
-| total | about 108,000 placed cells | 128,982 placed (4 x 26,805 + 21,762), 110,679 logic cells |
+| top own size | about 12,000 cells | 15,271 logic cells, 16,378 synthesized, 21,812 placed (see Size below) |
+| total | about 108,000 placed cells | 129,032 placed (4 x 26,805 + 21,812), 110,679 logic cells |
 | bins searched per cycle | 2 to 4 | 4 (16 cycles a zone, partition bench `FIGURE zone_cycles 16`) |
 | partition utilization | 52 % at the start | 59.9 % routed |
 | die | 3:1 rectangle | top 436.32 x 144.72 um (3.015), 63,144 um2; partition 92.016 x 95.04 um, 8,745 um2 |
 | channels | at most 12 um | 11.232 um (floorplan rules) |
-| SLVT share | at most 25 % of cells | partition 7.3 %, top 0.6 % (floorplan rules) |
-| clock port skew, clock-pin slew | 50 ps, 60 ps at TT (sign-off) | partition 18.8 ps, 22.1 ps; top 31.7 ps, 26.1 ps |
-| clock-pin slew on every pin of the tree | 60 ps at SS and TT, both modes (own check) | partition 50.0 ps at SS, 39.8 ps at TT on 5,785 pins; top 49.3 ps, 40.8 ps on 6,492 pins |
-| slew | 320 ps at SS on every pin | partition 280 ps, top 255 ps at worst |
+| SLVT share | at most 25 % of cells | partition 7.3 %, top 0.9 % (floorplan rules) |
+| clock port skew, clock-pin slew | 50 ps, 60 ps at TT (sign-off) | partition 18.8 ps, 22.1 ps; top 37.3 ps, 28.8 ps |
+| clock-pin slew on every pin of the tree | 60 ps at SS and TT, both modes (own check) | partition 50.0 ps at SS, 39.8 ps at TT on 5,785 pins; top 49.2 ps, 42.7 ps on 6,506 pins |
+| slew | 320 ps at SS on every pin | partition 280 ps; top 384 ps at one pin (`_19973_/B`, see Status) |
 | pixel latency | at most 3 cycles, equal on all strips | 2 cycles on every strip (`tests/latency/run.sh`) |
 | drive-map latency | at most 4 cycles | 3 cycles (`tests/latency/run.sh`) |
 | static IR drop | 1 % partition, 2 % top | partition 0.60 % fed at the M8 landing points, top 1.63 % with each partition at its own 51.0 mW (estimates) |
 | power at TT | | block 238.1 mW, 51.0 mW a partition (estimates) |
-| bus plan | plan held to the routed database, every stage positive | every stage positive; fails on one register of `u_strip1`'s read-data return station in channel 1 (see Status); measured figures of run frame_mark_1 in `doc/bus_plan_measured.rst` |
+| bus plan | plan held to the routed database, every stage positive | plan held on every bus, every stage positive; measured figures in `doc/bus_plan_measured.rst` |
 | scan | 21 chains | scan shift simulation passes through all 21 (and the partition's 4 alone) |
 | reset | no control output unknown after reset | four-state reset simulation passes |
 
 ## Status
 
-The design is not signed off at the top, and one of the project's own
-checks fails. The top's `drc` stands on a `tool:` row in
+The design is not signed off at the top. Its sign-off fails `electrical` on
+the slew of one pin, `_19973_/B` at 384 ps at SS against 320 ps. The net
+into it runs 160 um unrepeated from the register read multiplexer along the
+bottom strip, and the ECO stage's slew handling left it
+(`runs/frame_mark_4.rst`, row `clackamas_lde:electrical:slew/*` in
+`signoff/pending`). The top's `drc` stands on a `tool:` row in
 `signoff/pending`: its markers of the rule M4.W.3 lie only inside the four
 partitions, on the via pads of the regfiles' M4 supply pins, because the
 command leaves the regfile cells inside the partition's GDS undrawn at the
 top. The partition's own DRC, with no marker, stands in for those windows.
-The bus plan check fails on one register of `u_strip1`'s read-data return
-station, which the top's placement stage legalized into the first row of
-channel 1, where the plan has no station of that bus (row `bus_plan`). Its
-stages are positive. The other open rows wait for the release run.
+The other open rows wait for the release run. Every own check passes.
 Weaknesses that no check fails are listed in *Verification*, Known
 weaknesses.
 
@@ -94,7 +95,7 @@ any of it.
 To rebuild a release, clone its commit, point `build/` at an empty folder
 and run `make -k signoff handoff NUM_CORES=8`. Runs at a fixed thread count
 repeat exactly, also on other hosts of the machine kind (runs host_repeat_1,
-release_1_3 and frame_mark_2). Runs frame_mark_2, release_1_3 and the releases before
+release_1_3, frame_mark_2 and frame_mark_4). Runs frame_mark_4, frame_mark_2, release_1_3 and the releases before
 were built with OpenROAD 26Q2 and the ORFS flow installed with it, Yosys
 0.69 (with `read_slang`), OpenSTA 3.1.0, Verilator 5.046, Icarus Verilog
 13.0, KLayout 0.30.8 (the Python module 0.30.12) and `signoff` 1.6d.
@@ -103,8 +104,7 @@ were built with OpenROAD 26Q2 and the ORFS flow installed with it, Yosys
 
 `make handoff` writes these into `build/handoff` and reads each back
 (`build/handoff/readback.txt`), after flat timing of the same build. The
-figures here come from run frame_mark_2, whose views of the SDC and flat
-timing were written again with the scripts of commit 22fc936.
+figures here come from run frame_mark_4.
 
 | view | `lde_strip` | `clackamas_lde` |
 |---|---|---|
@@ -124,9 +124,10 @@ outputs (the driver's limit less the block's own load). The read-back fails
 on a view without these limits, on a timer warning such as a case value
 that the logic contradicts, and on a level
 and mode whose unconstrained endpoints differ from flat timing's. In run
-frame_mark_2 it passes on all 18 views. The top's views read +14.4 ps of
-setup at SS and +8.8 ps of hold at FF in mode `func`, as flat timing does
-within 4.3 ps of setup. `make handoff-cases` was not run on this build.
+frame_mark_4 it passes on all 18 views. The top's views read +19.7 ps of
+setup at SS and +10.3 ps of hold at FF in mode `func`, as flat timing does
+within 5.4 ps of setup and 0.1 ps of hold. `make handoff-cases` on this
+build: all 19 bad views fail as they must.
 `doc/integration.rst` tells the SoC what the block needs.
 
 The abstracts, Liberty views and SDC files are also committed in `views/`,
@@ -139,18 +140,18 @@ renews them (`make renew-views`), together with the sign-off record in
 
 The placed figures count every instance except fill, taps and macros, as
 sign-off does, and come from `make cell-count` on the routed databases of
-run frame_mark_2. The logic figures are sign-off's count of the synthesized
+run frame_mark_4. The logic figures are sign-off's count of the synthesized
 netlists with buffers and ties aside.
 
 | level | logic cells | placed cells | hold, clock and repair buffers | inverters of the netlist | spare cells |
 |---|---|---|---|---|---|
 | `lde_strip`, each of 4 copies | 23,852 | 26,805 | 2,625 | 3,392 | 320 |
-| `clackamas_lde`, own cells | 15,271 | 21,762 | 6,155 | 2,636 | 336 |
-| block | 110,679 | 128,982 | 16,655 | 16,204 | 1,616 |
+| `clackamas_lde`, own cells | 15,271 | 21,812 | 6,202 | 2,637 | 336 |
+| block | 110,679 | 129,032 | 16,702 | 16,205 | 1,616 |
 
 The block has 19 % more placed cells than the requirements' estimate of
 108,000. Most of the difference lies in hold buffers (1,067 in each
-partition and 3,171 in the top, 7,439 in all), clock and repair buffers, and the
+partition and 3,180 in the top, 7,448 in all), clock and repair buffers, and the
 inverters of the synthesized netlist, many of them on the scan flip-flops'
 only output, which is inverted (`runs/other_buffers_1.rst`). `make
 top-count` gives each unit's cells from a synthesis that keeps module
