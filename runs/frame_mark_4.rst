@@ -94,7 +94,10 @@ largest driver gets no repeater from the pass. A mend is to buffer such a
 net in the pass (a repeater at the middle, so that each half stays under
 the limit over the reroute's growth of 1.6) and to run the pass again over
 the nets of cells that it resized. It was not built in this run, so the
-miss stands in ``signoff/pending``.
+miss stands in ``signoff/pending`` under ``clackamas_lde:electrical:slew/*``.
+With that row in place, ``signoff run --only electrical`` on this build gave
+``open: electrical``. The whole command was not run again, so the verdict
+below is the run's own.
 
 Results
 -------
