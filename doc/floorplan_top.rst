@@ -315,17 +315,17 @@ the scan enable, so the shift paths get their hold buffers too.
 
 The SRAM clock groups are balanced 64 ps ahead of the latest register group,
 because the SRAM model holds its inputs for 50 ps after the edge, and leaf
-groups that hold only input registers get a lead of up to 48 ps, which
+groups that hold only input registers are balanced up to 48 ps ahead, which
 takes hold buffers off the pixel inputs. Sign-off holds every port register
-within 50 ps of the port registers' mean, and a led register stands the
-lead times the share of the other port registers before that mean. The
-lead is therefore cut until both the led and the other port registers stay
-within 20 ps of the mean on the placement estimate
+within 50 ps of the port registers' mean, and an advanced register stands
+its advance times the share of the other port registers before that mean.
+The advance is therefore cut until both the advanced and the other port
+registers stay within 20 ps of the mean on the placement estimate
 (``TOP_PORT_SKEW_BUDGET_PS``), which leaves the rest of the limit to
-routing, repair and the derates. With the full lead, 53 of 306 port
+routing, repair and the derates. With the full 48 ps, 53 of 306 port
 registers stood up to 57.7 ps before the mean at sign-off in run
-frame_mark_3. The latest group without a lead sets the target.
-With the 64 ps lead, no SRAM input is left under the 15 ps hold margin after the
+frame_mark_3. The latest group that is not balanced ahead sets the target.
+With the SRAMs 64 ps ahead, no SRAM input is left under the 15 ps hold margin after the
 tree, against 276 without it, and sign-off read 44.3 ps of port skew and
 29.9 ps of clock-pin slew at TT in run closing_2.
 

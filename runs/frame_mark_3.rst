@@ -47,30 +47,33 @@ A probe on the routed database, without derates, put the leaf buffers
 ``clkbuf_leaf_10`` and ``clkbuf_leaf_0`` of the column (31 and 22 pixel input
 registers) at about 491 ps, against 552.6 ps at the latest leaf of the pixel
 input registers. These two groups hold only input port registers, so the
-tree stage led them by 48 ps from the latest register group. That lead is
-taken from the latest group and not from the port registers' own mean, so
-how far a led group stands from the mean depends on how many port registers
-the led groups hold, and on what routing and repair add. Frame_mark_2 passed
-the same check with the same lead on another grouping.
+tree stage balanced them 48 ps ahead of the latest register group. That
+advance is taken from the latest group and not from the port registers' own
+mean, so how far an advanced group stands from the mean depends on how many
+port registers the advanced groups hold, and on what routing and repair
+add. Frame_mark_2 passed the same check with the same advance on another
+grouping.
 
 The figures fit early-derated arrivals. With 53 registers near 491 ps and
 the others near 552 ps, the mean is about 541 ps, which the 5 % early derate
-takes to about 515 ps, the mean that sign-off gave. The led registers thus
-stood about 62 ps from the others on the routed database, 14 ps more than
-the lead, and only 17 % of the port registers were led, so almost all of
-that spread fell between them and the mean. A probe of the new rule on the
-tree stage of a scratch top built over release 1.2's partition views led 5
-groups of 132 of the 250 input port registers by 45.5 ps, and left them
-within 20 ps of the port registers' mean on the placement estimate.
+takes to about 515 ps, the mean that sign-off gave. The advanced registers
+thus stood about 62 ps from the others on the routed database, 14 ps more
+than their advance, and only 17 % of the port registers were advanced, so
+almost all of that spread fell between them and the mean. A probe of the
+new rule on the tree stage of a scratch top built over release 1.2's
+partition views advanced 5 groups of 132 of the 250 input port registers by
+45.5 ps, and left them within 20 ps of the port registers' mean on the
+placement estimate.
 
-The fix that followed cuts the lead at the tree stage so that the led port
-registers and the others each stay within 20 ps of the port registers' mean
-on the placement estimate (``TOP_PORT_SKEW_BUDGET_PS``), which leaves 30 ps
-of the limit to routing, repair and the derates. The same change keeps
-every gathered group, not only the return stations, inside its region: each
-area stops 2.16 um short of every edge that it shares with another area's
-rows, and the placement stage moves a stray back and legalizes it again
-before it stops on one. Both are laid out in run frame_mark_4.
+The fix that followed cuts the advance at the tree stage so that the
+advanced port registers and the others each stay within 20 ps of the port
+registers' mean on the placement estimate (``TOP_PORT_SKEW_BUDGET_PS``),
+which leaves 30 ps of the limit to routing, repair and the derates. The same
+change keeps every gathered group, not only the return stations, inside its
+region: each area stops 2.16 um short of every edge that it shares with
+another area's rows, and the placement stage moves a stray back and
+legalizes it again before it stops on one. Both are laid out in run
+frame_mark_4.
 
 Results
 -------

@@ -3,7 +3,7 @@ Frame mark, fourth layout: every gathered group in its region, port skew
 
 Run frame_mark_4 laid out the two mends that run frame_mark_3 asked for:
 every gathered group held inside its region through legalization, and the
-port registers' clock lead held to their own mean. It built both levels at
+port registers' clock advance held to their own mean. It built both levels at
 8 threads into an empty ``build/``. The partition and the top's synthesis
 were built from a clean clone of commit fe0e86a while the mends were being
 written. The clone was then moved to commit a2dbb44, whose partition
@@ -53,7 +53,7 @@ Port skew
 ---------
 
 The tree stage found 250 input port registers on ``clk``, 111 of them in
-8 leaf groups that hold only port registers, and cut their lead to keep
+8 leaf groups that hold only port registers, and cut their advance to keep
 both sides within 20 ps of the port registers' mean on the placement
 estimate:
 

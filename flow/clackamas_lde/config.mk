@@ -132,9 +132,10 @@ export TOP_BALANCE_STEP_PS = 16
 # validation_1), over the 50 ps port skew limit; 48 ps put it 18 ps nearer
 # at global routing (trial top_lead48) for 14 more hold cells.
 export TOP_PORT_CLOCK_LEAD_PS = 48
-# The lead is cut so that led and other port registers stay this far (ps at
-# SS, placement estimate) from the port registers' mean arrival. Sign-off
-# holds them to 50 ps, and routing, repair and the derates take the rest.
+# The port registers' advance is cut so that advanced and other port
+# registers stay this far (ps at SS, placement estimate) from the port
+# registers' mean arrival. Sign-off holds them to 50 ps, and routing, repair
+# and the derates take the rest.
 export TOP_PORT_SKEW_BUDGET_PS = 20
 export TOP_SRAM_CLOCK_LEAD_PS = 64
 export TOP_HOLD_MARGIN = 15

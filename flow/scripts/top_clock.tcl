@@ -687,9 +687,9 @@ proc balance_clock_groups_led {port cell step_ps port_registers sram_lead port_l
   }
   set target [tcl::mathfunc::max {*}$means]
 
-  # Led port registers stand lead x (others / all) before the mean of the
-  # port registers, and the others lead x (led / all) after it, so the lead
-  # is cut until both stay within skew_ps of the mean.
+  # Advanced port registers stand advance x (others / all) before the mean
+  # of the port registers, and the others advance x (advanced / all) after
+  # it, so the advance is cut until both stay within skew_ps of the mean.
   set all_registers [dict size $port_registers]
   set larger [expr {max($led_registers, $all_registers - $led_registers)}]
   if {$larger} {

@@ -79,7 +79,7 @@ estimate_parasitics -placement
 # 58 ps at FF and the SRAM inputs by up to 46 ps (run top_route_3 before
 # repair): an input's minimum delay counts from the mean arrival,
 # early-derated, against a late-derated capture, and the SRAM model holds
-# its inputs for 50 ps after the edge. The port registers' lead is cut where
+# its inputs for 50 ps after the edge. The port registers' advance is cut where
 # it would take them further than the skew budget from their own mean, which
 # sign-off holds to 50 ps.
 report_clock_groups clk built
